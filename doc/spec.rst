@@ -1,0 +1,420 @@
+hde specification
+=================
+
+hde is one extendible-hash directory engine of the key-value SSD controller. It hashes each 256-bit host key to 64 bits, reads the bucket pointer for the hash from a directory of 4,096 entries held in eight SRAM banks, and returns it. A split engine rewrites the directory on command from the bucket manager, doubles it when a bucket at full depth splits, and logs every change to a ring in DRAM through an AXI4 write manager. Configuration and status sit behind an APB port on its own clock. The controller has two engines, one for each namespace group, and this block is one of them.
+
+The block is implemented flat as the level ``hde`` on ASAP7 with the metal stack cut to M1 through M7. Its main clock ``clk_core`` runs at 800 MHz (1.25 ns), which is the LPDDR5-6400 controller clock divided by four.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``clk_core``
+     - 800 MHz (1.25 ns). Clocks every register except the APB port side of the crossing.
+   * - ``pclk``
+     - 100 MHz (10 ns), asynchronous to ``clk_core``. Clocks the APB port side of the crossing.
+   * - ``rst_core_n``
+     - Core reset, active low, asynchronous at the pin.
+   * - ``presetn``
+     - APB reset, active low, asynchronous at the pin.
+
+Each reset pin is synchronized by two flip-flops into each clock domain, and the synchronized reset is applied synchronously, so every register is a plain D flip-flop that can be scanned. Both clocks must run while either reset is asserted.
+
+.. list-table:: Reset lengths and effects
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_core_n``
+     - 50 ns (40 ``clk_core`` and 5 ``pclk`` cycles)
+     - Clears all ``clk_core`` state and both ends of the APB crossing. The directory contents are kept but are not used until the next initialization. The log is emptied and the sequence number restarts at 0. Lookups, the split in progress and AXI bursts in flight are abandoned without a response. The NoC port must be reset together with ``rst_core_n``.
+   * - ``presetn``
+     - 50 ns (5 ``pclk`` and 40 ``clk_core`` cycles)
+     - Clears the APB port and both ends of the APB crossing. Configuration registers, the directory, lookups, splits and the drain are not affected.
+
+The minimum length covers the two synchronizer stages in the slower domain, one cycle of capture uncertainty and one cycle in which the synchronized reset acts, with a margin of one ``pclk`` cycle.
+
+While ``rst_core_n`` is asserted, and until the directory has been initialized afterwards, ``req_ready`` and ``split_ready`` are low. ``rsp_valid``, ``split_ack_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low while the core is in reset. ``apb_pready`` is low while the APB port is in reset. An APB access that is in progress when the core end of the crossing enters reset, or that starts while it is in reset, completes with ``apb_pslverr`` high and has no effect. This holds until the ``pclk`` side has seen the end of the core reset, which takes up to four ``pclk`` cycles after ``rst_core_n`` rises, so software must repeat an access that completes with ``apb_pslverr`` in that time. An access that starts during ``presetn`` or within two ``pclk`` cycles after it rises waits with ``apb_pready`` low and then completes normally.
+
+In test mode (``test_mode`` high) the synchronizers are bypassed and each reset comes from its pin, so scan patterns control it directly.
+
+Directory
+---------
+
+Hash
+~~~~
+
+The hash is a linear (H3) hash over GF(2). Column ``j`` of the matrix (``j`` from 0 to 255) is the 64-bit value obtained by applying the xorshift64 step ``j+1`` times to the seed ``0x9E3779B97F4A7C15``. One xorshift64 step on ``x`` is, in order, ``x ^= x << 13``, ``x ^= x >> 7`` and ``x ^= x << 17``, with shifts within 64 bits. The hash of a key is the XOR of the columns of all key bits that are 1. Column 0 is ``0xDC1B77AE0BF34DAD``. The matrix is defined once, by the function ``h3_rows`` in the package, and the reference model computes it the same way.
+
+Entries and words
+~~~~~~~~~~~~~~~~~
+
+The global depth ``G`` runs from 0 to 12. A lookup's index is the low ``G`` bits of its hash, zero-extended to 12 bits. Entry ``i`` holds a 23-bit bucket pointer and a 5-bit local depth.
+
+Word address ``w`` (11 bits) holds entry ``w`` in its low half and entry ``w + 2048`` in its high half. The bank is ``w[2:0]`` and the row in the bank is ``w[10:3]``. Below global depth 12 the high half of every word is written equal to the low half.
+
+.. list-table:: Directory word (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - local depth of entry ``w``
+   * - 27:5
+     - bucket pointer of entry ``w``
+   * - 32:28
+     - local depth of entry ``w + 2048``
+   * - 55:33
+     - bucket pointer of entry ``w + 2048``
+   * - 61:56
+     - Hamming check bits ``c[5:0]``
+   * - 62
+     - overall parity
+   * - 63
+     - spare, written 0 and ignored on read
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The 56 data bits are placed at the Hamming positions 1 to 62 that are not powers of two, in order, so data bit 0 is at position 3 and data bit 55 at position 62. Check bit ``c[j]`` is the XOR of the data bits whose position has bit ``j`` set. The overall parity bit makes the XOR of bits 62:0 zero.
+
+On a read the syndrome ``s`` is the stored check bits XOR the recomputed ones, and ``p`` is the XOR of bits 62:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s``
+     - ``p``
+     - Result
+   * - 0
+     - 0
+     - no error
+   * - any, not 63
+     - 1
+     - single error, corrected (a data bit when ``s`` is a data position, otherwise a check or parity bit)
+   * - 63
+     - 1
+     - uncorrectable
+   * - not 0
+     - 0
+     - uncorrectable (double error)
+
+An uncorrectable word is returned as read, without correction.
+
+Lookup
+------
+
+Pipeline
+~~~~~~~~
+
+A request is accepted at a rising edge of ``clk_core`` at which ``req_valid`` and ``req_ready`` are both high. That edge is E0, and the lookup moves one stage at each later edge unless the front is stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work before the edge
+   * - E0
+     - R0
+     - key, tag and opcode captured
+   * - E1
+     - R1
+     - four partial sums for each hash bit, one for each quarter of the key
+   * - E2
+     - R2
+     - hash complete
+   * - E3
+     - R3
+     - index from the hash and ``G``, hazard compare, bank arbitration, row address into the register beside each bank
+   * - E4
+     -
+     - SRAM read
+   * - E5
+     - R5
+     - 8:1 bank mux into the read register
+   * - E6
+     - R6
+     - SEC-DED correction and half select
+   * - E7
+     - response
+     - response register loaded, ``rsp_valid`` high
+
+A lookup without hazard and without a front stall therefore responds seven cycles after its acceptance: ``rsp_valid`` is high after E7, and the response transfers at E7 if ``rsp_ready`` is high. Latency is counted from the acceptance edge to the edge at which the response transfers.
+
+R0 to R2 form the front, which can stall. R3 onward never stalls, so a read is always captured in the cycle after the SRAM access. The response register is the head of a response queue. Responses leave in the order in which their reads pass E6, so lookups respond in acceptance order except those that were replayed, and the order between responses that share a tag is free when one of them was replayed.
+
+Each lookup holds a response credit from acceptance until its response transfers. There are 16 credits, the depth of the response queue including its head. ``req_ready`` is a register: it is high in a cycle only if the core is initialized, the front is not stalled in that cycle, and a credit is free even if the request offered in the previous cycle was accepted.
+
+The E3 slot and front stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each cycle one operation uses the E3 slot: the lookup in R2, a reissue from the replay queue, or a split engine read. Besides, the engine can take the slot for a write that must not meet a lookup, as described under bank arbitration below. A reissue, an engine read or such a write reserves the slot one cycle ahead. In a reserved cycle the front holds R0 to R2, and ``req_ready`` is low because it was computed with the reservation.
+
+A reservation is granted only if none was granted in the three cycles before, so the front stalls at most one cycle in any four. A lookup can therefore lose at most one cycle in R0 to R2, and its latency without hazard is at most 8 cycles. Among requests for the same cycle, an engine write has priority over an engine read, and an engine read over a reissue.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank does one access a cycle, a read or a write. The operation in the E3 slot has priority for its bank. The split engine writes a bank in any cycle in which the E3 operation does not need that bank, which includes cycles in which the lookup at E3 is diverted to the replay queue, cycles with no valid lookup, and reserved cycles. After three cycles in a row in which its write was refused, the engine reserves the next cycle, in which the front stalls and no lookup reads, so the write is made then.
+
+Split
+-----
+
+Command and check
+~~~~~~~~~~~~~~~~~
+
+The split engine takes one split command at a time. A command names a prefix ``p``, a local depth ``d`` and a new bucket pointer. Only the low ``d`` bits of ``split_prefix`` are used. ``split_ready`` is high when the directory is initialized, no split is in progress or waiting for its acknowledge, and the log has room for at least two records.
+
+The engine handles a command in this order:
+
+1. If ``d`` is greater than ``G``, acknowledge with the stale status.
+2. If ``d`` is 12, acknowledge with the full status.
+3. Read entry ``p`` (word ``p``, low half) through the E3 slot. An uncorrectable word ends the command with the uncorrectable status. A local depth other than ``d`` ends it with the stale status. Otherwise the entry's pointer is the old pointer.
+4. If ``d`` equals ``G``, double the directory.
+5. Write the affected words in windows.
+6. Write the split record to the log.
+7. Acknowledge with the done status once no marked lookup remains.
+
+Commands that end with the stale, full or uncorrectable status change nothing and write no record.
+
+Doubling
+~~~~~~~~
+
+For ``G`` from 0 to 10 the engine reads each word ``w`` below ``2^G`` through the E3 slot and writes its corrected contents, encoded again, to word ``w + 2^G``. The write goes through bank arbitration. For ``G`` equal to 11 no word is copied, because every high half already equals its low half. After the last copy has been granted to its bank, the engine writes the doubling record and raises ``G`` by one.
+
+Lookups keep running with the old ``G`` during the copy. They read only words below ``2^G``, which the copy does not write, and a lookup that computes its index with the new ``G`` reads a word whose copy has already been written. An uncorrectable word on a doubling read ends the command with the uncorrectable status, before any write of the split, and leaves ``G`` unchanged. The copies already made lie above ``2^G`` and are not used.
+
+Affected words and new values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``Gw`` be the smaller of ``G`` (after any doubling) and 11. The split changes every word ``w`` below ``2^Gw`` whose low ``d`` bits equal ``p``, which is ``2^(Gw-d)`` words. In each half with entry index ``i``, the new entry is the old pointer with local depth ``d+1`` if bit ``d`` of ``i`` is 0, and the new pointer with local depth ``d+1`` if it is 1. Both halves of an affected word are affected. For ``d`` below 11 both halves get the same value, and for ``d`` equal to 11 the low half keeps the old pointer and the high half gets the new one. Split writes are therefore whole-word writes that need no read.
+
+Windows
+~~~~~~~
+
+The affected words are written in increasing index order, ``w = p + k * 2^d`` for ``k`` from 0, in windows of ``2^m`` words, where ``m`` is the smaller of ``Gw - d`` and ``WINDOW_LOG2``. ``WINDOW_LOG2`` is the base-2 logarithm of the largest power of two not above half of ``REPLAY_DEPTH`` (3 for the depth of 16). Window ``j`` holds the words whose bits ``Gw-1`` to ``d+m`` equal ``j``.
+
+A window opens only when the replay queue is empty. It opens one cycle before its first write can be granted, stays open while its writes are made, and closes at the edge at which its last write is granted to its bank. A lookup that reaches E3 while a window is open, and whose word address (index bits 10:0) matches the window in its low ``d`` bits and in bits ``Gw-1`` to ``d+m``, is diverted. Only lookups from the front and reissues are compared. Engine reads never are.
+
+A diverted lookup does not read. It enters the replay queue with its tag, opcode and hash, and gives back its response credit. When its window has closed, the queue reissues its entries in order through reserved E3 slots. Each reissue takes a credit, is compared again, reads the directory and responds like any lookup. A reissue waits while no credit is free.
+
+Because a window opens with an empty queue, and every cycle in which a lookup is diverted is a cycle in which a write of the window is granted, or is the one cycle before the first write, a window diverts at most ``2^m + 1`` lookups. That is at most half the queue plus one, so the queue never overflows and the front never stalls for replay space, even when the host repeats one key. A diversion into a full queue is an error that the RTL checks with an assertion.
+
+Marks
+~~~~~
+
+A lookup matches the split if the low ``d`` bits of its hash equal ``p``. At the edge at which the first window opens, every matching lookup in R3 to R6 and in the response queue is marked, including the one that enters R3 at that edge. From then until the last window closes, every matching lookup that passes E3 without being diverted is marked too. This covers lookups in later windows, which read the old entry, and reissues, which do not. The acknowledge waits until no marked lookup remains in the pipeline or the response queue, so no lookup that completes after the acknowledge returns the pre-split pointer. A marked lookup responds normally.
+
+Throughput during a split
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only reservations and a lack of credits take ``req_ready`` low once the directory is initialized. With responses always accepted, credits never run out, so the front accepts at least three lookups in four cycles during a split or a doubling, whatever the local depth and key mix. Without a split it accepts one lookup every cycle.
+
+Acknowledge
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``split_ack_status``
+     - Name
+     - Meaning
+   * - 0
+     - done
+     - the directory was split, and doubled first if ``d`` equalled ``G``
+   * - 1
+     - stale
+     - ``d`` is greater than ``G``, or entry ``p`` does not have local depth ``d``
+   * - 2
+     - full
+     - ``d`` is 12
+   * - 3
+     - uncorrectable
+     - the read of entry ``p`` or a doubling read found an uncorrectable word
+
+``split_ack_valid`` stays high until ``split_ack_ready`` is high. The next command is accepted only after the acknowledge has transferred.
+
+Initialization
+--------------
+
+After ``rst_core_n`` the directory holds no valid data, and ``req_ready`` and ``split_ready`` stay low. Software writes the initial global depth ``G0`` and the pointer base, then sets the start bit. The engine writes all 2,048 words, one a cycle, so that entry ``i`` holds pointer ``base + (i mod 2^G0)`` (modulo ``2^23``) with local depth ``G0``. It then sets ``G`` to ``G0``, writes the initialization record and raises ``req_ready`` and ``split_ready``. A start bit written while the sweep runs or after it is ignored.
+
+Error injection
+---------------
+
+The error-injection mask is XORed into the next 64-bit word that the engine writes to the directory (initialization, doubling copy or split write), after encoding. The arm bit clears when that write is granted. Flipping one bit plants a correctable error, two bits an uncorrectable one, and bit 63 has no effect.
+
+Log
+---
+
+Every change to the directory is logged as a 128-bit record before the split is acknowledged. Records are written in sequence order into the log SRAM, which holds 128 records of two 64-bit words (low half at row ``2n``, high half at ``2n+1`` for slot ``n``). The record with sequence number ``s`` lies in slot ``s mod 128``.
+
+.. list-table:: Log record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - sequence number
+   * - 33:32
+     - kind: 0 initialization, 1 doubling, 2 split
+   * - 37:34
+     - global depth after the change
+   * - 49:38
+     - prefix (split), 0 otherwise
+   * - 54:50
+     - local depth before the change (split), ``G`` before the change (doubling), ``G0`` (initialization)
+   * - 77:55
+     - old pointer (split), 0 otherwise
+   * - 100:78
+     - new pointer (split), pointer base (initialization), 0 for doubling
+   * - 127:101
+     - 0
+
+The sequence number starts at 0 after ``rst_core_n``, so the initialization record is record 0. A record's space in the log is freed only when the DRAM write that carries it has an OKAY response.
+
+Drain
+-----
+
+When draining is enabled, the AXI4 write manager copies records from the log to a ring in DRAM. The ring starts at ``RING_BASE``, which is aligned to 4 KB, and holds ``2^RING_SIZE`` records of 16 bytes. The record with sequence number ``s`` goes to ``RING_BASE + 16 * (s mod 2^RING_SIZE)``. Software reads records from the ring and writes the sequence number of the next record that it will read to ``RING_CONSUMED``. The ring has room while the number of records issued but not consumed is below ``2^RING_SIZE``, with the difference taken modulo ``2^32``.
+
+Each burst is INCR with 16-byte beats. Its length is the smallest of: 4 beats; the records written to the log and not yet issued; the room left in the ring; and the records up to the next multiple of ``min(2^RING_SIZE, 256)`` records, which is both the end of the ring and the next 4 KB boundary. A burst is issued as soon as one record is available, and up to four bursts can wait for their responses. Each beat carries one record, with bits 127:0 on ``axi_wdata[127:0]``. The write strobes, size, burst type and ID are left off the port and take the AXI defaults (all bytes, the full bus width, INCR, ID 0). ``axi_awcache`` and ``axi_awprot`` come from the ``AXI_ATTR`` register. ``axi_bready`` is high whenever the core is out of reset.
+
+Responses are taken in order. An OKAY response frees the burst's records. Any other response (EXOKAY, SLVERR or DECERR) is an error. After the first error the manager issues no new burst, still sends every beat and takes every response of the bursts already issued, and then stops. ``DRAIN_ERROR_SEQ`` holds the sequence number of the first record of the failed burst, and later responses free nothing. Writing the restart bit in the stopped state clears the error and resumes from that record. A restart in any other state is ignored. Clearing the enable stops new bursts, and the bursts already issued complete normally.
+
+When the log is full, ``split_ready`` is low until responses free space. A full ring or a stopped drain therefore stops splits but not lookups.
+
+Registers
+---------
+
+The registers are in the ``clk_core`` domain and are reached from the APB port through a request and acknowledge handshake. The ``pclk`` side holds the address, write data and direction, and toggles a request flag. The ``clk_core`` side synchronizes the flag with two flip-flops, performs the access on the held values, holds the read data and error flag, and toggles an acknowledge flag, which the ``pclk`` side synchronizes before it raises ``apb_pready`` for one cycle. Both ends are reset by either reset, each synchronized into its own clock, so a reset of one domain alone returns the crossing to idle. ``apb_paddr[1:0]`` are ignored. An access to an address not in the table completes with ``apb_pslverr`` high, reads 0 and has no effect. Writes to read-only registers are ignored without an error. All registers reset with ``rst_core_n`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x48444501
+     - block identifier
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] start (write 1, reads 0); [1] drain enable; [2] drain restart (write 1, reads 0)
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] initialized; [1] initialization running; [2] split in progress; [3] drain error; [4] drain stopped; [11:8] ``G``; [23:16] records in the log
+   * - 0x0C
+     - ``INIT_DEPTH``
+     - RW
+     - 0
+     - [3:0] ``G0``; values above 12 are stored as 12
+   * - 0x10
+     - ``INIT_BASE``
+     - RW
+     - 0
+     - [22:0] pointer base
+   * - 0x14
+     - ``RING_BASE_LO``
+     - RW
+     - 0
+     - [31:12] ring address bits 31:12; bits 11:0 read 0
+   * - 0x18
+     - ``RING_BASE_HI``
+     - RW
+     - 0
+     - [7:0] ring address bits 39:32
+   * - 0x1C
+     - ``RING_SIZE``
+     - RW
+     - 8
+     - [4:0] base-2 logarithm of the ring's record count; values below 2 are stored as 2 and above 20 as 20
+   * - 0x20
+     - ``RING_CONSUMED``
+     - RW
+     - 0
+     - [31:0] sequence number of the next record that software will read
+   * - 0x24
+     - ``DRAIN_SEQ``
+     - RO
+     - 0
+     - [31:0] sequence number of the first record not yet freed
+   * - 0x28
+     - ``LOG_SEQ``
+     - RO
+     - 0
+     - [31:0] sequence number of the next record to be written
+   * - 0x2C
+     - ``DRAIN_ERROR_SEQ``
+     - RO
+     - 0
+     - [31:0] first record of the first failed burst
+   * - 0x30
+     - ``AXI_ATTR``
+     - RW
+     - 0x03
+     - [3:0] ``axi_awcache``; [6:4] ``axi_awprot``
+   * - 0x34
+     - ``INJECT_LO``
+     - RW
+     - 0
+     - [31:0] error-injection mask bits 31:0
+   * - 0x38
+     - ``INJECT_HI``
+     - RW
+     - 0
+     - [31:0] error-injection mask bits 63:32
+   * - 0x3C
+     - ``INJECT_CTRL``
+     - RW
+     - 0
+     - [0] armed; write 1 to arm, 0 to disarm; cleared by the next directory write
+   * - 0x40
+     - ``ECC_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] lookups with a corrected word; [31:16] lookups with an uncorrectable word; both saturate; any write clears both
+
+The drain error bit is set by the first error response and cleared by a restart. The drain stopped bit is set once every burst issued before the error has completed.
+
+Scan and clock gating
+---------------------
+
+Scan uses 16 chains stitched by placement after synthesis. No chain mixes the two clock domains, so no lockup latch is needed. The scan ports stand in the RTL with ``scan_out`` tied low and are connected when the chains are stitched. ``scan_en`` drives the test enable of every clock gate and the scan enable of every scan flip-flop. ``test_mode`` selects the reset pins in place of the synchronized resets.
+
+Clock gates (ICGx1 behind a wrapper) gate the wide register groups: the front stages, the replay entries, the response queue entries, the AXI data beat and the configuration registers. A gate is open while its group loads and while the synchronized reset of its domain is asserted, so every gated register with a reset value is reset like any other.
+
+Verification figures
+--------------------
+
+The testbench prints three figures from its workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``lookup_rate_pct``
+     - accepted lookups per cycle, in percent, over at least 1,000 cycles with ``req_valid`` always high, ``rsp_ready`` always high and no split
+     - 100
+   * - ``split_lookup_rate_pct``
+     - the same, over the cycles from the acceptance of split commands to their acknowledges, including doublings
+     - at least 75
+   * - ``lookup_latency_cycles``
+     - the longest time from acceptance to response transfer of a lookup that was not diverted, with ``rsp_ready`` high
+     - at most 8
