@@ -139,15 +139,12 @@ A request is accepted at a rising edge of ``clk_core`` at which ``req_valid`` an
      - R5
      - 8:1 bank mux into the read register
    * - E6
-     - R6
-     - SEC-DED correction and half select
-   * - E7
      - response
-     - response register loaded, ``rsp_valid`` high
+     - SEC-DED correction and half select into the response register, or into the response queue behind it, ``rsp_valid`` high
 
-A lookup without hazard and without a front stall therefore responds seven cycles after its acceptance: ``rsp_valid`` is high after E7, and the response transfers at E7 if ``rsp_ready`` is high. Latency is counted from the acceptance edge to the edge at which the response transfers.
+A lookup without hazard and without a front stall therefore responds seven cycles after its acceptance: ``rsp_valid`` is high after E6, and the response transfers at E7 if ``rsp_ready`` is high. Latency is counted from the acceptance edge to the edge at which the response transfers.
 
-R0 to R2 form the front, which can stall. R3 onward never stalls, so a read is always captured in the cycle after the SRAM access. The response register is the head of a response queue. Responses leave in the order in which their reads pass E6, so lookups respond in acceptance order except those that were replayed, and the order between responses that share a tag is free when one of them was replayed.
+R0 to R2 form the front, which can stall. R3 onward never stalls, so a read is always captured in the cycle after the SRAM access. The response register is the head of the response queue, and a corrected result goes straight into it when the queue is empty or its head is leaving. Responses leave in the order in which their reads pass E6, so lookups respond in acceptance order except those that were replayed, and the order between responses that share a tag is free when one of them was replayed.
 
 Each lookup holds a response credit from acceptance until its response transfers. There are 16 credits, the depth of the response queue including its head. ``req_ready`` is a register: it is high in a cycle only if the core is initialized, the front is not stalled in that cycle, and a credit is free even if the request offered in the previous cycle was accepted.
 
@@ -209,7 +206,7 @@ Because a window opens with an empty queue, and every cycle in which a lookup is
 Marks
 ~~~~~
 
-A lookup matches the split if the low ``d`` bits of its hash equal ``p``. At the edge at which the first window opens, every matching lookup in R3 to R6 and in the response queue is marked, including the one that enters R3 at that edge. From then until the last window closes, every matching lookup that passes E3 without being diverted is marked too. This covers lookups in later windows, which read the old entry, and reissues, which do not. The acknowledge waits until no marked lookup remains in the pipeline or the response queue, so no lookup that completes after the acknowledge returns the pre-split pointer. A marked lookup responds normally.
+A lookup matches the split if the low ``d`` bits of its hash equal ``p``. At the edge at which the first window opens, every matching lookup past E3 is marked, whether it waits for its SRAM read, in R5 or in the response queue,, including the one that enters R3 at that edge. From then until the last window closes, every matching lookup that passes E3 without being diverted is marked too. This covers lookups in later windows, which read the old entry, and reissues, which do not. The acknowledge waits until no marked lookup remains in the pipeline or the response queue, so no lookup that completes after the acknowledge returns the pre-split pointer. A marked lookup responds normally.
 
 Throughput during a split
 ~~~~~~~~~~~~~~~~~~~~~~~~~
