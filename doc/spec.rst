@@ -206,7 +206,7 @@ Because a window opens with an empty queue, and every cycle in which a lookup is
 Marks
 ~~~~~
 
-A lookup matches the split if the low ``d`` bits of its hash equal ``p``. At the edge at which the first window opens, every matching lookup past E3 is marked, whether it waits for its SRAM read, in R5 or in the response queue,, including the one that enters R3 at that edge. From then until the last window closes, every matching lookup that passes E3 without being diverted is marked too. This covers lookups in later windows, which read the old entry, and reissues, which do not. The acknowledge waits until no marked lookup remains in the pipeline or the response queue, so no lookup that completes after the acknowledge returns the pre-split pointer. A marked lookup responds normally.
+A lookup matches the split if the low ``d`` bits of its hash equal ``p``. At the edge at which the first window opens, every matching lookup past E3 is marked, whether it waits for its SRAM read, in R5 or in the response queue, including the one that enters R3 at that edge. From then until the last window closes, every matching lookup that passes E3 without being diverted is marked too. This covers lookups in later windows, which read the old entry, and reissues, which do not. The acknowledge waits until no marked lookup remains in the pipeline or the response queue, so no lookup that completes after the acknowledge returns the pre-split pointer. A marked lookup responds normally.
 
 Throughput during a split
 ~~~~~~~~~~~~~~~~~~~~~~~~~
