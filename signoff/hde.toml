@@ -1,0 +1,52 @@
+include = ["signoff/hde.limits.toml", "signoff/hde_power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/hde/synth.v"
+odb = "build/hde/final.odb"
+gds = "build/hde/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hde_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[platform]
+lef = [
+  "build/kit/asap7_tech_m7.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout database, so the RTL ties scan_out low and reads no scan_in"
+
+# power sources come from the M7 feed points of the built grid
+[[rebuilt]]
+committed = "signoff/hde_power.toml"
+built = "build/hde/hde_power.toml"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin enters a two-flop reset synchroniser in each clock domain and is applied synchronously after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.request", "*.acknowledge"]
+reason = "the APB request and acknowledge toggles, each taken by a two-flop synchroniser in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.held_address*", "*.held_write", "*.held_wdata*", "*.held_rdata*", "*.held_error"]
+reason = "address, write data and direction are held on the pclk side, and read data and error on the clk_core side, before the toggle that announces them, and are taken only when the synchronised toggle says so"
