@@ -1,0 +1,105 @@
+DESIGN ?= hde
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build/$(DESIGN)
+KIT_DIR ?= build/kit
+FLOW_DIR := flow
+SDC_FILE ?= constraints/hde_flow.sdc
+RTL_FILES ?= rtl/hde_pkg.sv $(filter-out rtl/hde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PYTHON ?= python3
+
+include $(FLOW_DIR)/config.mk
+
+KIT_TCL := $(KIT_DIR)/kit.tcl
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+OPENROAD_PYTHON := openroad -python -no_splash -threads 4 -exit
+STAGE := $(PYTHON) scripts/stage.py --build $(BUILD_DIR)
+
+export DESIGN FLOW_HOME BUILD_DIR KIT_DIR KIT_TCL FLOW_DIR SDC_FILE RTL_FILES
+export CLOCK_PERIOD_PS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+export MIN_BUF_CELL_AND_PORTS DFF_LIB DONT_USE_CELLS
+export CORE_UTILISATION DIE_ASPECT CORE_MARGIN_UM WEST_BAND_UM CHANNEL_UM MACRO_HALO_UM MIN_CHANNEL_UM TAP_DISTANCE_UM
+PDN_ENV := FEED_ORIGIN_UM FEED_PITCH_UM M7_STRAP_WIDTH_UM M6_STRAP_WIDTH_UM M6_STRAP_SPACING_UM M6_STRAP_PITCH_UM \
+  M6_STRAP_OFFSET_UM M5_STRAP_WIDTH_UM M5_STRAP_SPACING_UM M5_STRAP_PITCH_UM M5_STRAP_OFFSET_UM
+export $(PDN_ENV) M7_SHARE_LIMIT_PCT
+export PLACE_DENSITY
+
+SYNTH_ENV := DESIGN RTL_FILES CLOCK_PERIOD_PS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL_AND_PORT \
+  TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS DFF_LIB DONT_USE_CELLS
+FLOORPLAN_ENV := CORE_UTILISATION DIE_ASPECT CORE_MARGIN_UM WEST_BAND_UM CHANNEL_UM MACRO_HALO_UM \
+  MIN_CHANNEL_UM TAP_DISTANCE_UM $(PDN_ENV)
+PLACE_ENV := PLACE_DENSITY
+
+.PHONY: all kit synth floorplan pdn scan gpl place ci-flow check-floorplan test-checks picture times clean
+
+all: place
+
+kit:
+	@$(STAGE) kit --inputs scripts/stack.py --outputs $(KIT_TCL) -- $(PYTHON) scripts/stack.py --kit $(KIT_DIR)
+
+synth: kit
+	@mkdir -p $(BUILD_DIR)/reports
+	@$(STAGE) synth --inputs $(FLOW_DIR)/synth.tcl $(KIT_TCL) $(RTL_FILES) --env $(SYNTH_ENV) \
+	  --outputs $(BUILD_DIR)/1_synth.v -- yosys -c $(FLOW_DIR)/synth.tcl
+	@cp $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/synth.v
+	@grep -A3 "Number of cells" $(BUILD_DIR)/reports/synth_stat.txt | head -4
+
+floorplan: synth
+	@$(STAGE) floorplan --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/floorplan.tcl scripts/floorplan.py \
+	  scripts/pins.py $(KIT_TCL) $(SDC_FILE) $(BUILD_DIR)/1_synth.v --env $(FLOORPLAN_ENV) \
+	  --outputs $(BUILD_DIR)/2_floorplan.odb -- sh -c '$(OPENROAD) $(FLOW_DIR)/floorplan.tcl && \
+	  $(OPENROAD_PYTHON) scripts/floorplan.py $(BUILD_DIR)/2_1_init.odb $(BUILD_DIR)/2_floorplan.odb'
+
+pdn: floorplan
+	@$(STAGE) pdn --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/pdn.tcl scripts/feed_points.py \
+	  scripts/m7_share.py $(BUILD_DIR)/2_floorplan.odb --env $(PDN_ENV) \
+	  --outputs $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/feed_points.txt -- sh -c '$(OPENROAD) $(FLOW_DIR)/pdn.tcl && \
+	  $(OPENROAD_PYTHON) scripts/feed_points.py $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/feed_points.txt && \
+	  $(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/3_pdn.odb'
+
+scan: pdn
+	@$(STAGE) scan --inputs scripts/scan.py $(BUILD_DIR)/3_pdn.odb \
+	  --outputs $(BUILD_DIR)/4_scan.odb -- $(OPENROAD_PYTHON) scripts/scan.py $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/4_scan.odb
+
+gpl: scan
+	@$(STAGE) gpl --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/global_place.tcl $(KIT_TCL) \
+	  $(SDC_FILE) $(BUILD_DIR)/4_scan.odb --env $(PLACE_ENV) \
+	  --outputs $(BUILD_DIR)/5_gpl.odb -- $(OPENROAD) $(FLOW_DIR)/global_place.tcl
+
+place: gpl
+	@$(STAGE) place --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/place.tcl $(KIT_TCL) \
+	  $(SDC_FILE) $(BUILD_DIR)/5_gpl.odb \
+	  --outputs $(BUILD_DIR)/6_place.odb -- $(OPENROAD) $(FLOW_DIR)/place.tcl
+	@cat $(BUILD_DIR)/reports/place_summary.txt
+
+CHECK_FLOORPLAN := $(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.odb
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) --placed $(firstword $(wildcard $(BUILD_DIR)/6_place.odb) $(BUILD_DIR)/5_gpl.odb)
+
+ci-flow: gpl
+	@$(STAGE) ci-checks --inputs $(FLOW_DIR)/ci_checks.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILE) $(BUILD_DIR)/5_gpl.odb \
+	  -- $(OPENROAD) $(FLOW_DIR)/ci_checks.tcl
+	$(CHECK_FLOORPLAN) --placed $(BUILD_DIR)/5_gpl.odb
+	$(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/5_gpl.odb
+	@cat $(BUILD_DIR)/logs/times.txt
+
+# each own check is shown failing on a bad copy of the database
+test-checks: gpl
+	@mkdir -p $(BUILD_DIR)/tests
+	$(OPENROAD_PYTHON) tests/cases/pin_wrong_edge.py $(BUILD_DIR)/5_gpl.odb $(BUILD_DIR)/tests/pin_wrong_edge.odb
+	@if $(CHECK_FLOORPLAN) --placed $(BUILD_DIR)/tests/pin_wrong_edge.odb; then \
+	  echo "test-checks: check_floorplan passed a pin on the wrong edge"; exit 1; \
+	else echo "test-checks: check_floorplan failed on the moved pin, as it must"; fi
+	$(OPENROAD_PYTHON) tests/cases/m7_dense_straps.py $(BUILD_DIR)/5_gpl.odb $(BUILD_DIR)/tests/m7_dense_straps.odb
+	@if $(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/tests/m7_dense_straps.odb; then \
+	  echo "test-checks: m7_share passed dense straps"; exit 1; \
+	else echo "test-checks: m7_share failed on the dense straps, as it must"; fi
+
+picture: place
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/picture.tcl
+
+times:
+	@cat $(BUILD_DIR)/logs/times.txt
+
+clean:
+	rm -rf $(BUILD_DIR)

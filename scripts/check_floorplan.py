@@ -1,0 +1,302 @@
+import argparse
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+SRAM = "fakeram_256x64"
+BANK_PATTERN = re.compile(r"u_dir.*g_bank\\?\[(\d+)\\?\].*u_ram$")
+SIDES = [
+    (re.compile(r"^(req|rsp)_"), "west", {"M4", "M6"}),
+    (re.compile(r"^(clk_core|rst_core_n)$"), "west", {"M4", "M6"}),
+    (re.compile(r"^axi_"), "east", {"M4", "M6"}),
+    (re.compile(r"^(split_|apb_|pclk$|presetn$)"), "north", {"M5"}),
+    (re.compile(r"^(scan_|test_mode$)"), "south", {"M5"}),
+]
+TOP_LAYER = "M7"
+CUT_LAYERS = ("M8", "M9", "V7", "V8")
+
+failures = []
+
+
+def check(condition, message):
+    print(("pass: " if condition else "FAIL: ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def load(path):
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    return tech, design, design.getBlock()
+
+
+def area_um2(block, master):
+    dbu = block.getDbUnitsPerMicron()
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+def utilisation(block):
+    core = block.getCoreArea()
+    used = sum(area_um2(block, inst.getMaster()) for inst in block.getInsts())
+    dbu = block.getDbUnitsPerMicron()
+    return 100.0 * used / (core.dx() * core.dy() / dbu / dbu)
+
+
+def edge_of(block, box):
+    die = block.getDieArea()
+    distances = {
+        "west": box.xMin() - die.xMin(),
+        "east": die.xMax() - box.xMax(),
+        "south": box.yMin() - die.yMin(),
+        "north": die.yMax() - box.yMax(),
+    }
+    return min(distances, key=distances.get)
+
+
+def strap_spans(block, layer_name):
+    spans = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == layer_name:
+                    spans.append(box)
+    return spans
+
+
+def check_outline(block):
+    die = block.getDieArea()
+    aspect = die.dy() / die.dx()
+    check(abs(aspect - float(os.environ["DIE_ASPECT"])) < 0.01 * float(os.environ["DIE_ASPECT"]),
+          f"die aspect {aspect:.3f} (height over width)")
+
+
+def check_macros(block):
+    core = block.getCoreArea()
+    dbu = block.getDbUnitsPerMicron()
+    grid = block.getDataBase().getTech().getManufacturingGrid()
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
+    banks = {}
+    log = [inst for inst in srams if "u_log" in inst.getName()]
+    for inst in srams:
+        match = BANK_PATTERN.search(inst.getName())
+        if match:
+            banks[int(match.group(1))] = inst
+    check(sorted(banks) == list(range(8)) and len(log) == 1 and len(srams) == 9,
+          f"nine SRAMs found by query: banks {sorted(banks)}, log {len(log)}")
+    if sorted(banks) != list(range(8)) or len(log) != 1:
+        return
+
+    for inst in srams:
+        box = inst.getBBox()
+        on_grid = all(value % grid == 0 for value in (box.xMin(), box.yMin()))
+        inside = core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() \
+            and box.yMax() <= core.yMax()
+        check(inst.isPlaced() and inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") and on_grid and inside,
+              f"{inst.getName()} fixed, on the {grid / dbu:.3f} um grid and inside the core")
+    for first in range(len(srams)):
+        for second in range(first + 1, len(srams)):
+            a, b = srams[first].getBBox(), srams[second].getBBox()
+            overlap = a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+            if overlap:
+                check(False, f"{srams[first].getName()} overlaps {srams[second].getName()}")
+
+    # M4 pins on M4 tracks
+    m4 = block.getDataBase().getTech().findLayer("M4")
+    tracks = set(block.findTrackGrid(m4).getGridY())
+    off_track = []
+    for inst in srams:
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() != "SIGNAL":
+                continue
+            box = iterm.getBBox()
+            if (box.yMin() + box.yMax()) // 2 not in tracks:
+                off_track.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not off_track, f"SRAM signal pins on M4 tracks ({len(off_track)} off track)")
+
+    west = [banks[b] for b in range(4)]
+    east = [banks[b] for b in range(4, 8)]
+    for name, column, orient in (("west", west, "MY"), ("east", east, "R0")):
+        xs = {inst.getBBox().xMin() for inst in column}
+        check(all(inst.getOrient() == orient for inst in column) and len(xs) == 1,
+              f"{name} column: banks {[BANK_PATTERN.search(i.getName()).group(1) for i in column]} in one column, {orient}")
+        lowest = min(inst.getBBox().yMin() for inst in column)
+        check(lowest - core.yMin() < m4.getPitch(), f"{name} column flush with the south core edge")
+    channel = east[0].getBBox().xMin() - west[0].getBBox().xMax()
+    check(west[0].getBBox().xMax() < east[0].getBBox().xMin(),
+          f"bank pins face one channel of {channel / dbu:.2f} um between the columns")
+    box = log[0].getBBox()
+    check(log[0].getOrient() == "R0" and core.xMax() - box.xMax() == 0 and box.yMin() - core.yMin() < m4.getPitch(),
+          "log SRAM flush with the east and south core edges, pins west")
+    return srams
+
+
+def check_keepouts(block, srams):
+    dbu = block.getDbUnitsPerMicron()
+    halo = int(round(float(os.environ["MACRO_HALO_UM"]) * dbu))
+    missing = [inst.getName() for inst in srams if inst.getHalo() is None or inst.getHalo().xMin() < halo]
+    check(not missing, f"every SRAM has a halo of {halo / dbu:.1f} um ({len(missing)} without)")
+
+    # channels below the limit carry a placement blockage
+    core = block.getCoreArea()
+    limit = int(round(float(os.environ["MIN_CHANNEL_UM"]) * dbu))
+    boxes = [inst.getBBox() for inst in srams]
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+    uncovered = 0
+    for a in boxes:
+        others = [(b.xMin(), b.xMax(), b.yMin(), b.yMax()) for b in boxes if b is not a]
+        others += [(core.xMax(), core.xMax(), core.yMin(), core.yMax()), (core.xMin(), core.xMin(), core.yMin(), core.yMax())]
+        for x0, x1, y0, y1 in others:
+            if min(a.yMax(), y1) <= max(a.yMin(), y0):
+                continue
+            gap = (a.xMax(), x0) if x0 >= a.xMax() else (x1, a.xMin())
+            if 0 < gap[1] - gap[0] < limit:
+                covered = any(b.xMin() <= gap[0] and b.xMax() >= gap[1] for b in blockages)
+                uncovered += 0 if covered else 1
+    check(uncovered == 0, f"channels under {limit / dbu:.0f} um carry placement blockages ({uncovered} open)")
+
+    intruders = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for blocked in blockages:
+            if box.xMin() < blocked.xMax() and blocked.xMin() < box.xMax() and box.yMin() < blocked.yMax() \
+                    and blocked.yMin() < box.yMax():
+                intruders.append(inst.getName())
+        for sram in boxes:
+            if box.xMin() < sram.xMax() + halo and sram.xMin() - halo < box.xMax() and \
+                    box.yMin() < sram.yMax() + halo and sram.yMin() - halo < box.yMax():
+                intruders.append(inst.getName())
+    check(not intruders, f"no cell or tap inside a blockage or SRAM halo ({len(intruders)} found)")
+
+
+def check_pins(block):
+    wrong = []
+    unplaced = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        rule = next((rule for rule in SIDES if rule[0].search(name)), None)
+        pins = list(bterm.getBPins())
+        if not pins or rule is None:
+            unplaced.append(name)
+            continue
+        for bpin in pins:
+            for box in bpin.getBoxes():
+                edge = edge_of(block, box)
+                layer = box.getTechLayer().getName()
+                if edge != rule[1] or layer not in rule[2]:
+                    wrong.append(f"{name} on {edge} {layer}")
+    check(not unplaced, f"every signal port has a pin and a side ({', '.join(unplaced[:5])})")
+    check(not wrong, f"pins on their interface's edge and layers ({', '.join(wrong[:5])})")
+
+    die = block.getDieArea()
+    middle = (die.yMin() + die.yMax()) // 2
+    for name in ("clk_core", "rst_core_n"):
+        bterm = block.findBTerm(name)
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()] if bterm else []
+        near = boxes and abs((boxes[0].yMin() + boxes[0].yMax()) // 2 - middle) < die.dy() // 50
+        check(bool(near), f"{name} at the middle of the west edge")
+
+    axi_low = min((box.yMin() for bterm in block.getBTerms() if bterm.getName().startswith("axi_")
+                   for bpin in bterm.getBPins() for box in bpin.getBoxes()), default=0)
+    log_top = max((inst.getBBox().yMax() for inst in block.getInsts() if "u_log" in inst.getName()
+                   and inst.getMaster().isBlock()), default=0)
+    check(axi_low > log_top, "AXI pins above the log SRAM")
+
+    straps = strap_spans(block, "M7") + strap_spans(block, "M5")
+    if straps:
+        under = []
+        for bterm in block.getBTerms():
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    if box.getTechLayer().getName() != "M5":
+                        continue
+                    if any(box.xMin() < strap.xMax() and strap.xMin() < box.xMax() for strap in straps):
+                        under.append(bterm.getName())
+        check(not under, f"north and south pins clear of the M5 and M7 straps ({', '.join(under[:5])})")
+    else:
+        print("note: no power grid in this database, pin clearance from straps not checked")
+
+
+def check_layers(block):
+    tech = block.getDataBase().getTech()
+    present = [name for name in CUT_LAYERS if tech.findLayer(name) is not None]
+    check(not present, f"technology without {' '.join(CUT_LAYERS)} ({' '.join(present)} present)")
+    flow_dir = os.environ.get("FLOW_DIR", "flow")
+    settings = open(os.path.join(flow_dir, "timing.tcl")).read()
+    tops = re.findall(r"-(?:signal|clock) M\d-(M\d)", settings)
+    check(tops and all(int(top[1:]) <= int(TOP_LAYER[1:]) for top in tops),
+          f"flow routes signals and clocks up to {', '.join(tops)} at most")
+    high = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
+            layer = shape.getTechLayer()
+            if layer is not None and layer.getRoutingLevel() > tech.findLayer(TOP_LAYER).getRoutingLevel():
+                high.append(net.getName())
+    check(not high, f"no signal wire above {TOP_LAYER}")
+
+
+def check_scan(block):
+    flops = [inst for inst in block.getInsts()
+             if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
+             and not inst.getMaster().getName().startswith("ICG")]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
+    check(not plain, f"every flip-flop is a scan flop ({len(flops)} flops, {len(plain)} plain)")
+    stitched = 0
+    for inst in flops:
+        si = inst.findITerm("SI")
+        qn = inst.findITerm("QN")
+        if si is not None and si.getNet() is not None and qn is not None and si.getNet() != qn.getNet():
+            stitched += 1
+    if stitched == 0:
+        print("note: scan chains are not stitched yet, so the chain count is not checked")
+        return
+    chains = 0
+    for index in range(16):
+        bterm = block.findBTerm(f"scan_in[{index}]")
+        net = bterm.getNet() if bterm else None
+        if net is not None and any(iterm.getMTerm().getName() == "SI" for iterm in net.getITerms()):
+            chains += 1
+    check(chains == 16, f"16 scan chains start at scan_in ({chains} found)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    args = parser.parse_args(sys.argv[1:])
+
+    # the Tech and Design objects own the database and must stay referenced
+    start_tech, start_design, start_block = load(args.floorplan)
+    start = utilisation(start_block)
+    target = float(os.environ["CORE_UTILISATION"])
+    check(abs(start - target) < 1.5, f"starting utilisation {start:.1f}% (target {target:.0f}%)")
+
+    tech, design, block = load(args.placed)
+    check_outline(block)
+    srams = check_macros(block)
+    if srams:
+        check_keepouts(block, srams)
+    check_pins(block)
+    check_layers(block)
+    check_scan(block)
+    print(f"note: utilisation now {utilisation(block):.1f}%")
+
+    if failures:
+        print(f"check_floorplan: {len(failures)} failed")
+        sys.exit(1)
+    print("check_floorplan: all passed")
+
+
+main()
