@@ -13,6 +13,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # reset pins
+# a zero input delay only gives the timer a start point, and the bound below replaces the clock
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 # rst_core_n and presetn are asynchronous and enter two-flop synchronisers, so they get a bound of one clk_core period in place of a clock
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
 # either value is taken by the first stage, so hold does not apply
