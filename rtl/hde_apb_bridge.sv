@@ -124,7 +124,7 @@ module hde_apb_bridge
   assign access_addr = {held_address, 2'b00};
   assign access_wdata = held_wdata;
 
-  // pready falls only in the access phase of a compliant requester
+  // pready is high only in an access phase
   assert property (@(posedge pclk) disable iff (!pclk_reset_n) !apb_pready || (apb_psel && apb_penable));
 
 endmodule
