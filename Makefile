@@ -98,6 +98,8 @@ test-checks: gpl
 picture: place
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/picture.tcl
 
+include flow/scan.mk
+
 times:
 	@cat $(BUILD_DIR)/logs/times.txt
 
