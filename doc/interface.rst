@@ -1,0 +1,402 @@
+hde interface
+=============
+
+hde is seen from outside as five interfaces: a lookup request port and its response port, a split command port with its acknowledge, an AXI4 write manager that drains the change log to DRAM, and an APB port on its own clock for configuration and status. Everything except the APB port is synchronous to ``clk_core``. This document gives what a testbench can observe at these ports. Timing, the directory format, the split rules and the register map are defined in the hde specification and are referred to by section.
+
+Ports
+-----
+
+Outputs are driven from registers. Reset values apply while the reset of the port's clock domain is asserted, as given under Resets below. A data output marked "held" has no reset value and is valid only with its valid signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Meaning
+     - Reset value
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - core clock, 1.25 ns
+     -
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+     -
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - APB clock, 10 ns, asynchronous to ``clk_core``
+     -
+   * - ``presetn``
+     - 1
+     - in
+     - async
+     - APB reset, active low
+     -
+   * - ``req_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - a lookup request is offered
+     -
+   * - ``req_ready``
+     - 1
+     - out
+     - ``clk_core``
+     - a request is taken at this edge if offered
+     - 0
+   * - ``req_key``
+     - 256
+     - in
+     - ``clk_core``
+     - key to hash
+     -
+   * - ``req_opcode``
+     - 3
+     - in
+     - ``clk_core``
+     - returned with the response, every code is a lookup
+     -
+   * - ``req_tag``
+     - 16
+     - in
+     - ``clk_core``
+     - returned with the response
+     -
+   * - ``rsp_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - a response is offered
+     - 0
+   * - ``rsp_ready``
+     - 1
+     - in
+     - ``clk_core``
+     - the response is taken at this edge if offered
+     -
+   * - ``rsp_tag``, ``rsp_opcode``
+     - 16, 3
+     - out
+     - ``clk_core``
+     - the request's tag and opcode
+     - held
+   * - ``rsp_status``
+     - 2
+     - out
+     - ``clk_core``
+     - 0 no error, 1 corrected, 2 uncorrectable
+     - held
+   * - ``rsp_ptr``
+     - 23
+     - out
+     - ``clk_core``
+     - bucket pointer of the entry
+     - held
+   * - ``rsp_depth``
+     - 5
+     - out
+     - ``clk_core``
+     - local depth of the entry
+     - held
+   * - ``rsp_hash``
+     - 64
+     - out
+     - ``clk_core``
+     - the key's 64-bit hash
+     - held
+   * - ``split_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - a split command is offered
+     -
+   * - ``split_ready``
+     - 1
+     - out
+     - ``clk_core``
+     - a command is taken at this edge if offered
+     - 0
+   * - ``split_prefix``
+     - 12
+     - in
+     - ``clk_core``
+     - prefix ``p``, low ``d`` bits used
+     -
+   * - ``split_depth``
+     - 5
+     - in
+     - ``clk_core``
+     - local depth ``d`` of the bucket to split
+     -
+   * - ``split_new_ptr``
+     - 23
+     - in
+     - ``clk_core``
+     - pointer of the new bucket
+     -
+   * - ``split_ack_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - the acknowledge is offered
+     - 0
+   * - ``split_ack_ready``
+     - 1
+     - in
+     - ``clk_core``
+     - the acknowledge is taken at this edge if offered
+     -
+   * - ``split_ack_status``
+     - 2
+     - out
+     - ``clk_core``
+     - done, stale, full or uncorrectable
+     - held
+   * - ``axi_awvalid``
+     - 1
+     - out
+     - ``clk_core``
+     - write address valid
+     - 0
+   * - ``axi_awready``
+     - 1
+     - in
+     - ``clk_core``
+     - write address ready
+     -
+   * - ``axi_awaddr``
+     - 40
+     - out
+     - ``clk_core``
+     - burst start address, 16-byte aligned
+     - held
+   * - ``axi_awlen``
+     - 8
+     - out
+     - ``clk_core``
+     - beats minus one, 0 to 3
+     - held
+   * - ``axi_awcache``, ``axi_awprot``
+     - 4, 3
+     - out
+     - ``clk_core``
+     - from ``AXI_ATTR`` when the burst was issued
+     - held
+   * - ``axi_wvalid``
+     - 1
+     - out
+     - ``clk_core``
+     - write data valid
+     - 0
+   * - ``axi_wready``
+     - 1
+     - in
+     - ``clk_core``
+     - write data ready
+     -
+   * - ``axi_wdata``
+     - 128
+     - out
+     - ``clk_core``
+     - one log record per beat
+     - held
+   * - ``axi_wlast``
+     - 1
+     - out
+     - ``clk_core``
+     - last beat of the burst
+     - held
+   * - ``axi_bvalid``
+     - 1
+     - in
+     - ``clk_core``
+     - write response valid
+     -
+   * - ``axi_bready``
+     - 1
+     - out
+     - ``clk_core``
+     - high whenever the core is out of reset
+     - 0
+   * - ``axi_bresp``
+     - 2
+     - in
+     - ``clk_core``
+     - write response
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - ``pclk``
+     - APB control
+     -
+   * - ``apb_paddr``
+     - 12
+     - in
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+     -
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - ``pclk``
+     - write data
+     -
+   * - ``apb_prdata``
+     - 32
+     - out
+     - ``pclk``
+     - read data
+     - held
+   * - ``apb_pready``
+     - 1
+     - out
+     - ``pclk``
+     - the access completes
+     - 0
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - ``pclk``
+     - error, valid with ``apb_pready``
+     - held
+   * - ``scan_en``, ``test_mode``
+     - 1 each
+     - in
+     - static
+     - scan shift enable, reset pins in place of the synchronized resets
+     -
+   * - ``scan_in``
+     - 16
+     - in
+     - ``pclk`` in shift
+     - scan chain inputs
+     -
+   * - ``scan_out``
+     - 16
+     - out
+     - ``pclk`` in shift
+     - scan chain outputs, 0 until the chains are stitched
+     - 0
+
+``scan_en`` and ``test_mode`` must be low in functional simulation.
+
+Lookups
+-------
+
+Every port pair is a valid and ready handshake, and a transfer happens at a rising edge at which both are high. The block keeps each of its valid outputs high, with the payload stable, until the transfer, and its ready outputs do not depend on the valid inputs of the same cycle. The testbench holds an offered request or command stable until it transfers. ``req_ready`` follows the rules of the specification's Pipeline and E3 slot sections: it is low in reset, until initialization has finished, in a reserved cycle and when no response credit is free.
+
+A lookup that is neither stalled nor diverted transfers its response 7 cycles after its acceptance if ``rsp_ready`` is high, and a lookup that is not diverted takes at most 8 cycles while ``rsp_ready`` stays high. A diverted lookup responds after its window has closed and its reissue has been granted, so its latency has no fixed bound. Responses leave in acceptance order except for lookups that were diverted, and the testbench must match a replayed lookup's response by tag (and by key where two outstanding requests share a tag).
+
+``rsp_status`` is 0 when the word read had no error, 1 when a single error in a data, check or parity bit was corrected, and 2 when the word was uncorrectable, in which case ``rsp_ptr`` and ``rsp_depth`` are the selected half as read. The directory word and the correction rules are given in the specification's Directory section. The expected pointer, depth and hash of every lookup can be computed with ``model/hde_model.py``.
+
+Split command and acknowledge
+-----------------------------
+
+A command is taken when ``split_valid`` and ``split_ready`` are high at one edge. Exactly one acknowledge follows each command, and ``split_ready`` stays low until that acknowledge has transferred. ``split_ack_status`` uses the codes of the specification's Acknowledge section. The new directory contents and the log records of a done command are given in the specification's Split and Log sections and are computed by the reference model.
+
+A command with ``d`` above ``G``, with ``d`` equal to 12, or whose entry ``p`` has another local depth, is acknowledged without any directory write or record. A command that finds an uncorrectable word in its check read or in a doubling read is acknowledged with the uncorrectable status, leaves ``G`` unchanged and writes no record.
+
+AXI4 write manager
+------------------
+
+Every burst is INCR with 16-byte beats and full strobes, and carries one record per beat in sequence order at the address given in the specification's Drain section. Burst lengths follow the four limits stated there, so a burst never crosses the end of the ring or a 4 KB boundary. The manager keeps ``axi_awvalid`` and ``axi_wvalid`` with their payload stable until they transfer, and has at most four bursts without a response. Responses are taken in order with ``axi_bready`` high, and the testbench may return them at any time after the last beat of their burst.
+
+Registers
+---------
+
+The register map, with offsets, reset values and fields, is the table in the specification's Registers section. Every access completes with ``apb_pready`` after the crossing's round trip, a few ``pclk`` cycles. The side effects of an access are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Write
+     - Read
+   * - ``CTRL``
+     - start is taken only while the core is neither initialized nor initializing; restart is taken only while the drain is stopped; enable takes effect for the next burst
+     - start and restart read 0
+   * - ``INIT_DEPTH``
+     - values 13 to 15 are stored as 12
+     - stored value
+   * - ``RING_SIZE``
+     - values below 2 are stored as 2 and above 20 as 20
+     - stored value
+   * - ``RING_CONSUMED``
+     - frees ring room from the next burst decision on
+     - stored value
+   * - ``ECC_COUNT``
+     - any write clears both counters
+     - no effect
+   * - ``INJECT_CTRL``
+     - 1 arms, 0 disarms
+     - 1 while armed
+   * - read-only registers
+     - ignored, no error
+     -
+   * - any unmapped offset
+     - no effect, ``apb_pslverr`` high
+     - 0, ``apb_pslverr`` high
+
+``INIT_DEPTH`` and ``INIT_BASE`` must not be written while the initialization runs, and ``RING_BASE_LO``, ``RING_BASE_HI`` and ``RING_SIZE`` must not be written while the drain is enabled or has bursts in flight. The specification does not define the outcome in these cases.
+
+Resets
+------
+
+The lengths and effects of both resets, and the APB behaviour around them, are given in the specification's Clocks and resets section. At the ports this means: while ``rst_core_n`` is asserted every ``clk_core`` valid and ready output is low, no transfer takes place on any ``clk_core`` port, and lookups, the split and AXI bursts in flight are dropped without a response. The NoC must be reset with ``rst_core_n``, so that no AXI response for a dropped burst arrives afterwards. ``presetn`` alone leaves every ``clk_core`` port untouched.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Lookup of an entry affected by a split, passing E3 before the first window opens
+     - pre-split entry; the lookup is marked if still in flight when the window opens, so its response transfers before ``split_ack_valid`` rises
+   * - Lookup of an entry in the open window
+     - diverted, reissued after the window closes and answered with the post-split entry; its order against the acknowledge and against younger lookups is free
+   * - Lookup of an entry whose window has closed, before the last window closes
+     - post-split entry, marked, response before ``split_ack_valid`` rises
+   * - Lookup of an entry in a later window
+     - pre-split entry, marked, response before ``split_ack_valid`` rises
+   * - Lookup passing E3 after the last window has closed, or accepted after the acknowledge
+     - post-split entry
+   * - Any lookup whose response transfers at or after the edge at which ``split_ack_valid`` is first high
+     - post-split entry, pointer and depth ``d + 1``
+   * - Lookups during a doubling
+     - unchanged pointer and depth; the doubling changes no lookup result
+   * - Two outstanding lookups with one tag
+     - both are answered; acceptance order unless one was replayed, then the order is free
+   * - Reissue against a new request
+     - the reissue takes a reserved E3 slot, ``req_ready`` is low in that cycle and the request waits; new requests keep at least three cycles in four
+   * - Split command against the end of initialization
+     - ``split_ready`` and ``req_ready`` rise together after the initialization record is written; a command offered earlier waits
+   * - Split command against its predecessor's acknowledge
+     - taken no earlier than the edge after the acknowledge transfer
+   * - Log with room for fewer than two records
+     - ``split_ready`` low until OKAY responses free space; lookups continue
+   * - Error response while bursts are in flight
+     - no new burst; the remaining beats and responses of issued bursts complete and free nothing; ``DRAIN_ERROR_SEQ`` holds the first record of the failed burst; the restart bit resumes from it once the drain is stopped
+   * - ``INJECT_CTRL`` written at the edge at which a directory write consumes the arm
+     - the APB write wins and the arm stays as written; the consumed write is injected only if the arm was set before that edge
+   * - ``ECC_COUNT`` written at the edge of a counted event
+     - the clear wins and the event is not counted
+   * - Start bit while initialization runs or after it
+     - ignored
+   * - Restart bit while the drain is not stopped
+     - ignored
+   * - APB access against ``rst_core_n``
+     - completes with ``apb_pslverr`` and no effect if it is in progress when the core enters reset, starts during it, or starts within four ``pclk`` cycles after ``rst_core_n`` rises; software repeats it
+   * - APB access against ``presetn``
+     - an access that starts during ``presetn`` or within two ``pclk`` cycles after it rises waits with ``apb_pready`` low and then completes normally
