@@ -146,6 +146,20 @@ A lookup without hazard and without a front stall therefore responds seven cycle
 
 R0 to R2 form the front, which can stall. R3 onward never stalls, so a read is always captured in the cycle after the SRAM access. The response register is the head of the response queue, and a corrected result goes straight into it when the queue is empty or its head is leaving. Responses leave in the order in which their reads pass E6, so lookups respond in acceptance order except those that were replayed, and the order between responses that share a tag is free when one of them was replayed.
 
+.. list-table:: Response status
+   :header-rows: 1
+
+   * - ``rsp_status``
+     - Meaning
+   * - 0
+     - the word had no error
+   * - 1
+     - a single-bit error was corrected
+   * - 2
+     - the word was uncorrectable, and ``rsp_ptr`` and ``rsp_depth`` are the selected half as read
+   * - 3
+     - not used
+
 Each lookup holds a response credit from acceptance until its response transfers. There are 16 credits, the depth of the response queue including its head. ``req_ready`` is a register: it is high in a cycle only if the core is initialized, the front is not stalled in that cycle, and a credit is free even if the request offered in the previous cycle was accepted.
 
 The E3 slot and front stalls
@@ -158,7 +172,7 @@ A reservation is granted only if none was granted in the three cycles before, so
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Each bank does one access a cycle, a read or a write. The operation in the E3 slot has priority for its bank. The split engine writes a bank in any cycle in which the E3 operation does not need that bank, which includes cycles in which the lookup at E3 is diverted to the replay queue, cycles with no valid lookup, and reserved cycles. After three cycles in a row in which its write was refused, the engine reserves the next cycle, in which the front stalls and no lookup reads, so the write is made then.
+Each bank does one access a cycle, a read or a write. The operation in the E3 slot has priority for its bank. The split engine writes a bank in any cycle in which the E3 operation does not need that bank, which includes cycles in which the lookup at E3 is diverted to the replay queue, cycles with no valid lookup, and reserved cycles. After three cycles in a row in which its write was refused, the engine requests a reservation, and keeps the request until it is granted. In the reserved cycle the front stalls and no lookup reads, so the write is made then.
 
 Split
 -----
@@ -197,9 +211,9 @@ Windows
 
 The affected words are written in increasing index order, ``w = p + k * 2^d`` for ``k`` from 0, in windows of ``2^m`` words, where ``m`` is the smaller of ``Gw - d`` and ``WINDOW_LOG2``. ``WINDOW_LOG2`` is the base-2 logarithm of the largest power of two not above half of ``REPLAY_DEPTH`` (3 for the depth of 16). Window ``j`` holds the words whose bits ``Gw-1`` to ``d+m`` equal ``j``.
 
-A window opens only when the replay queue is empty. It opens one cycle before its first write can be granted, stays open while its writes are made, and closes at the edge at which its last write is granted to its bank. A lookup that reaches E3 while a window is open, and whose word address (index bits 10:0) matches the window in its low ``d`` bits and in bits ``Gw-1`` to ``d+m``, is diverted. Only lookups from the front and reissues are compared. Engine reads never are.
+A window opens only when the replay queue is empty, which it is once its last entry has been granted a reissue slot. The window opens at the edge at which its first write is loaded into the engine's write register, so the lookup entering R3 at that edge has not been compared with it, and the first write can be granted in the first cycle of the window. The window stays open while its writes are made and closes at the edge at which its last write is granted to its bank. A lookup that reaches E3 while a window is open, and whose word address (index bits 10:0) matches the window in its low ``d`` bits and in bits ``Gw-1`` to ``d+m``, is diverted. Only lookups from the front and reissues are compared. Engine reads never are.
 
-A diverted lookup does not read. It enters the replay queue with its tag, opcode and hash, and gives back its response credit. When its window has closed, the queue reissues its entries in order through reserved E3 slots. Each reissue takes a credit, is compared again, reads the directory and responds like any lookup. A reissue waits while no credit is free.
+A diverted lookup does not read. It enters the replay queue with its tag, opcode and hash, and gives back its response credit. When its window has closed, the queue reissues its entries in order through reserved E3 slots. Each reissue takes a credit when it is granted its slot, and is granted only if a credit is free after any request accepted at the same edge. It is compared again, reads the directory and responds like any lookup. A reissue waits while no credit is free.
 
 Because a window opens with an empty queue, and every cycle in which a lookup is diverted is a cycle in which a write of the window is granted, or is the one cycle before the first write, a window diverts at most ``2^m + 1`` lookups. That is at most half the queue plus one, so the queue never overflows and the front never stalls for replay space, even when the host repeats one key. A diversion into a full queue is an error that the RTL checks with an assertion.
 
@@ -240,7 +254,7 @@ Acknowledge
 Initialization
 --------------
 
-After ``rst_core_n`` the directory holds no valid data, and ``req_ready`` and ``split_ready`` stay low. Software writes the initial global depth ``G0`` and the pointer base, then sets the start bit. The engine writes all 2,048 words, one a cycle, so that entry ``i`` holds pointer ``base + (i mod 2^G0)`` (modulo ``2^23``) with local depth ``G0``. It then sets ``G`` to ``G0``, writes the initialization record and raises ``req_ready`` and ``split_ready``. A start bit written while the sweep runs or after it is ignored.
+After ``rst_core_n`` the directory holds no valid data, and ``req_ready`` and ``split_ready`` stay low. Software writes the initial global depth ``G0`` and the pointer base, then sets the start bit. The engine writes all 2,048 words, one a cycle, so that entry ``i`` holds pointer ``base + (i mod 2^G0)`` (modulo ``2^23``) with local depth ``G0``. It then sets ``G`` to ``G0``, writes the initialization record and raises ``req_ready`` and ``split_ready``. The sweep uses the depth and base held when the start bit was written. A start bit written while the sweep runs or after it is ignored.
 
 Error injection
 ---------------
@@ -264,7 +278,7 @@ Every change to the directory is logged as a 128-bit record before the split is 
    * - 37:34
      - global depth after the change
    * - 49:38
-     - prefix (split), 0 otherwise
+     - prefix (split, the low ``d`` bits of ``split_prefix``), 0 otherwise
    * - 54:50
      - local depth before the change (split), ``G`` before the change (doubling), ``G0`` (initialization)
    * - 77:55
@@ -283,7 +297,7 @@ When draining is enabled, the AXI4 write manager copies records from the log to 
 
 Each burst is INCR with 16-byte beats. Its length is the smallest of: 4 beats; the records written to the log and not yet issued; the room left in the ring; and the records up to the next multiple of ``min(2^RING_SIZE, 256)`` records, which is both the end of the ring and the next 4 KB boundary. A burst is issued as soon as one record is available, and up to four bursts can wait for their responses. Each beat carries one record, with bits 127:0 on ``axi_wdata[127:0]``. The write strobes, size, burst type and ID are left off the port and take the AXI defaults (all bytes, the full bus width, INCR, ID 0). ``axi_awcache`` and ``axi_awprot`` come from the ``AXI_ATTR`` register. ``axi_bready`` is high whenever the core is out of reset.
 
-Responses are taken in order. An OKAY response frees the burst's records. Any other response (EXOKAY, SLVERR or DECERR) is an error. After the first error the manager issues no new burst, still sends every beat and takes every response of the bursts already issued, and then stops. ``DRAIN_ERROR_SEQ`` holds the sequence number of the first record of the failed burst, and later responses free nothing. Writing the restart bit in the stopped state clears the error and resumes from that record. A restart in any other state is ignored. Clearing the enable stops new bursts, and the bursts already issued complete normally.
+Responses are taken in order. An OKAY response frees the burst's records. Any other response (EXOKAY, SLVERR or DECERR) is an error. After the first error the manager issues no new burst, still sends every beat and takes every response of the bursts already issued, and then stops. ``DRAIN_ERROR_SEQ`` holds the sequence number of the first record of the failed burst, and later responses free nothing. Writing the restart bit in the stopped state clears the error and resumes from that record. A restart in any other state is ignored. Clearing the enable stops new bursts, and the bursts already issued complete normally. The ring registers are read continuously, so software must change ``RING_BASE`` and ``RING_SIZE`` only while the drain is disabled and no burst awaits its response.
 
 When the log is full, ``split_ready`` is low until responses free space. A full ring or a stopped drain therefore stops splits but not lookups.
 
