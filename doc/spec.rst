@@ -407,7 +407,7 @@ Scan and clock gating
 
 Scan uses 16 chains stitched by placement after synthesis. No chain mixes the two clock domains, so no lockup latch is needed. The scan ports stand in the RTL with ``scan_out`` tied low and are connected when the chains are stitched. ``scan_en`` drives the test enable of every clock gate and the scan enable of every scan flip-flop. ``test_mode`` selects the reset pins in place of the synchronized resets.
 
-Clock gates (ICGx1 behind a wrapper) gate the wide register groups: the front stages, the replay entries, the response queue entries, the AXI data beat and the configuration registers. A gate is open while its group loads and while the synchronized reset of its domain is asserted, so every gated register with a reset value is reset like any other.
+Clock gates (ICGx1 behind a wrapper) gate the wide register groups: the front stages, the replay entries, the response queue entries, the AXI address and data registers, the log's held record half and the configuration registers. A gate is open while its group loads and while the synchronized reset of its domain is asserted, so every gated register with a reset value is reset like any other.
 
 Verification figures
 --------------------
