@@ -43,10 +43,10 @@ reason = "each reset pin enters a two-flop reset synchroniser in each clock doma
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.request", "*.acknowledge"]
+from = ["u_apb.request_reg", "u_apb.acknowledge_reg"]
 reason = "the APB request and acknowledge toggles, each taken by a two-flop synchroniser in the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*.held_address*", "*.held_write", "*.held_wdata*", "*.held_rdata*", "*.held_error"]
+from = ["access_addr[*]_reg", "access_write_reg", "access_wdata[*]_reg", "u_apb.held_rdata[*]_reg", "u_apb.held_error_reg"]
 reason = "address, write data and direction are held on the pclk side, and read data and error on the clk_core side, before the toggle that announces them, and are taken only when the synchronised toggle says so"

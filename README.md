@@ -33,7 +33,7 @@ Figures that depend on the SRAM timing are estimates, because `fakeram_256x64` h
 
 ## Status
 
-The design is not signed off. The constraints of both modes pass the early sign-off checks (sdc, constrained and exceptions) on the netlist synthesised from the current RTL. The bench, the layout from the clock tree onwards, timing with parasitics, power and the decks are open. `signoff/hde_power.toml` has no power sources until it is generated from a built grid.
+The design is not signed off. The constraints of both modes pass the early sign-off checks (sdc, constrained and exceptions) on the netlist synthesised from the current RTL. The bench, the layout from the clock tree onwards, timing with parasitics, power and the decks are open.
 
 ## Constraints
 
