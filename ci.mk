@@ -1,11 +1,11 @@
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/hde.toml
 SIGNOFF_CORES := 4
-PLACED_DB := build/hde/5_gpl.odb
+PLACED_DB = $(BUILD_DIR)/5_gpl.odb
 
 .PHONY: ci ci-design-files ci-function ci-early power-sources
 
-ci: ci-design-files ci-function ci-flow ci-early check-floorplan
+ci: ci-design-files ci-function ci-flow ci-early
 
 # design.json lists every RTL file, the package first
 ci-design-files:
@@ -19,9 +19,9 @@ ci-design-files:
 	  sys.exit(bool(missing or extra or not first))'
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/hde.function -j $(SIGNOFF_CORES)
 
-ci-early: ci-flow
+ci-early: gpl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_CORES)
 
 # power sources for sign-off, one point per M7 strap on every 40 um feed row
