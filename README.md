@@ -20,8 +20,8 @@ The block is closed flat as one level, `hde`, on ASAP7 with the metal stack cut 
 | Split command ports | 550 ps | not yet measured |
 | AXI4 ports | 650 ps | not yet measured |
 | APB ports | 4.0 ns | not yet measured |
-| Lookup throughput | one a cycle, at least three in four cycles during a split | not yet measured |
-| Lookup latency, no hazard or bank conflict | at most 8 cycles | not yet measured |
+| Lookup throughput | one a cycle, at least three in four cycles during a split | 100%, and 87.5% during splits (RTL, workload run) |
+| Lookup latency, no hazard or bank conflict | at most 8 cycles | 8 cycles (RTL, workload run) |
 | Placed standard cells | about 50,000, with nine SRAM macros | not yet measured |
 | SLVT share of cells | at most 35% | not yet measured |
 | Outline | 1.6:1, 53% starting utilisation | not yet measured |
@@ -33,7 +33,7 @@ Figures that depend on the SRAM timing are estimates, because `fakeram_256x64` h
 
 ## Status
 
-The design is not signed off. The constraints of both modes pass the early sign-off checks (sdc, constrained and exceptions) on the netlist synthesised from the current RTL. The bench, the layout from the clock tree onwards, timing with parasitics, power and the decks are open.
+The design is not signed off. The bench passes its workload run on the RTL. The constraints of both modes pass the early sign-off checks (sdc, constrained and exceptions) on the synthesised netlist and on the globally placed database, and the crossings check passes on that database before the scan chains are stitched. The other bench runs, coverage and mutants, the layout from the clock tree onwards, timing with parasitics, power and the decks are open.
 
 ## Constraints
 
