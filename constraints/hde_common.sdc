@@ -24,15 +24,16 @@ set_false_path -hold -from [get_ports {rst_core_n presetn}]
 # apb crossing, pclk to clk_core
 # address, write data and direction are held before the request toggles, and clk_core reads them only after the toggle has passed its synchroniser, so one clk_core period bounds the whole transfer
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-# the held values are stable for at least two clk_core cycles around the read, so hold does not apply
+# the held values change only after the acknowledge has come back, so hold does not apply
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # apb crossing, clk_core to pclk
-# read data and error flag are held before the acknowledge toggles, and the synchronised reset crosses through a synchroniser, so the same bound applies
+# read data and error flag are held before the acknowledge toggles, and pclk reads them only after the toggle has passed its synchroniser, so the same bound applies
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-# as above, the receiving side samples only after its synchroniser
+# the held values change only after the next request has arrived, so hold does not apply
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
+# port budgets, max and min, on the inputs and outputs that the patterns match
 proc set_port_budget {arrival budget patterns} {
   set inputs [get_ports -quiet -filter "direction == input" $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
