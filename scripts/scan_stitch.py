@@ -11,7 +11,8 @@ CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(L|SL|R)$")
 BUFFER = re.compile(r"^BUFx\d+[a-z]*_ASAP7_75t_(L|SL|R)$")
 TIE = re.compile(r"^TIE(LO|HI)x\d_ASAP7_75t_(L|SL|R)$")
-SYNC_STAGE = re.compile(r"^(.*)stage([12])_reg$")
+INVERTER_OR_BUFFER = re.compile(r"^(INV|BUF)x\d+[a-z]*_ASAP7_75t_(L|SL|R)$")
+FIRST_STAGE = re.compile(r"(^|\.)stage1_reg$")
 PORT_BUFFER = "BUFx2_ASAP7_75t_L"
 
 
@@ -74,23 +75,35 @@ class Unit:
         self.point = point
 
 
+def second_stage(first):
+    # synthesis names the second stage after the synchroniser's output, so follow the wire
+    net = first.findITerm("QN").getNet()
+    if net is None:
+        return None
+    nets = [net]
+    for iterm in loads(net):
+        cell = iterm.getInst()
+        if INVERTER_OR_BUFFER.match(cell.getMaster().getName()) and cell.findITerm("Y").getNet():
+            nets.append(cell.findITerm("Y").getNet())
+    seconds = {iterm.getInst() for net in nets for iterm in loads(net)
+               if iterm.getMTerm().getName() == "D" and SCAN_FLOP.match(iterm.getInst().getMaster().getName())}
+    return seconds.pop() if len(seconds) == 1 else None
+
+
 def make_units(flops, points):
-    by_name = {plain(inst.getName()): inst for inst in flops}
-    first_stages = {}
-    for name in by_name:
-        match = SYNC_STAGE.match(name)
-        if match and match.group(2) == "1":
-            first_stages[match.group(1)] = name
+    members = set(inst.getName() for inst in flops)
     units = []
     grouped = set()
-    for name, inst in by_name.items():
-        match = SYNC_STAGE.match(name)
-        if match and match.group(2) == "2" and match.group(1) in first_stages:
-            first = first_stages[match.group(1)]
-            units.append(Unit([by_name[first], inst], points[inst.getName()]))
-            grouped.update((first, name))
-    for name, inst in by_name.items():
-        if name not in grouped:
+    for inst in flops:
+        if not FIRST_STAGE.search(plain(inst.getName())):
+            continue
+        second = second_stage(inst)
+        if second is None or second.getName() not in members or second.getName() in grouped:
+            continue
+        units.append(Unit([inst, second], points[second.getName()]))
+        grouped.update((inst.getName(), second.getName()))
+    for inst in flops:
+        if inst.getName() not in grouped:
             units.append(Unit([inst], points[inst.getName()]))
     return units
 
@@ -288,8 +301,10 @@ def main():
     # columns per domain, each ordered as a loop from the south edge
     strips = [row_height * rows for rows in (1, 2, 3, 4, 6, 8, 12, 16)]
     columns = []
+    paired = 0
     for domain in sorted(flops, key=lambda name: -len(flops[name])):
         units = make_units(flops[domain], points)
+        paired += sum(len(unit.flops) == 2 for unit in units)
         for group in split_balanced(units, shares[domain], lambda unit: (unit.point[0], unit.point[1])):
             columns.append((domain, group))
 
@@ -332,8 +347,7 @@ def main():
                     key=lambda units: distance(start, units[0].point) + path_length(units)
                     + distance(units[-1].point, end))
         members = [inst for unit in units for inst in unit.flops]
-        if SYNC_STAGE.match(plain(members[-1].getName())) and \
-                SYNC_STAGE.match(plain(members[-1].getName())).group(2) == "1":
+        if FIRST_STAGE.search(plain(members[-1].getName())):
             fail(f"chain on {port_in} would end on {members[-1].getName()}")
         net = scan_in_net(block, port_in)
         for inst in members:
@@ -373,8 +387,7 @@ def main():
     if covered != every:
         fail(f"{len(every - covered)} scan flops are on no chain")
     for chain in chains:
-        last = SYNC_STAGE.match(chain["flops"][-1])
-        if last and last.group(2) == "1":
+        if FIRST_STAGE.search(chain["flops"][-1]):
             fail(f"chain {chain['index']} ends on a synchroniser's first stage")
 
     design.writeDb(args.target)
@@ -394,6 +407,9 @@ def main():
         for chain in chains:
             handle.write(f"{chain['index']} {chain['length']} {chain['domain']} {chain['parity']} "
                          f"{chain['wire_um']} {chain['flops'][0]} {chain['flops'][-1]}\n")
+    first_stages = sum(1 for members in flops.values() for inst in members
+                       if FIRST_STAGE.search(plain(inst.getName())))
+    print(f"stitch: {paired} of {first_stages} synchroniser first stages shift straight into their second stage")
     for domain in sorted(flops):
         members = [chain for chain in chains if chain["domain"] == domain]
         print(f"stitch: {domain} {len(flops[domain])} flops in {len(members)} chains of "
