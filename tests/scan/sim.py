@@ -16,8 +16,10 @@ MODEL_FILES = [
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "empty.v",
 ]
-# flops get 10 ps to Q: with zero delay, a flop behind a clock gate or tree buffer sees its
-# neighbour's new value on the same edge and the chain loses a bit
+PHYSICAL_ONLY = ["DECAPx2b", "TAPCELL_WITH_FILLER"]
+
+# flops get 10 ps to Q, so that in a zero-delay run a flop behind more clock buffers than its
+# neighbour cannot take the neighbour's new value on the same edge
 SEQ_OUTPUT = re.compile(r"^(\s*)buf \((QN?), ", re.M)
 
 
@@ -34,6 +36,7 @@ def cell_models(flow_home, work):
             if "SEQ" in name:
                 text = SEQ_OUTPUT.sub(r"\1buf #0.01 (\2, ", text)
             parts.append(text)
+        parts.extend(f"module {name}_ASAP7_75t_{flavour};\nendmodule\n" for name in PHYSICAL_ONLY)
         with open(target, "w") as handle:
             handle.write("\n".join(parts))
         models.append(target)
