@@ -31,7 +31,7 @@ module hde_directory
   logic                              read_half;
   logic [BANKS-1:0]                  spare_bits_unused;
 
-  // bank arbitration: the E3 operation keeps its bank, the engine writes any other
+  // the E3 operation keeps its bank, and the engine write takes any other
   for (genvar b = 0; b < BANKS; b++) begin : g_arbitration
     assign bank_read[b] = read_valid && read_index[BANK_BITS-1:0] == BANK_BITS'(b);
     assign bank_write[b] = write_bank[b] && !bank_read[b];

@@ -224,7 +224,9 @@ module hde_split_engine
   );
 
   // write register, loaded while empty or as its word is granted
-  assign write_take = candidate_valid && (!write_pending || write_granted);
+  // nothing reads the directory before it is initialized, so every sweep write is granted
+  // at once and the sweep advances without waiting for the grant
+  assign write_take = candidate_valid && (state == SWEEP || !write_pending || write_granted);
   assign inject_apply = inject_armed && !inject_used;
 
   always_ff @(posedge clk) begin
@@ -471,7 +473,7 @@ module hde_split_engine
       sweep_address <= '0;
       sweep_low_ptr <= init_base;
       sweep_high_ptr <= (init_depth == GDEPTH_BITS'(MAX_DEPTH)) ? init_base + PTR_BITS'(WORDS) : init_base;
-    end else if (state == SWEEP && write_take) begin
+    end else if (state == SWEEP && sweep_loading) begin
       sweep_address <= sweep_address + 1'b1;
       sweep_low_ptr <= sweep_low_next;
       sweep_high_ptr <= init_full_depth ? sweep_high_ptr + 1'b1 : sweep_low_next;
@@ -549,6 +551,7 @@ module hde_split_engine
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(write_take && write_pending && !write_granted));
+  assert property (@(posedge clk) disable iff (!rst_n) !(state == SWEEP && write_pending && !write_granted));
   assert property (@(posedge clk) disable iff (!rst_n) !(window_open && !marking));
 
 endmodule
