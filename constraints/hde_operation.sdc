@@ -26,7 +26,3 @@ set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_in*]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_in*]
 set_output_delay {*}$apb -max 4000 -add_delay [get_ports scan_out*]
 set_output_delay {*}$apb -min 0 -add_delay [get_ports scan_out*]
-
-# test controls
-# scan_en and test_mode are left free here so that the flow repairs shift paths too, and their budget keeps their fanout trees within a clk_core cycle
-set_port_budget $core 500 {scan_en test_mode}
