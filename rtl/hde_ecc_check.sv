@@ -7,24 +7,21 @@ module hde_ecc_check
 
   localparam int HAMMING_BITS = CHECK_BITS - 1;
 
-  // data bits covered by each check bit
-  function automatic logic [HAMMING_BITS-1:0][DATA_BITS-1:0] check_masks();
-    logic [HAMMING_BITS-1:0][DATA_BITS-1:0] masks;
+  // data bits covered by check bit j
+  function automatic logic [DATA_BITS-1:0] check_mask(input int j);
+    logic [DATA_BITS-1:0] mask;
     int position;
-    masks = '0;
     for (int k = 0; k < DATA_BITS; k++) begin
       position = ecc_position(k);
-      for (int j = 0; j < HAMMING_BITS; j++) begin
-        masks[j][k] = position[j];
-      end
+      mask[k] = ((position >> j) & 1) != 0;
     end
-    return masks;
+    return mask;
   endfunction
 
-  localparam logic [HAMMING_BITS-1:0][DATA_BITS-1:0] CHECK_MASKS = check_masks();
-
   for (genvar j = 0; j < HAMMING_BITS; j++) begin : g_check
-    assign check[j] = ^(data & CHECK_MASKS[j]);
+    localparam logic [DATA_BITS-1:0] MASK = check_mask(j);
+
+    assign check[j] = ^(data & MASK);
   end
 
 endmodule
