@@ -1,0 +1,121 @@
+# clock tree
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+CTS_BALANCE_PS = 20
+CLOCK_INSERTION_LIMIT_PS = 350
+CLOCK_SKEW_LIMIT_PS = 80
+
+# repair
+SETUP_MARGIN_PS = 10
+HOLD_MARGIN_PS = 10
+
+# routing
+GRT_ADJUSTMENT = 0.25
+
+# finishing
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+# the kit ships no layout for the fakeram, which sign-off then reads as a black box
+GDS_BLACK_BOX = fakeram_256x64
+SLVT_SHARE_LIMIT_PCT = 35
+
+SIGNOFF_OUT ?= build/signoff/hde
+PYTHON_EXE ?= python3
+
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS GRT_ADJUSTMENT
+export FILL_CELLS RCX_RULES SLVT_SHARE_LIMIT_PCT
+
+CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS DONT_USE_CELLS
+GRT_ENV := GRT_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS DONT_USE_CELLS
+BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summary.tcl $(KIT_TCL) $(SDC_FILE) \
+  constraints/hde_common.sdc
+CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
+  $(OPENROAD) scripts/clock_report.tcl
+
+.PHONY: cts grt route final gds views clock-report test-clock-report gds-layers test-gds-layers slvt-share \
+  test-slvt-share final-m7-share backend-checks backend-tests signoff
+
+cts: stitch
+	@$(STAGE) cts --inputs $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_sinks.tcl $(BUILD_DIR)/7_scan.odb \
+	  --env $(CTS_ENV) --outputs $(BUILD_DIR)/8_cts.odb -- $(OPENROAD) $(FLOW_DIR)/cts.tcl
+	@cat $(BUILD_DIR)/reports/cts_summary.txt $(BUILD_DIR)/reports/cts_gated_branches.txt
+
+grt: cts
+	@$(STAGE) grt --inputs $(BACKEND_TCL) $(FLOW_DIR)/grt.tcl $(BUILD_DIR)/8_cts.odb --env $(GRT_ENV) \
+	  --outputs $(BUILD_DIR)/9_grt.odb $(BUILD_DIR)/reports/grt_congestion.rpt -- $(OPENROAD) $(FLOW_DIR)/grt.tcl
+	@cat $(BUILD_DIR)/reports/grt_summary.txt
+
+route: grt
+	@$(STAGE) route --inputs $(BACKEND_TCL) $(FLOW_DIR)/route.tcl $(BUILD_DIR)/9_grt.odb \
+	  --outputs $(BUILD_DIR)/10_route.odb -- $(OPENROAD) $(FLOW_DIR)/route.tcl
+
+final: route
+	@$(STAGE) final --inputs $(BACKEND_TCL) $(FLOW_DIR)/final.tcl $(BUILD_DIR)/10_route.odb --env FILL_CELLS RCX_RULES \
+	  --outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef \
+	  -- $(OPENROAD) $(FLOW_DIR)/final.tcl
+	@cat $(BUILD_DIR)/reports/final_summary.txt
+
+gds: final
+	@$(STAGE) gds --inputs scripts/stream_gds.py $(KIT_DIR)/asap7_m7.lyt $(BUILD_DIR)/final.def $(GDS_FILES) \
+	  --outputs $(BUILD_DIR)/final.gds -- $(PYTHON_EXE) scripts/stream_gds.py --tech $(KIT_DIR)/asap7_m7.lyt \
+	  --def $(BUILD_DIR)/final.def --top $(DESIGN) --gds $(GDS_FILES) --black-box '$(GDS_BLACK_BOX)' \
+	  --out $(BUILD_DIR)/final.gds
+
+views: gds
+	@$(STAGE) views --inputs $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(SDC_FILE) \
+	  $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds --env RCX_RULES \
+	  --outputs $(addprefix $(BUILD_DIR)/views/hde,.gds .lef .v .spef .sdc _slow.lib _typical.lib _fast.lib) \
+	  -- sh -c 'for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
+	  done && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hde.gds'
+
+# own checks
+clock-report: final
+	@CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_REPORT=$(BUILD_DIR)/reports/clock_report.txt \
+	  CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) $(CLOCK_REPORT) | grep -A6 "^clock clk_core"
+
+# must fail: a skew limit of 1 ps
+test-clock-report: cts
+	@! CLOCK_DB=$(BUILD_DIR)/8_cts.odb CLOCK_REPORT=build/f3/clock_report_1ps.txt CLOCK_SKEW_LIMIT_PS=1 \
+	  $(CLOCK_REPORT) | grep "clock_report: FAIL"
+	@echo "test-clock-report: failed as it must at 1 ps"
+
+gds-layers: gds
+	@$(PYTHON_EXE) scripts/check_gds_layers.py $(BUILD_DIR)/final.gds --report $(BUILD_DIR)/reports/gds_layers.txt
+
+# must fail: one M8 shape
+test-gds-layers:
+	@mkdir -p build/f3
+	@$(PYTHON_EXE) tests/cases/gds_on_m8.py build/f3/gds_on_m8.gds
+	@! $(PYTHON_EXE) scripts/check_gds_layers.py build/f3/gds_on_m8.gds | tail -1
+	@echo "test-gds-layers: failed as it must on an M8 shape"
+
+slvt-share: final
+	@$(OPENROAD_PYTHON) scripts/slvt_share.py $(BUILD_DIR)/final.odb
+
+# must fail: a limit of 1%
+test-slvt-share: final
+	@! SLVT_SHARE_LIMIT_PCT=1 $(OPENROAD_PYTHON) scripts/slvt_share.py $(BUILD_DIR)/final.odb
+	@echo "test-slvt-share: failed as it must at 1%"
+
+final-m7-share: final
+	@$(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/final.odb
+
+backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share
+
+backend-tests: test-clock-report test-gds-layers test-slvt-share test-checks
+
+# sign-off from a clean checkout: the chain to GDS and views, signoff's checks, then the project's own
+signoff: views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@start=$$(date +%s); signoff run signoff/hde.toml --out $(SIGNOFF_OUT) -j 4; status=$$?; \
+	  echo "signoff: exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/signoff_time.txt; \
+	  echo $$status > $(BUILD_DIR)/reports/signoff_status.txt
+	@$(MAKE) --no-print-directory -k backend-checks scan-sim reset-sim SIM_NETLIST=final; \
+	  echo $$? > $(BUILD_DIR)/reports/own_checks_status.txt
+	@echo "summary: signoff exit $$(cat $(BUILD_DIR)/reports/signoff_status.txt), own checks exit \
+	  $$(cat $(BUILD_DIR)/reports/own_checks_status.txt)"; cat $(BUILD_DIR)/reports/clock_report.txt \
+	  $(BUILD_DIR)/reports/gds_layers.txt $(BUILD_DIR)/reports/final_summary.txt 2>/dev/null | grep -v "shapes$$"
+	@test "$$(cat $(BUILD_DIR)/reports/signoff_status.txt)$$(cat $(BUILD_DIR)/reports/own_checks_status.txt)" = 00

@@ -1,0 +1,96 @@
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/7_scan.odb
+source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/clock_sinks.tcl
+source $::env(FLOW_DIR)/summary.tcl
+set reports $::env(BUILD_DIR)/reports
+set block [ord::get_db_block]
+
+# clock wires on M5, whose 19 ohm/um the tree will mostly use, in place of the platform's 51
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# sram clock pins
+# the tree builder puts macros on a tree of their own that arrives far from the registers, so the SRAMs
+# leave the clock net here and get a buffer on the register tree once it is built
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    lappend srams [list $inst [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
+  }
+}
+
+# tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# srams onto the register tree
+# each SRAM gets a root-sized buffer of its own, fed from the input of the nearest leaf buffer, because its
+# 25 fF clock pin would slow a shared leaf
+set index 0
+foreach sram $srams {
+  lassign $sram inst net_name
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # leaves of the register tree when the builder split one off from the clock gates' tree
+  set pattern [string map {[ \\[ ] \\]} $net_name]
+  set leaves {}
+  foreach suffix {_regs ""} {
+    foreach leaf [$block getInsts] {
+      if {[regexp "^clkbuf_leaf_\\d+_$pattern$suffix\$" [$leaf getName]]} {
+        lappend leaves $leaf
+      }
+    }
+    if {[llength $leaves]} {
+      break
+    }
+  }
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer of $net_name for [$inst getName]"
+  }
+  [$inst findITerm clk] connect [[$nearest findITerm A] getNet]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) \
+    -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == clk"] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+  puts "cts: [$inst getName] clock from [$nearest getName]'s input, [format %.1f [ord::dbu_to_microns $best]] um away"
+  incr index
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_gated_branches clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER)
+balance_early_sinks clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER)
+report_gated_branches clk_core $reports/cts_gated_branches.txt
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_summary cts_tree $reports/cts_tree_summary.txt
+
+# repair with both corners loaded
+repair_timing -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+write_db $::env(BUILD_DIR)/8_cts.odb
