@@ -37,8 +37,9 @@ def loads(net):
 
 def clock_root(inst):
     net = inst.findITerm("CLK").getNet()
-    path = []
-    while net is not None and len(path) < 64:
+    for _ in range(64):
+        if net is None:
+            return None
         for bterm in net.getBTerms():
             if bterm.getIoType() == "INPUT":
                 return bterm.getName()
@@ -46,7 +47,6 @@ def clock_root(inst):
         if source is None:
             return None
         cell = source.getInst()
-        path.append(cell.getName())
         inputs = [iterm for iterm in cell.getITerms() if iterm.isInputSignal() and iterm.getNet()]
         clock_pins = [iterm for iterm in inputs if iterm.getMTerm().getName() == "CLK"]
         if clock_pins:
@@ -311,13 +311,8 @@ def main():
     # ports: each column takes the pair that suits its place, columns of the largest domain in x order
     pairs = [(f"scan_in[{index}]", f"scan_out[{index}]") for index in range(CHAINS)]
     pair_points = {pair: (port_point(block, pair[0]), port_point(block, pair[1])) for pair in pairs}
-    ordered_columns = {}
-    for domain, group in columns:
-        options = []
-        for start_left in (True, False):
-            units = order_chain(group, start_left, strips)
-            options.append(units)
-        ordered_columns[id(group)] = options
+    ordered_columns = {id(group): [order_chain(group, start_left, strips) for start_left in (True, False)]
+                       for domain, group in columns}
 
     def cost(group, pair):
         start, end = pair_points[pair]
@@ -403,6 +398,9 @@ def main():
         handle.write(f"longest {max(lengths)}\n")
         handle.write(f"shortest {min(lengths)}\n")
         handle.write(f"wire_um {sum(chain['wire_um'] for chain in chains):.1f}\n")
+        for domain in sorted(flops):
+            handle.write(f"domain {domain} {len(flops[domain])} flops "
+                         f"{sum(chain['domain'] == domain for chain in chains)} chains\n")
         handle.write("\nchain length domain parity wire_um first last\n")
         for chain in chains:
             handle.write(f"{chain['index']} {chain['length']} {chain['domain']} {chain['parity']} "
