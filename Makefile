@@ -4,6 +4,8 @@ BUILD_DIR ?= build/$(DESIGN)
 KIT_DIR ?= build/kit
 FLOW_DIR := flow
 SDC_FILE ?= constraints/hde_flow.sdc
+FUNC_SDC_FILE ?= constraints/hde_func.sdc
+SDC_INPUTS := $(sort $(wildcard constraints/*.sdc))
 RTL_FILES ?= rtl/hde_pkg.sv $(filter-out rtl/hde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PYTHON ?= python3
 
@@ -14,7 +16,7 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads 4 -exit
 STAGE := $(PYTHON) scripts/stage.py --build $(BUILD_DIR)
 
-export DESIGN FLOW_HOME BUILD_DIR KIT_DIR KIT_TCL FLOW_DIR SDC_FILE RTL_FILES
+export DESIGN FLOW_HOME BUILD_DIR KIT_DIR KIT_TCL FLOW_DIR SDC_FILE FUNC_SDC_FILE RTL_FILES
 export CLOCK_PERIOD_PS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 export MIN_BUF_CELL_AND_PORTS DFF_LIB DONT_USE_CELLS
 export CORE_UTILISATION DIE_ASPECT CORE_MARGIN_UM WEST_BAND_UM CHANNEL_UM MACRO_HALO_UM MIN_CHANNEL_UM TAP_DISTANCE_UM
@@ -45,7 +47,7 @@ synth: kit
 
 floorplan: synth
 	@$(STAGE) floorplan --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/floorplan.tcl scripts/floorplan.py \
-	  scripts/pins.py $(KIT_TCL) $(SDC_FILE) $(BUILD_DIR)/1_synth.v --env $(FLOORPLAN_ENV) \
+	  scripts/pins.py $(KIT_TCL) $(SDC_INPUTS) $(BUILD_DIR)/1_synth.v --env $(FLOORPLAN_ENV) \
 	  --outputs $(BUILD_DIR)/2_floorplan.odb -- sh -c '$(OPENROAD) $(FLOW_DIR)/floorplan.tcl && \
 	  $(OPENROAD_PYTHON) scripts/floorplan.py $(BUILD_DIR)/2_1_init.odb $(BUILD_DIR)/2_floorplan.odb'
 
@@ -62,22 +64,26 @@ scan: pdn
 
 gpl: scan
 	@$(STAGE) gpl --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/global_place.tcl $(KIT_TCL) \
-	  $(SDC_FILE) $(BUILD_DIR)/4_scan.odb --env $(PLACE_ENV) \
+	  $(SDC_INPUTS) $(BUILD_DIR)/4_scan.odb --env $(PLACE_ENV) \
 	  --outputs $(BUILD_DIR)/5_gpl.odb -- $(OPENROAD) $(FLOW_DIR)/global_place.tcl
 
 place: gpl
 	@$(STAGE) place --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/place.tcl $(KIT_TCL) \
-	  $(SDC_FILE) $(BUILD_DIR)/5_gpl.odb \
+	  $(SDC_INPUTS) $(BUILD_DIR)/5_gpl.odb \
 	  --outputs $(BUILD_DIR)/6_place.odb -- $(OPENROAD) $(FLOW_DIR)/place.tcl
-	@cat $(BUILD_DIR)/reports/place_summary.txt
+	@$(STAGE) report-func --inputs $(FLOW_DIR)/report_func.tcl $(FLOW_DIR)/timing.tcl $(SDC_INPUTS) \
+	  $(BUILD_DIR)/6_place.odb --outputs $(BUILD_DIR)/reports/place_func_summary.txt \
+	  -- $(OPENROAD) $(FLOW_DIR)/report_func.tcl
+	@cat $(BUILD_DIR)/reports/place_summary.txt $(BUILD_DIR)/reports/place_func_summary.txt
 
 CHECK_FLOORPLAN := $(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.odb
 
-check-floorplan:
-	$(CHECK_FLOORPLAN) --placed $(firstword $(wildcard $(BUILD_DIR)/6_place.odb) $(BUILD_DIR)/5_gpl.odb)
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --placed $(BUILD_DIR)/6_place.odb --legal
 
 ci-flow: gpl
-	@$(STAGE) ci-checks --inputs $(FLOW_DIR)/ci_checks.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILE) $(BUILD_DIR)/5_gpl.odb \
+	@$(STAGE) ci-power --inputs $(FLOW_DIR)/ci_power.tcl $(BUILD_DIR)/4_scan.odb -- $(OPENROAD) $(FLOW_DIR)/ci_power.tcl
+	@$(STAGE) ci-checks --inputs $(FLOW_DIR)/ci_checks.tcl $(FLOW_DIR)/timing.tcl $(SDC_INPUTS) $(BUILD_DIR)/5_gpl.odb \
 	  -- $(OPENROAD) $(FLOW_DIR)/ci_checks.tcl
 	$(CHECK_FLOORPLAN) --placed $(BUILD_DIR)/5_gpl.odb
 	$(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/5_gpl.odb
@@ -94,6 +100,9 @@ test-checks: gpl
 	@if $(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/tests/m7_dense_straps.odb; then \
 	  echo "test-checks: m7_share passed dense straps"; exit 1; \
 	else echo "test-checks: m7_share failed on the dense straps, as it must"; fi
+
+PICTURE ?= runs/hde_layout.png
+export PICTURE
 
 picture: place
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/picture.tcl

@@ -10,9 +10,4 @@ if {[string trim $setup_log] ne ""} {
 }
 tee -variable unconstrained_log {report_checks -unconstrained -path_delay max -format end}
 puts $unconstrained_log
-
-# each supply net reaches every cell and macro
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-puts "ci: constraints, clocks and supplies clean"
+puts "ci: constraints and clocks clean"

@@ -7,4 +7,5 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+global_connect
 write_db $::env(BUILD_DIR)/5_gpl.odb

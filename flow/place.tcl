@@ -60,4 +60,8 @@ puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $summary [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 close $summary
 
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 write_db $::env(BUILD_DIR)/6_place.odb

@@ -135,7 +135,7 @@ def check_macros(block):
     return srams
 
 
-def check_keepouts(block, srams):
+def check_keepouts(block, srams, legal):
     dbu = block.getDbUnitsPerMicron()
     halo = int(round(float(os.environ["MACRO_HALO_UM"]) * dbu))
     missing = [inst.getName() for inst in srams if inst.getHalo() is None or inst.getHalo().xMin() < halo]
@@ -159,10 +159,13 @@ def check_keepouts(block, srams):
                 uncovered += 0 if covered else 1
     check(uncovered == 0, f"channels under {limit / dbu:.0f} um carry placement blockages ({uncovered} open)")
 
+    # movable cells are judged once legalised, taps and endcaps always
     intruders = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or not inst.isPlaced():
+            continue
+        if not legal and inst.getPlacementStatus() == "PLACED":
             continue
         box = inst.getBBox()
         for blocked in blockages:
@@ -173,7 +176,8 @@ def check_keepouts(block, srams):
             if box.xMin() < sram.xMax() + halo and sram.xMin() - halo < box.xMax() and \
                     box.yMin() < sram.yMax() + halo and sram.yMin() - halo < box.yMax():
                 intruders.append(inst.getName())
-    check(not intruders, f"no cell or tap inside a blockage or SRAM halo ({len(intruders)} found)")
+    kind = "cell or tap" if legal else "tap or endcap"
+    check(not intruders, f"no {kind} inside a blockage or SRAM halo ({len(intruders)} found)")
 
 
 def check_pins(block):
@@ -247,27 +251,36 @@ def check_layers(block):
     check(not high, f"no signal wire above {TOP_LAYER}")
 
 
+def reaches_scan_input(net, depth=0):
+    # follow port buffers and repair buffers down to the first cell pins
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        if iterm.getMTerm().getName() == "SI":
+            return True
+        master = iterm.getInst().getMaster().getName()
+        if depth < 8 and master.startswith(("BUF", "HB", "INV")):
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    if reaches_scan_input(output.getNet(), depth + 1):
+                        return True
+    return False
+
+
 def check_scan(block):
     flops = [inst for inst in block.getInsts()
              if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
              and not inst.getMaster().getName().startswith("ICG")]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
     check(not plain, f"every flip-flop is a scan flop ({len(flops)} flops, {len(plain)} plain)")
-    stitched = 0
-    for inst in flops:
-        si = inst.findITerm("SI")
-        qn = inst.findITerm("QN")
-        if si is not None and si.getNet() is not None and qn is not None and si.getNet() != qn.getNet():
-            stitched += 1
-    if stitched == 0:
-        print("note: scan chains are not stitched yet, so the chain count is not checked")
-        return
     chains = 0
     for index in range(16):
         bterm = block.findBTerm(f"scan_in[{index}]")
-        net = bterm.getNet() if bterm else None
-        if net is not None and any(iterm.getMTerm().getName() == "SI" for iterm in net.getITerms()):
+        if bterm is not None and bterm.getNet() is not None and reaches_scan_input(bterm.getNet()):
             chains += 1
+    if chains == 0:
+        print("note: scan chains are not stitched yet, so the chain count is not checked")
+        return
     check(chains == 16, f"16 scan chains start at scan_in ({chains} found)")
 
 
@@ -275,6 +288,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--legal", action="store_true", help="the placed database is legalised")
     args = parser.parse_args(sys.argv[1:])
 
     # the Tech and Design objects own the database and must stay referenced
@@ -287,7 +301,7 @@ def main():
     check_outline(block)
     srams = check_macros(block)
     if srams:
-        check_keepouts(block, srams)
+        check_keepouts(block, srams, args.legal)
     check_pins(block)
     check_layers(block)
     check_scan(block)

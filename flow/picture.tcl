@@ -1,0 +1,2 @@
+read_db $::env(BUILD_DIR)/6_place.odb
+save_image -resolution 0.1 $::env(PICTURE)
