@@ -24,6 +24,12 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def tcl(design, command):
+    # evalTclString drops a Tcl error without a word, so catch it and stop here
+    if design.evalTclString(f"catch {{{command}}} message") != "0":
+        fail(f"{command}: {design.evalTclString('set message')}")
+
+
 def driver(net):
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
@@ -366,10 +372,10 @@ def main():
     chains.sort(key=lambda chain: chain["index"])
 
     # placement of the port buffers
-    design.evalTclString("set_placement_padding -global -left 1 -right 1")
-    design.evalTclString("detailed_placement")
-    design.evalTclString("set_placement_padding -global -left 0 -right 0")
-    design.evalTclString("check_placement -verbose")
+    tcl(design, "set_placement_padding -global -left 1 -right 1")
+    tcl(design, "detailed_placement")
+    tcl(design, "set_placement_padding -global -left 0 -right 0")
+    tcl(design, "check_placement -verbose")
 
     # trace every chain back from the database
     covered = set()
@@ -386,7 +392,7 @@ def main():
             fail(f"chain {chain['index']} ends on a synchroniser's first stage")
 
     design.writeDb(args.target)
-    design.evalTclString(f"write_verilog {args.netlist}")
+    tcl(design, f"write_verilog {args.netlist}")
 
     with open(args.chains, "w") as handle:
         json.dump({"chains": chains}, handle, indent=1)
