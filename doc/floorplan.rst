@@ -1,0 +1,171 @@
+hde floorplan
+=============
+
+The block is a rectangle 1.6 times as tall as it is wide. Eight directory banks (``fakeram_256x64``, 16.72 by 42.0 um) stand in two columns of four, flush with the south core edge, and face one vertical channel that holds the bank registers, the 8:1 read mux and the read register. The request front, hazard unit, replay queue and response queue fill the west band between the west pins and the west column. The log SRAM stands flush with the east and south core edges, with the AXI4 logic above it and beside it. The band above the columns holds the APB crossing, the registers and the split engine where the columns leave room.
+
+.. figure:: ../runs/hde_layout.png
+   :width: 50%
+
+   Placed layout of run 1. The M7 straps are the wide vertical lines, the M6 straps the horizontal ones.
+
+The floorplan is built by ``flow/floorplan.tcl`` and ``scripts/floorplan.py`` from the synthesised netlist, the pins by ``scripts/pins.py`` and the grid by ``flow/pdn.tcl``. Every macro is found by query: a bank by its master and the bank number in its name under ``u_dir``, the log SRAM by ``u_log`` in its name. ``scripts/check_floorplan.py`` holds the database and the flow settings to the rules below.
+
+Outline
+-------
+
+The core area follows from the synthesised standard-cell area and the nine macros at a starting utilisation of 53%. The die is the core plus a margin of 2.16 um on every side for the pins, with its height 1.6 times its width. The core width is rounded down to whole sites (0.054 um) and the core height to whole rows (0.27 um).
+
+.. list-table:: Outline of run 1
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis
+     - 3,846.6 um2 (26,135 cells)
+   * - Macros
+     - 6,320.2 um2 (nine of 702.24 um2)
+   * - Core area at 53%
+     - (3,846.6 + 6,320.2) / 0.53 = 19,183 um2
+   * - Core
+     - 108.65 by 176.58 um
+   * - Die
+     - 112.97 by 180.90 um (aspect 1.601)
+
+The core is smaller than the early estimate of 117 by 187 um because synthesis gave 3,847 um2 of cells against the 5,200 um2 planned. The columns (4 x 42 = 168 um) then leave a band of 8.58 um above them.
+
+Macros
+------
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Position
+     - Pins face
+   * - Banks 0 to 3
+     - MY
+     - west column, x = 28.188 um, y = 2.16 + 42 k um
+     - east, into the channel
+   * - Banks 4 to 7
+     - R0
+     - east column, x = 62.910 um, y = 2.16 + 42 k um
+     - west, into the channel
+   * - Log SRAM
+     - R0
+     - x = core east edge minus 16.72 um, y = 2.16 um
+     - west, towards the log and AXI4 logic
+
+The macro pins are all on M4 on the left edge of the LEF, so the west column is mirrored. The macro origin is placed on a multiple of the M4 track pitch (0.048 um) so that every pin lies on an M4 track, and the column x positions are on the site grid. Banks in a column abut, so no channel forms between them. Every macro has a halo of 2 um, and the rows are cut by the same halo, so no cell or tap is placed there.
+
+A channel narrower than 14 um, between two macros or between a macro and the core edge, gets no tap cells and is covered by a placement blockage. In run 1 that is the band of 8.58 um above each column, which leaves the rest of the band above the columns free.
+
+Widths of the bands
+-------------------
+
+The widths are set in ``flow/config.mk`` (``WEST_BAND_UM``, ``CHANNEL_UM``). What remains east of the east column follows from the core width.
+
+Channel (18 um between the columns). Its logic is the bank address, control and write data registers, the 8:1 mux and the read register (746 registers under ``u_dir``, 272 um2 as scan flops), the mux (about 80 um2), and room for hold buffers on the SRAM inputs, which need about five buffers each (8 x 74 x 5 x 0.087 = 258 um2). That is about 610 um2, or 6 um of width over 168 um at a density of 0.6. The wiring needs more. About 400 wires run vertically past the middle of the channel (256 read bits from the banks above and below the mux, 64 write data bits and the address and control bits). M3, M5 and M7 give 64 vertical tracks per um, and with half of them usable beside the macro pin access and the straps this needs 12.5 um. A channel must also be at least 14 um wide to receive rows and taps. With the two halos of 2 um, a channel of 18 um has 14 um of rows.
+
+West band (26 um). The request front, hazard unit, replay queue and response queue hold 3,719 of the 6,141 registers (61%). Taking the same share of the cell area after the scan swap (3,847 + 6,141 x 0.073 = 4,295 um2) gives 2,620 um2, which needs 22.8 um over the core height at the placement density of 0.65. The halo of the west column adds 2 um.
+
+East of the east column (14.47 um in run 1). This is what is left of the core width: 108.65 - 26.03 - 2 x 16.72 - 18.00 - 16.72 um. It holds the log writer, the drain and part of the AXI4 manager beside the log SRAM, and it widens to 31 um above it. It is above the limit of 14 um, so it has rows and taps.
+
+.. list-table:: Placement density by region in run 1
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Cell area
+     - Density
+     - Registers
+   * - West band
+     - 26.03 um
+     - 2,150 um2
+     - 47%
+     - 3,024
+   * - Channel
+     - 18.00 um
+     - 1,213 um2
+     - 38%
+     - 1,846
+
+654 of the 746 cells under ``u_dir`` were placed in the channel.
+
+Pins
+----
+
+Pins are spread along each edge in interface order, each port at its share of the edge on the nearest free track of its layer. West and east pins alternate between M4 and M6. North and south pins use M5 and keep clear of the M5 and M7 straps by one track pitch, and west and east pins on M6 keep clear of the M6 straps.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Ports, in order
+     - Count
+   * - West, below the middle
+     - M4, M6
+     - ``rsp_*`` (south to north)
+     - 115
+   * - West, middle
+     - M4, M6
+     - ``rst_core_n``, ``clk_core``
+     - 2
+   * - West, above the middle
+     - M4, M6
+     - ``req_*``
+     - 277
+   * - East, above the log SRAM
+     - M4, M6
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - 192
+   * - North
+     - M5
+     - ``split_*``, ``pclk``, ``presetn``, ``apb_*`` (west to east)
+     - 129
+   * - South
+     - M5
+     - ``scan_en``, ``test_mode``, then ``scan_in[i]`` beside ``scan_out[i]``
+     - 34
+
+Power grid
+----------
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails on the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical VDD and VSS pairs, across the SRAMs
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal VDD and VSS pairs
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - vertical straps under the feed points, VDD at x = 20 + 40 k um, VSS at x = 40 + 40 k um
+     - 0.544 um
+     - 40 um for each net
+
+Power enters on M7 at feed points on a 40 um grid. ``scripts/feed_points.py`` writes one point on each M7 strap at every 40 um row (y = 20 + 40 k um) into ``build/hde/feed_points.txt`` (lines of layer, x and y in um, and net), and the sign-off configuration takes them as the power sources. The M7 straps take 50 of 1,698 M7 tracks in the core in run 1 (2.9%, limit 25%), as measured by ``scripts/m7_share.py``. A track counts as taken when a minimum-width wire on it would come closer to a strap than the spacing rule.
+
+The SRAM supply pins are M4 stripes across the macro, and the M5 straps cross the macros and connect to them. The M6 to M7 vias use a cut pitch of 0.08 um because the default arrays break the V6 spacing rule. M6 is the only horizontal layer above the macro obstruction (M1 to M4), so the response bits and the bank addresses cross the west column on M6. The M6 pairs every 10.8 um take about 12 of the 169 M6 tracks in each period, which leaves about 2,400 of the 2,625 M6 tracks over the 168 um column free for signals.
+
+Routing layers
+--------------
+
+The technology LEF used by the flow is written at build time by ``scripts/stack.py`` without M8, M9, the Pad layer and the vias above M7 (V7, V8, V9), together with run-time copies of the track definitions, the layer RC settings and the KLayout technology without those layers. Signals route on M2 to M7 and clocks on M4 to M7.
+
+Scan
+----
+
+Every flip-flop is mapped to ``DFFHQNx1`` to ``DFFHQNx3`` in synthesis and swapped for the ``SDFH`` cell of the same drive and threshold before placement by ``scripts/scan.py``. ``SDFH`` has only the inverted output, as ``DFFHQN`` has, so the function is unchanged with ``SE`` low. ``SE`` is connected to ``scan_en``, and ``SI`` to the flop's own output until the chains are stitched. The synchroniser flip-flops are scan flops too. Chains are stitched in a later stage, and ``check_floorplan.py`` counts them once they are.
