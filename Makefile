@@ -100,6 +100,10 @@ test-checks: gpl
 	@if $(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/tests/m7_dense_straps.odb; then \
 	  echo "test-checks: m7_share passed dense straps"; exit 1; \
 	else echo "test-checks: m7_share failed on the dense straps, as it must"; fi
+	@if SDC_FILE=tests/cases/missing_port.sdc $(OPENROAD) $(FLOW_DIR)/ci_checks.tcl > $(BUILD_DIR)/tests/missing_port.log 2>&1; then \
+	  echo "test-checks: the flow read a constraint on a missing port"; exit 1; \
+	else grep "names objects" $(BUILD_DIR)/tests/missing_port.log; \
+	  echo "test-checks: the flow stopped on the missing port, as it must"; fi
 
 PICTURE ?= runs/hde_layout.png
 export PICTURE
