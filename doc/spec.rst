@@ -213,7 +213,7 @@ The affected words are written in increasing index order, ``w = p + k * 2^d`` fo
 
 A window opens only when the replay queue is empty, which it is once its last entry has been granted a reissue slot. The window opens at the edge at which its first write is loaded into the engine's write register, so the lookup entering R3 at that edge has not been compared with it, and the first write can be granted in the first cycle of the window. The window stays open while its writes are made and closes at the edge at which its last write is granted to its bank. A lookup that reaches E3 while a window is open, and whose word address (index bits 10:0) matches the window in its low ``d`` bits and in bits ``Gw-1`` to ``d+m``, is diverted. Only lookups from the front and reissues are compared. Engine reads never are.
 
-A diverted lookup does not read. It enters the replay queue with its tag, opcode and hash, and gives back its response credit. When its window has closed, the queue reissues its entries in order through reserved E3 slots. Each reissue takes a credit when it is granted its slot, and is granted only if a credit is free after any request accepted at the same edge. It is compared again, reads the directory and responds like any lookup. A reissue waits while no credit is free.
+A diverted lookup does not read. It enters the replay queue with its tag, opcode and hash, and gives back its response credit. When its window has closed, the queue reissues its entries in order through reserved E3 slots. Each reissue takes a credit when it is granted its slot, and is granted only if a credit is free after any request accepted at the same edge. It is compared again, reads the directory and responds like any lookup. A reissue waits while no credit is free. While the queue holds entries and no window is open, ``req_ready`` keeps one credit back, so that new requests cannot take every freed credit and starve the reissues when responses are held back.
 
 Because a window opens with an empty queue, and every cycle in which a lookup is diverted is a cycle in which a write of the window is granted, or is the one cycle before the first write, a window diverts at most ``2^m + 1`` lookups. That is at most half the queue plus one, so the queue never overflows and the front never stalls for replay space, even when the host repeats one key. A diversion into a full queue is an error that the RTL checks with an assertion.
 
