@@ -118,3 +118,4 @@ times:
 
 clean:
 	rm -rf $(BUILD_DIR)
+include flow/backend.mk

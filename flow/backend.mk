@@ -2,19 +2,22 @@
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+PORT_BUFFER = BUFx2_ASAP7_75t_L
 CTS_BALANCE_PS = 20
 CLOCK_INSERTION_LIMIT_PS = 350
 CLOCK_SKEW_LIMIT_PS = 80
 
 # repair
 SETUP_MARGIN_PS = 10
-HOLD_MARGIN_PS = 10
+HOLD_MARGIN_PS = 5
+HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+HOLD_BUFFER_PCT = 40
 
 # routing
 GRT_ADJUSTMENT = 0.25
 
 # finishing
-FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -25,13 +28,15 @@ SLVT_SHARE_LIMIT_PCT = 35
 SIGNOFF_OUT ?= build/signoff/hde
 PYTHON_EXE ?= python3
 
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS GRT_ADJUSTMENT
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
+  HOLD_BUFFER_PCT GRT_ADJUSTMENT
 export FILL_CELLS RCX_RULES SLVT_SHARE_LIMIT_PCT
 
-CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS DONT_USE_CELLS
-GRT_ENV := GRT_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS DONT_USE_CELLS
-BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summary.tcl $(KIT_TCL) $(SDC_FILE) \
-  constraints/hde_common.sdc
+CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
+  HOLD_BUFFER_PCT DONT_USE_CELLS
+GRT_ENV := GRT_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT DONT_USE_CELLS
+BACKEND_SDC := $(sort $(wildcard constraints/*.sdc))
+BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summary.tcl $(KIT_TCL) $(BACKEND_SDC)
 CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
   $(OPENROAD) scripts/clock_report.tcl
 
@@ -65,11 +70,11 @@ gds: final
 	  --out $(BUILD_DIR)/final.gds
 
 views: gds
-	@$(STAGE) views --inputs $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(SDC_FILE) \
+	@$(STAGE) views --inputs $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(BACKEND_SDC) $(BUILD_DIR)/final.v \
 	  $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds --env RCX_RULES \
 	  --outputs $(addprefix $(BUILD_DIR)/views/hde,.gds .lef .v .spef .sdc _slow.lib _typical.lib _fast.lib) \
 	  -- sh -c 'for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
-	  done && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hde.gds'
+	  done && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hde.gds && cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/hde.v'
 
 # own checks
 clock-report: final

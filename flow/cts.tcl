@@ -10,6 +10,30 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# input buffers on ports that scan stitching joined straight to a flop, so that hold repair can work behind them
+set clock_ports [get_property [get_clocks *] sources]
+foreach port [get_ports -filter "direction == input"] {
+  if {[lsearch -exact $clock_ports $port] >= 0} {
+    continue
+  }
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name port_buffer_[llength [$block getInsts]] -net_name port_net_[llength [$block getNets]]
+    puts "cts: input buffer on [get_full_name $port]"
+  }
+}
+estimate_parasitics -placement
+
 # sram clock pins
 # the tree builder puts macros on a tree of their own that arrives far from the registers, so the SRAMs
 # leave the clock net here and get a buffer on the register tree once it is built
@@ -85,7 +109,12 @@ estimate_parasitics -placement
 write_summary cts_tree $reports/cts_tree_summary.txt
 
 # repair with both corners loaded
-repair_timing -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+# hold repair may use the kit's delay cells, which the flow bars elsewhere as weak drivers: scan shift paths
+# alone need a buffer or more at several thousand flops
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
+set_dont_use $::env(HOLD_CELLS)
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -6,6 +6,9 @@ source $::env(FLOW_DIR)/summary.tcl
 set reports $::env(BUILD_DIR)/reports
 set_propagated_clock [all_clocks]
 
+# netlist without fill
+write_verilog $::env(BUILD_DIR)/final.v
+
 # fill
 # plain fillers only: the decap cells carry M1 obstructions that can break spacing to wires routed before them
 filler_placement $::env(FILL_CELLS)
@@ -17,7 +20,6 @@ check_placement -verbose
 # database and DEF before extraction, which drops the router's patches
 write_db $::env(BUILD_DIR)/final.odb
 write_def $::env(BUILD_DIR)/final.def
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $::env(BUILD_DIR)/final.v
 
 # timing on extracted parasitics, read back for each corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)

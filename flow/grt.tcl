@@ -15,7 +15,12 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 estimate_parasitics -global_routing
 write_summary grt_routed $reports/grt_routed_summary.txt
 repair_design
-repair_timing -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+# hold repair may use the kit's delay cells, which the flow bars elsewhere as weak drivers: scan shift paths
+# alone need a buffer or more at several thousand flops
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
+set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement

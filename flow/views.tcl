@@ -42,7 +42,6 @@ file mkdir $views
 if {$corner eq "slow"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $views/hde.spef
-  write_verilog $views/hde.v
   write_abstract_lef -bloat_occupied_layers $views/hde.lef
   write_sdc -no_timestamp $views/hde.sdc
 }
