@@ -29,7 +29,7 @@ opt
 
 setundef -zero
 
-# LVT is listed ahead of SLVT, so ties in the mapper go to LVT
+# LVT ahead of SLVT, so that the mapper sees LVT first
 set constraints $::env(BUILD_DIR)/abc.constr
 set constraints_file [open $constraints w]
 puts $constraints_file "set_driving_cell $::env(ABC_DRIVER_CELL)"

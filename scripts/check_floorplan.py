@@ -239,16 +239,13 @@ def check_layers(block):
     tops = re.findall(r"-(?:signal|clock) M\d-(M\d)", settings)
     check(tops and all(int(top[1:]) <= int(TOP_LAYER[1:]) for top in tops),
           f"flow routes signals and clocks up to {', '.join(tops)} at most")
-    high = []
-    for net in block.getNets():
-        wire = net.getWire()
-        if wire is None:
-            continue
-        for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getRoutingLevel() > tech.findLayer(TOP_LAYER).getRoutingLevel():
-                high.append(net.getName())
-    check(not high, f"no signal wire above {TOP_LAYER}")
+    # wires cannot rise above the highest routing layer of the technology
+    top_level = tech.findLayer(TOP_LAYER).getRoutingLevel()
+    high = [bterm.getName() for bterm in block.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()
+            if box.getTechLayer().getRoutingLevel() > top_level]
+    highest = max(layer.getRoutingLevel() for layer in tech.getLayers() if layer.getType() == "ROUTING")
+    check(highest <= top_level, f"no routing layer above {TOP_LAYER} in the database")
+    check(not high, f"no pin above {TOP_LAYER} ({', '.join(high[:5])})")
 
 
 def reaches_scan_input(net, depth=0):
