@@ -1,7 +1,7 @@
 package hde_pkg;
 
   // sizing
-  localparam int REPLAY_DEPTH = 16;
+  localparam int REPLAY_DEPTH = 24;
   localparam int RSP_CREDITS = 16;
 
   // interface widths
