@@ -19,53 +19,72 @@ module hde_replay_queue
   output logic [HASH_BITS-1:0]   head_hash
 );
 
-  localparam int POINTER_BITS = $clog2(REPLAY_DEPTH);
-  localparam int COUNT_BITS = $clog2(REPLAY_DEPTH + 1);
+  // the oldest entry sits in the head register, so a reissue leaves from a flip-flop
+  localparam int STORE_DEPTH = REPLAY_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
   localparam int PAYLOAD_BITS = TAG_BITS + OPCODE_BITS + HASH_BITS;
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   stored_count;
+  logic                    stored;
+  logic                    store_push;
+  logic                    store_pop;
+  logic                    head_load;
+  logic                    head_clk;
   logic                    full;
-  logic [REPLAY_DEPTH-1:0][PAYLOAD_BITS-1:0] entries;
+  logic [STORE_DEPTH-1:0][PAYLOAD_BITS-1:0] entries;
   logic [PAYLOAD_BITS-1:0]   head;
 
   function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
-    return (pointer == POINTER_BITS'(REPLAY_DEPTH - 1)) ? '0 : pointer + 1'b1;
+    return (pointer == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  assign full = count == COUNT_BITS'(REPLAY_DEPTH);
-  assign pending = count != '0;
+  // entries wait behind the head only while the head is pending
+  assign stored = stored_count != '0;
+  assign full = stored_count == COUNT_BITS'(STORE_DEPTH);
+
+  // a push goes to the head when the queue is empty or its last entry leaves
+  assign head_load = pop || (push && !pending);
+  assign store_push = push && pending && (!pop || stored);
+  assign store_pop = pop && stored;
 
   // pointers and occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      stored_count <= '0;
+      pending <= 1'b0;
     end else begin
-      if (push) begin
+      if (store_push) begin
         write_pointer <= advance(write_pointer);
       end
-      if (pop) begin
+      if (store_pop) begin
         read_pointer <= advance(read_pointer);
       end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
+      if (store_push && !store_pop) begin
+        stored_count <= stored_count + 1'b1;
+      end else if (store_pop && !store_push) begin
+        stored_count <= stored_count - 1'b1;
+      end
+      if (push) begin
+        pending <= 1'b1;
+      end else if (pop && !stored) begin
+        pending <= 1'b0;
       end
     end
   end
 
   // entries
-  for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
     logic                    entry_clk;
     logic [PAYLOAD_BITS-1:0] payload;
 
     hde_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((push && write_pointer == POINTER_BITS'(i)) || !rst_n),
+      .enable      ((store_push && write_pointer == POINTER_BITS'(i)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -77,7 +96,22 @@ module hde_replay_queue
     assign entries[i] = payload;
   end
 
-  assign head = entries[read_pointer];
+  // head
+  hde_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (stored) begin
+      head <= entries[read_pointer];
+    end else begin
+      head <= {push_tag, push_opcode, push_hash};
+    end
+  end
+
   assign head_tag = head[PAYLOAD_BITS-1 -: TAG_BITS];
   assign head_opcode = head[HASH_BITS +: OPCODE_BITS];
   assign head_hash = head[HASH_BITS-1:0];
@@ -85,5 +119,6 @@ module hde_replay_queue
   // a window diverts at most half the queue plus one
   assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
   assert property (@(posedge clk) disable iff (!rst_n) !(pop && !pending));
+  assert property (@(posedge clk) disable iff (!rst_n) !stored || pending);
 
 endmodule
