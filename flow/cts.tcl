@@ -11,9 +11,14 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # input buffers on ports that scan stitching joined straight to a flop, so that hold repair can work behind them
-set clock_ports [get_property [get_clocks *] sources]
+set clock_ports {}
+foreach clock [get_clocks *] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach port [get_ports -filter "direction == input"] {
-  if {[lsearch -exact $clock_ports $port] >= 0} {
+  if {[get_full_name $port] in $clock_ports} {
     continue
   }
   set bterm [$block findBTerm [get_full_name $port]]

@@ -19,7 +19,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 # hold repair may use the kit's delay cells, which the flow bars elsewhere as weak drivers: scan shift paths
 # alone need a buffer or more at several thousand flops
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
 set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1

@@ -5,11 +5,14 @@ proc write_summary {stage file} {
   set slvt 0
   set cell_area 0.0
   set other_area 0.0
+  set fill_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+      set fill_area [expr {$fill_area + $area}]
+    } elseif {[$master isBlock] || [string match TAPCELL* $name]} {
       set other_area [expr {$other_area + $area}]
     } else {
       incr cells
