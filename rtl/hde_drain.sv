@@ -97,6 +97,8 @@ module hde_drain
 
   // response side
   logic                                 response;
+  logic [1:0]                           response_status;
+  logic                                 error_offered;
   logic                                 response_free;
   logic                                 response_fail;
   logic [BEAT_BITS-1:0]                 response_last_beat;
@@ -136,9 +138,11 @@ module hde_drain
   assign ring_offset = issue_seq[PAGE_RECORD_BITS-1:0] & ring_mask[PAGE_RECORD_BITS-1:0];
   assign ring_page = ring_base + (AXI_ADDR_BITS-PAGE_BITS)'(issue_seq[RING_SIZE_MAX-1:PAGE_RECORD_BITS] & ring_mask[RING_SIZE_MAX-1:PAGE_RECORD_BITS]);
 
-  // the next burst is computed every cycle, since issue waits for awvalid low; a failing
-  // response stops the issue in its own cycle, so no burst follows the error response
-  assign issue = drain_enable && !drain_error && !response_fail && !axi_awvalid && !ring_used_stale && outstanding != (BURST_BITS+1)'(MAX_OUTSTANDING) && beats_ge[1];
+  // the next burst is computed every cycle, since issue waits for awvalid low. An error
+  // response stops the issue while it is on the port and again when it is registered, so no
+  // burst follows it; this port term into awvalid is the only unregistered use of the B channel
+  assign error_offered = axi_bvalid && axi_bresp != 2'b00;
+  assign issue = drain_enable && !drain_error && !error_offered && !response_fail && !axi_awvalid && !ring_used_stale && outstanding != (BURST_BITS+1)'(MAX_OUTSTANDING) && beats_ge[1];
   assign restart_take = drain_restart && drain_stopped;
 
   // address channel
@@ -256,15 +260,19 @@ module hde_drain
 
   assign axi_wdata = {wdata_high, wdata_low};
 
-  // responses in order; only OKAY frees, and only before the first error
-  assign response = axi_bvalid && axi_bready;
+  // responses in order, acted on a cycle after the port; only OKAY frees, and only before the first error
   assign response_last_beat = burst_last_beats[response_ptr];
-  assign response_free = response && !drain_error && axi_bresp == 2'b00;
-  assign response_fail = response && !drain_error && axi_bresp != 2'b00;
+  assign response_free = response && !drain_error && response_status == 2'b00;
+  assign response_fail = response && !drain_error && response_status != 2'b00;
+
+  always_ff @(posedge clk) begin
+    response_status <= axi_bresp;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
+      response <= 1'b0;
       response_ptr <= '0;
       log_free_count <= '0;
       drain_seq <= '0;
@@ -273,6 +281,7 @@ module hde_drain
       drain_stopped <= 1'b0;
     end else begin
       axi_bready <= 1'b1;
+      response <= axi_bvalid && axi_bready;
       response_ptr <= response_ptr + BURST_BITS'(response);
       log_free_count <= response_free ? 3'(response_last_beat) + 1'b1 : 3'd0;
       if (response_free) begin
