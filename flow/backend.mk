@@ -14,6 +14,7 @@ HOLD_MARGIN_PS = 5
 GRT_HOLD_MARGIN_PS = 15
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 HOLD_BUFFER_PCT = 40
+PORT_HOLD_CELL = HB4xp67_ASAP7_75t_L
 
 # routing
 GRT_ADJUSTMENT = 0.25
@@ -31,12 +32,12 @@ SIGNOFF_OUT ?= build/signoff/hde
 PYTHON_EXE ?= python3
 
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
-  HOLD_BUFFER_PCT GRT_HOLD_MARGIN_PS GRT_ADJUSTMENT
+  HOLD_BUFFER_PCT PORT_HOLD_CELL GRT_HOLD_MARGIN_PS GRT_ADJUSTMENT
 export FILL_CELLS RCX_RULES SLVT_SHARE_LIMIT_PCT
 
 CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
-  HOLD_BUFFER_PCT DONT_USE_CELLS
-GRT_ENV := GRT_ADJUSTMENT SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT DONT_USE_CELLS
+  HOLD_BUFFER_PCT PORT_HOLD_CELL DONT_USE_CELLS
+GRT_ENV := GRT_ADJUSTMENT SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT PORT_HOLD_CELL DONT_USE_CELLS
 BACKEND_SDC := $(sort $(wildcard constraints/*.sdc))
 BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summary.tcl $(KIT_TCL) $(BACKEND_SDC)
 CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
@@ -46,13 +47,13 @@ CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTI
   test-slvt-share final-m7-share backend-checks backend-tests signoff
 
 cts: stitch
-	@$(STAGE) cts --inputs $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_sinks.tcl $(BUILD_DIR)/7_scan.odb \
+	@$(STAGE) cts --inputs $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/hold.tcl $(BUILD_DIR)/7_scan.odb \
 	  --env $(CTS_ENV) --outputs $(BUILD_DIR)/8_cts.odb -- $(OPENROAD) $(FLOW_DIR)/cts.tcl
 	@cat $(BUILD_DIR)/reports/cts_summary.txt $(BUILD_DIR)/reports/cts_gated_branches.txt
 
 grt: cts
-	@$(STAGE) grt --inputs $(BACKEND_TCL) $(FLOW_DIR)/grt.tcl $(BUILD_DIR)/8_cts.odb --env $(GRT_ENV) \
-	  --outputs $(BUILD_DIR)/9_grt.odb $(BUILD_DIR)/reports/grt_congestion.rpt -- $(OPENROAD) $(FLOW_DIR)/grt.tcl
+	@$(STAGE) grt --inputs $(BACKEND_TCL) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/hold.tcl $(BUILD_DIR)/8_cts.odb --env $(GRT_ENV) \
+	  --outputs $(BUILD_DIR)/9_grt.odb -- $(OPENROAD) $(FLOW_DIR)/grt.tcl
 	@cat $(BUILD_DIR)/reports/grt_summary.txt
 
 route: grt

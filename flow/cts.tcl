@@ -3,6 +3,7 @@ read_db $::env(BUILD_DIR)/7_scan.odb
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/clock_sinks.tcl
 source $::env(FLOW_DIR)/summary.tcl
+source $::env(FLOW_DIR)/hold.tcl
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 
@@ -119,6 +120,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 # alone need a buffer or more at several thousand flops
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
+mend_port_hold $::env(PORT_HOLD_CELL) $::env(HOLD_MARGIN_PS) -placement
 set_dont_use $::env(HOLD_CELLS)
 set_placement_padding -global -left 1 -right 1
 detailed_placement

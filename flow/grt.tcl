@@ -3,6 +3,7 @@ read_db $::env(BUILD_DIR)/8_cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/summary.tcl
+source $::env(FLOW_DIR)/hold.tcl
 set reports $::env(BUILD_DIR)/reports
 set_propagated_clock [all_clocks]
 
@@ -14,14 +15,15 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 write_summary grt_routed $reports/grt_routed_summary.txt
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 # hold repair may use the kit's delay cells, which the flow bars elsewhere as weak drivers: scan shift paths
 # alone need a buffer or more at several thousand flops
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
+mend_port_hold $::env(PORT_HOLD_CELL) $::env(GRT_HOLD_MARGIN_PS) -global_routing
 set_dont_use $::env(HOLD_CELLS)
-global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
