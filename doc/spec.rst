@@ -209,7 +209,7 @@ Let ``Gw`` be the smaller of ``G`` (after any doubling) and 11. The split change
 Windows
 ~~~~~~~
 
-The affected words are written in increasing index order, ``w = p + k * 2^d`` for ``k`` from 0, in windows of ``2^m`` words, where ``m`` is the smaller of ``Gw - d`` and ``WINDOW_LOG2``. ``WINDOW_LOG2`` is the base-2 logarithm of the largest power of two not above half of ``REPLAY_DEPTH`` (3 for the depth of 16). Window ``j`` holds the words whose bits ``Gw-1`` to ``d+m`` equal ``j``.
+The affected words are written in increasing index order, ``w = p + k * 2^d`` for ``k`` from 0, in windows of ``2^m`` words, where ``m`` is the smaller of ``Gw - d`` and ``WINDOW_LOG2``. ``WINDOW_LOG2`` is the base-2 logarithm of the largest power of two not above half of ``REPLAY_DEPTH`` (3 for the depth of 24). Window ``j`` holds the words whose bits ``Gw-1`` to ``d+m`` equal ``j``.
 
 A window opens only when the replay queue is empty, which it is once its last entry has been granted a reissue slot. The window opens at the edge at which its first write is loaded into the engine's write register, so the lookup entering R3 at that edge has not been compared with it, and the first write can be granted in the first cycle of the window. The window stays open while its writes are made and closes at the edge at which its last write is granted to its bank. A lookup that reaches E3 while a window is open, and whose word address (index bits 10:0) matches the window in its low ``d`` bits and in bits ``Gw-1`` to ``d+m``, is diverted. Only lookups from the front and reissues are compared. Engine reads never are.
 

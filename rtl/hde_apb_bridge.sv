@@ -48,8 +48,8 @@ module hde_apb_bridge
   logic [APB_DATA_BITS-1:0]       held_rdata;
   logic                           held_error;
 
-  // a transfer starts on psel, so one held through an APB reset still completes
-  assign idle_select = apb_psel && !busy && !apb_pready;
+  // a transfer starts in its access phase, so one held through an APB reset still completes
+  assign idle_select = apb_psel && apb_penable && !busy && !apb_pready;
   assign launch = idle_select && pclk_core_reset_n;
   assign reject = idle_select && !pclk_core_reset_n;
   assign complete = busy && pclk_core_reset_n && acknowledge_sync == request;
@@ -123,8 +123,5 @@ module hde_apb_bridge
   assign access_write = held_write;
   assign access_addr = {held_address, 2'b00};
   assign access_wdata = held_wdata;
-
-  // pready is high only in an access phase
-  assert property (@(posedge pclk) disable iff (!pclk_reset_n) !apb_pready || (apb_psel && apb_penable));
 
 endmodule

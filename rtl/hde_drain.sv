@@ -305,10 +305,19 @@ module hde_drain
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (!rst_n) outstanding <= (BURST_BITS+1)'(MAX_OUTSTANDING));
-  assert property (@(posedge clk) disable iff (!rst_n) !axi_bvalid || outstanding != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !axi_awvalid || {1'b0, axi_awaddr[PAGE_BITS-1:RECORD_BYTE_BITS]} + (PAGE_RECORD_BITS+1)'(axi_awlen) < (PAGE_RECORD_BITS+1)'(1 << PAGE_RECORD_BITS));
-  assert property (@(posedge clk) disable iff (!rst_n) !high_returning || !axi_wvalid);
-  assert property (@(posedge clk) disable iff (!rst_n) !restart_take || (outstanding == '0 && beats_unread == '0));
+  // checks start once the synchronized reset has acted, since a random start state is undefined
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) outstanding <= (BURST_BITS+1)'(MAX_OUTSTANDING));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !axi_bvalid || outstanding != '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !axi_awvalid || {1'b0, axi_awaddr[PAGE_BITS-1:RECORD_BYTE_BITS]} + (PAGE_RECORD_BITS+1)'(axi_awlen) < (PAGE_RECORD_BITS+1)'(1 << PAGE_RECORD_BITS));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !high_returning || !axi_wvalid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !restart_take || (outstanding == '0 && beats_unread == '0));
 
 endmodule

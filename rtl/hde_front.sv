@@ -108,6 +108,15 @@ module hde_front
   end
 
   // req_ready is computed with the reservation, so nothing is accepted into a held front
-  assert property (@(posedge clk) disable iff (!rst_n) !(hold && accept));
+  // checks start once the synchronized reset has acted, since a random start state is undefined
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(hold && accept));
 
 endmodule

@@ -165,6 +165,15 @@ module hde_hazard
   assign marks_remain = r3_mark || r4_mark || r5_mark;
 
   // a window diverts only lookups, never an engine read
-  assert property (@(posedge clk) disable iff (!rst_n) !(r3_diverted && r3_engine));
+  // checks start once the synchronized reset has acted, since a random start state is undefined
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(r3_diverted && r3_engine));
 
 endmodule

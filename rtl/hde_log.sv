@@ -109,7 +109,16 @@ module hde_log
   );
 
   // the split engine keeps room for its records
-  assert property (@(posedge clk) disable iff (!rst_n) !accept || log_count < 8'(LOG_RECORDS));
-  assert property (@(posedge clk) disable iff (!rst_n) 8'(free_count) <= log_count);
+  // checks start once the synchronized reset has acted, since a random start state is undefined
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !accept || log_count < 8'(LOG_RECORDS));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 8'(free_count) <= log_count);
 
 endmodule

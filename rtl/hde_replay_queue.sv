@@ -117,8 +117,17 @@ module hde_replay_queue
   assign head_hash = head[HASH_BITS-1:0];
 
   // a window diverts at most half the queue plus one
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !pending));
-  assert property (@(posedge clk) disable iff (!rst_n) !stored || pending);
+  // checks start once the synchronized reset has acted, since a random start state is undefined
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && full));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !pending));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !stored || pending);
 
 endmodule

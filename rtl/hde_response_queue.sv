@@ -182,6 +182,15 @@ module hde_response_queue
   end
 
   // credits keep the queue from overflowing, because R5 cannot wait
-  assert property (@(posedge clk) disable iff (!rst_n) !(buffer_push && entry_valid[write_pointer]));
+  // checks start once the synchronized reset has acted, since a random start state is undefined
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(buffer_push && entry_valid[write_pointer]));
 
 endmodule

@@ -48,6 +48,7 @@ module hde_slot_control
   logic [1:0]             refusals;
   logic                   steal_request;
   logic                   reissue_request;
+  logic                   reissue_waiting;
   logic                   reserved_1;
   logic                   reserved_2;
   logic                   reserve_allowed;
@@ -57,8 +58,10 @@ module hde_slot_control
   assign accept = req_valid && req_ready;
 
   // requests for the next cycle
+  // one credit is kept back while reissues wait, or a full request port takes every freed credit and the queue never drains
+  assign reissue_waiting = replay_pending && !window_open;
   assign steal_request = write_pending && refusals == 2'(STEAL_REFUSALS);
-  assign reissue_request = replay_pending && !window_open && credits_used + CREDIT_BITS'(req_ready) < CREDIT_BITS'(RSP_CREDITS);
+  assign reissue_request = reissue_waiting && credits_used + CREDIT_BITS'(req_ready) < CREDIT_BITS'(RSP_CREDITS);
 
   // one reservation in any four cycles, write before read before reissue
   assign reserve_allowed = !reserved && !reserved_1 && !reserved_2;
@@ -96,7 +99,7 @@ module hde_slot_control
       slot_reissue <= reissue_grant;
       slot_read <= read_grant;
       credits_used <= credits_used + CREDIT_BITS'(accept) + CREDIT_BITS'(reissue_grant) - CREDIT_BITS'(response_taken) - CREDIT_BITS'(divert_valid);
-      req_ready <= initialized && !reserve_next && credits_assumed < CREDIT_BITS'(RSP_CREDITS);
+      req_ready <= initialized && !reserve_next && credits_assumed < CREDIT_BITS'(RSP_CREDITS) - CREDIT_BITS'(reissue_waiting);
     end
   end
 
@@ -111,7 +114,16 @@ module hde_slot_control
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(reserved && (reserved_1 || reserved_2)));
-  assert property (@(posedge clk) disable iff (!rst_n) credits_used <= CREDIT_BITS'(RSP_CREDITS));
+  // checks start once the synchronized reset has acted, since a random start state is undefined
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(reserved && (reserved_1 || reserved_2)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits_used <= CREDIT_BITS'(RSP_CREDITS));
 
 endmodule

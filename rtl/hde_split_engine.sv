@@ -550,8 +550,17 @@ module hde_split_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_take && write_pending && !write_granted));
-  assert property (@(posedge clk) disable iff (!rst_n) !(state == SWEEP && write_pending && !write_granted));
-  assert property (@(posedge clk) disable iff (!rst_n) !(window_open && !marking));
+  // checks start once the synchronized reset has acted, since a random start state is undefined
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_take && write_pending && !write_granted));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(state == SWEEP && write_pending && !write_granted));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(window_open && !marking));
 
 endmodule
