@@ -116,14 +116,18 @@ def main():
     west_x = snap_up(core.xMin() + int(setting("WEST_BAND_UM") * dbu), core.xMin(), site_width)
     east_x = snap_up(west_x + width + int(setting("CHANNEL_UM") * dbu), core.xMin(), site_width)
     log_x = core.xMax() - width
-    if east_x + width > log_x or base_y + 4 * height > core.yMax():
+
+    # stacked banks keep a row apart, because a bank's lowest M4 pin lies 48 nm from its edge and abutment puts it against the obstruction below
+    row_height = block.getRows()[0].getSite().getHeight()
+    bank_pitch = snap_up(height + row_height, 0, track_step)
+    if east_x + width > log_x or base_y + 3 * bank_pitch + height > core.yMax():
         sys.exit("floorplan: bank columns do not fit the core")
 
     # banks 0-3 west (mirrored, pins east), 4-7 east, both stacks flush with the south core edge
     for bank, inst in banks.items():
         column, level = divmod(bank, 4)
         x = west_x if column == 0 else east_x
-        place(inst, x, base_y + level * height, "MY" if column == 0 else "R0")
+        place(inst, x, base_y + level * bank_pitch, "MY" if column == 0 else "R0")
     place(log, log_x, base_y, "R0")
 
     halo = int(setting("MACRO_HALO_UM") * dbu)
