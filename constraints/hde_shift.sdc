@@ -23,9 +23,10 @@ set apb [at_mean_arrival pclk]
 set_port_budget $apb 4000 {apb_*}
 
 # scan ports
-# a chain belongs to one clock domain, so each scan port is timed against both clocks
-set_port_budget $core 4000 {scan_in* scan_out*}
-set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_in*]
-set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$apb -max 4000 -add_delay [get_ports scan_out*]
-set_output_delay {*}$apb -min 0 -add_delay [get_ports scan_out*]
+# stitching puts the pclk flops on the last chain, so that pair is timed on pclk and the other fifteen on clk_core
+set core_scan {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_port_budget $core 4000 $core_scan
+set_port_budget $apb 4000 {scan_in[15] scan_out[15]}

@@ -314,24 +314,20 @@ def main():
         for group in split_balanced(units, shares[domain], lambda unit: (unit.point[0], unit.point[1])):
             columns.append((domain, group))
 
-    # ports: each column takes the pair that suits its place, columns of the largest domain in x order
+    # ports: columns of the largest domain take the free pairs in x order
     pairs = [(f"scan_in[{index}]", f"scan_out[{index}]") for index in range(CHAINS)]
     pair_points = {pair: (port_point(block, pair[0]), port_point(block, pair[1])) for pair in pairs}
     ordered_columns = {id(group): [order_chain(group, start_left, strips) for start_left in (True, False)]
                        for domain, group in columns}
 
-    def cost(group, pair):
-        start, end = pair_points[pair]
-        return min(distance(start, units[0].point) + path_length(units) + distance(units[-1].point, end)
-                   for units in ordered_columns[id(group)])
-
+    # the smaller domains take the last pairs, so the constraints can name each pair's clock
     assignment = {}
     free = list(pairs)
-    for domain, group in sorted(columns, key=lambda item: len(item[1])):
-        if domain == max(flops, key=lambda name: len(flops[name])):
+    main_domain = max(flops, key=lambda name: len(flops[name]))
+    for domain, group in sorted(columns, key=lambda item: (item[0], len(item[1]))):
+        if domain == main_domain:
             continue
-        pair = min(free, key=lambda candidate: cost(group, candidate))
-        free.remove(pair)
+        pair = free.pop()
         assignment[id(group)] = pair
     main_columns = [group for domain, group in columns if id(group) not in assignment]
     main_columns.sort(key=lambda group: sum(unit.point[0] for unit in group) / len(group))
