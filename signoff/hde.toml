@@ -1,10 +1,14 @@
 include = ["signoff/hde.limits.toml", "signoff/hde_power.toml"]
 design = "design.json"
 
+# the build folder, so that a second build can be judged with -D build=FOLDER
+[vars]
+build = "build/hde"
+
 [files]
-synth = "build/hde/synth.v"
-odb = "build/hde/final.odb"
-gds = "build/hde/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -33,7 +37,7 @@ reason = "scan flops are swapped in and the chains stitched in the layout databa
 # power sources come from the M7 feed points of the built grid
 [[rebuilt]]
 committed = "signoff/hde_power.toml"
-built = "build/hde/hde_power.toml"
+built = "$build/hde_power.toml"
 
 [[crossing]]
 scheme = "reset"
