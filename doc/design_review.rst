@@ -20,104 +20,104 @@ Findings
      - A split at low local depth (G 12, d 2) rewrites 512 words in two banks. If every matching lookup waits in the replay queue for the whole split, the queue fills after about a hundred lookups and the front stalls until the end, so lookups keep about 39 % of the cycles.
      - serious
      - The split writes in windows of at most ``2^WINDOW_LOG2`` words, each opened with an empty replay queue. Only lookups in the open window are diverted, and matching lookups in later windows are marked and read the old entry.
-     - low_depth_splits (``split_lookup_rate_pct``); pipeline property on lost cycles; reference model schedule, 99.3 % to 99.7 % at G 11 and 12, d 0 to 3, random keys
-     - open (bench)
+     - lowdepth (``split_lookup_rate_pct``); pipeline property on lost cycles; reference model schedule, 99.3 % to 99.7 % at G 11 and 12, d 0 to 3, random keys
+     - model passes, bench passes
    * - 2
      - During a doubling the engine reads one bank while a lookup reads another, and both results need the one 8:1 mux and read register in the same cycle.
      - serious
      - Every engine read takes the E3 slot and uses the lookup read path and decoder.
-     - low_depth_splits with doublings under full traffic, checked against the reference model; protocol model (doubling under lookups)
-     - open (bench)
+     - lowdepth with doublings under full traffic, checked against the reference model; protocol model (doubling under lookups)
+     - model passes, bench passes
    * - 3
      - A matching lookup reaches E3 with the replay queue full while the registered ``req_ready`` has already taken the next request, so a request is lost.
      - serious
      - No stall for replay space exists. A window diverts at most ``2^m + 1`` lookups, which is at most half the queue plus one, and an RTL assertion checks that no diversion meets a full queue. This replaces the plan's rule of three free entries (case 14).
-     - pipeline property "diversion into a full replay queue"; popular_key
-     - model passes, bench open
+     - pipeline property "diversion into a full replay queue"; popular
+     - model passes, bench passes
    * - 4
      - Sixteen reissues ahead of a lookup without hazard delay its response to 23 cycles.
      - serious
      - Reissues, engine reads and engine writes share one reservation rule that stalls the front at most one cycle in four, so a lookup loses at most one cycle.
-     - pipeline properties on latency and lost cycles; ``lookup_latency_cycles`` in workload and split_offsets
-     - model passes, bench open
+     - pipeline properties on latency and lost cycles; ``lookup_latency_cycles`` in workload and opening
+     - model passes, bench passes
    * - 5
      - At G 11 and d 4, eight lookups parked in the replay queue hold credits of a nine-entry response queue and the acceptance rate falls to 66 %.
      - serious
      - A diverted lookup returns its credit, and its reissue takes one again.
-     - pipeline invariant on credit conservation; backpressure; low_depth_splits
-     - model passes, bench open
+     - pipeline invariant on credit conservation; backpressure; lowdepth
+     - model passes, bench passes
    * - 6
      - The initialization sweep starts at reset release with the reset values of depth and pointer base, and the drain writes the first record to ring base 0.
      - serious
      - The sweep starts on the start bit and the drain on its enable bit. Both lookup and split ports stay not ready until the sweep has ended.
      - workload (configuration, start and sweep check); reset_core
-     - open
+     - bench passes
    * - 7
      - After an odd number of APB accesses a core reset alone clears the core's flags, the held request flag replays the last access on fresh registers, and a reset of the APB side alone makes a phantom access.
      - serious
      - Both ends of the crossing are reset by either reset, each synchronized into its own clock, and an access during either reset completes with an error.
      - reset_core, reset_apb, reset_both (resets in each cycle of a transfer between clocks); apb
-     - open
+     - bench passes
    * - 8
      - An error response arrives while a later burst has sent two of four beats. The drain stops with the write channel stalled, the log fills and splits stop for good.
      - serious
      - Every issued burst finishes its beats and responses, only OKAY frees log space, the first failed record is reported, and a restart bit resumes. The NoC port is reset with ``rst_core_n``.
-     - log_drain (error responses and back-pressure on every channel); reset_core
-     - open
+     - drain (error responses and back-pressure on every channel); reset_core
+     - bench passes
    * - 9
      - A double-bit error in the checked entry or a doubling source spreads a corrupt pointer with fresh check bits, or makes the split stale for ever.
      - serious
      - An uncorrectable word on any engine read ends the command before its first write with the uncorrectable status. Errors are planted through the injection registers.
      - ecc; protocol model (uncorrectable check and doubling reads)
-     - open (bench)
+     - model passes, bench passes
    * - 10
      - A configuration register whose clock gate opens only on an APB write keeps a random value after reset.
      - serious
      - The synchronized reset forces every clock gate open.
      - four-state reset simulation; gate-level reset runs from random start states
-     - open
+     - four-state simulation passes on the synthesized netlist; gate-level runs open
    * - 11
      - Some 50 to 70 gated groups on a hand-built clock trunk can exceed the 80 ps skew limit.
      - serious
      - The clock tree tool builds the tree from the west-edge root, and a gated branch that breaks skew is balanced with buffers after the tree.
      - skew and insertion-delay measurement at every clock tree run
-     - open
+     - passes at the first tree (run 3: 327 ps, 51 ps); final figure open
    * - 12
      - A window opens at an edge at which a lookup compared just before enters R3. It is neither diverted nor marked, reads the old entry and completes after the acknowledge under response back-pressure.
      - minor
      - The window opens one cycle before its first write can be granted, and the first marking covers the lookup entering R3 at the opening edge.
-     - pipeline property "a lookup completes after the acknowledge with the pre-split pointer"; split_offsets
-     - model passes, bench open
+     - pipeline property "a lookup completes after the acknowledge with the pre-split pointer"; opening
+     - model passes, bench passes
    * - 13
      - The response bits and bank addresses cross the west bank column on M6 alone, which also carries power straps.
      - minor
      - The grid leaves M6 tracks over the west column.
      - global route congestion of the first placed run
-     - open
+     - passes (run 3: no overflow, 18 % usage)
    * - 14
      - Three free replay entries do not cover the lookups already in R0 to R2: with a host repeating one key, or a window opening with the queue nearly full, the queue overflows.
      - serious
      - A window opens only with an empty queue and holds at most ``2^WINDOW_LOG2`` words, so it diverts at most ``2^m + 1`` lookups. ``req_ready`` has no replay term, and an RTL assertion checks that no diversion meets a full queue.
-     - pipeline property "diversion into a full replay queue"; popular_key
-     - model passes, bench open
+     - pipeline property "diversion into a full replay queue"; popular
+     - model passes, bench passes
    * - 15
      - Lookups past E3 that belong to a later window are not marked. At G 12, d 4, p 0, with windows of 64 words told apart by index bit 10, a lookup of index 1040 waiting in the response queue with ``rsp_ready`` low returns the old pointer after the acknowledge.
      - serious
      - A lookup is marked when the low ``d`` bits of its hash equal ``p``, at the first opening and at E3 until the last window closes, whatever its window.
-     - pipeline property "a lookup completes after the acknowledge with the pre-split pointer"; split_offsets; backpressure
-     - model passes, bench open
+     - pipeline property "a lookup completes after the acknowledge with the pre-split pointer"; opening; backpressure
+     - model passes, bench passes
    * - 16
      - One popular key cuts the lookup rate during a split to about 22 % (G 12, d 5, one window of 64 words).
      - serious
      - Windows are capped and open only with an empty queue. Diverted lookups leave their bank free, so the window's writes are made before the queue fills. The reference model's schedule gives 76.6 % over the 282 cycles of the split (key in the fifth of eight windows, replay queue peak 9).
-     - popular_key (``split_lookup_rate_pct``); reference model schedule
-     - open (bench)
+     - popular (``split_lookup_rate_pct``); reference model schedule
+     - bench passes (86 % in popular)
    * - 17
      - The response register loaded at E7 can first transfer at E8, so a lookup takes 8 cycles without a stall and 9 with the permitted one.
      - serious
      - The SEC-DED correction loads the response register at E6.
-     - pipeline property "lookup latency above 8 cycles"; ``lookup_latency_cycles`` in workload and split_offsets
-     - model passes, bench open
+     - pipeline property "lookup latency above 8 cycles"; ``lookup_latency_cycles`` in workload and opening
+     - model passes, bench passes
 
 Model checking
 --------------
@@ -155,29 +155,29 @@ Each rule of the specification that the models rely on was broken in a copy of t
      - Bench scenario
    * - no marking at the first opening
      - pre-split pointer after the acknowledge
-     - split_offsets: lookup of an affected entry accepted one cycle before the command, ``rsp_ready`` low until after the acknowledge rises
+     - opening: lookup of an affected entry accepted one cycle before the command, ``rsp_ready`` low until after the acknowledge rises
    * - no marking at E3
      - pre-split pointer after the acknowledge
-     - split_offsets: G 12, d 4, p 0, lookups of index 1040 at the opening edge, held in the response queue
+     - opening: G 12, d 4, p 0, lookups of index 1040 at the opening edge, held in the response queue
    * - window opened with a non-empty queue
      - diversion into a full replay queue
-     - popular_key: keys of two windows back to back
+     - popular: keys of two windows back to back
    * - replay queue one entry smaller
      - diversion into a full replay queue
-     - popular_key: diversions at the opening edge and at every write grant, queue peak ``2^m + 1``
+     - popular: diversions at the opening edge and at every write grant, queue peak ``2^m + 1``
    * - response register at E7
      - latency above 8
-     - workload and split_offsets: lookup with a split command two cycles behind it
+     - workload and opening: lookup with a split command two cycles behind it
    * - ``G`` raised before the last copy is written
      - lookup reads a word that holds no entry
-     - low_depth_splits: doubling from G 10 under full traffic
+     - lowdepth: doubling from G 10 under full traffic
    * - acknowledge without waiting for marks
      - marks outside a split
      - backpressure: affected lookup held by ``rsp_ready`` low across the acknowledge
    * - split write sent with the window opening
      - unexpected message
-     - split_offsets: window opening at every offset of a lookup
+     - opening: window opening at every offset of a lookup
 
-The models decide points that the specification leaves open, and the RTL must match them. The lookup that enters R3 at the opening edge is compared against the window, and the first write can be granted one edge later. A reissue is granted only when a credit is free after the request accepted at the same edge, and takes the credit at the grant. An engine write that waits for a reservation keeps its request, and is still granted in any earlier cycle in which its bank is free. A window can open in the cycle in which the last reissue passes E3, and that reissue is compared against the new window. The protocol model raises ``G`` after the doubling record is written.
+The models decide points that the specification leaves open, and the RTL must match them. The pipeline model opens a window one edge earlier than the specification, so the lookup that enters R3 at the opening edge is compared against the window and the first write waits one edge more. In the specification and the RTL that lookup is marked instead, and the first write can be granted in the first cycle of the window. Both orders keep the data property, and the model's order reaches the larger bound of ``2^m + 1`` diversions. A reissue is granted only when a credit is free after the request accepted at the same edge, and takes the credit at the grant. An engine write that waits for a reservation keeps its request, and is still granted in any earlier cycle in which its bank is free. A window can open in the cycle in which the last reissue passes E3, and that reissue is compared against the new window. The protocol model raises ``G`` after the doubling record is written.
 
 The models leave out the hash (a lookup names its word), word halves and ``G`` 12, windows of more than one word, more than two windows, ECC correction (an engine read is either good or uncorrectable, once per run), the log room and the drain, APB, initialization and both resets. The pipeline model also leaves out doubling and the order of responses, which its first-in first-out stages keep by construction. It runs with 4 credits, not 16, and so counts a cycle without a free credit as not lost. With ``rsp_ready`` high a credit is held at most 8 cycles and ``req_ready`` is decided one cycle ahead, so at most nine credits are in use and the 16 credits never run short.
