@@ -5,3 +5,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 3,bd1a377,grt,-10.3,-10.3,10.3,0,,4958.5,31790,"M2-M7 at 0.25 adjustment, 18% usage; worst path axi_bvalid through a 12-gate OR chain"
 3,bd1a377,route,-10.3,-10.3,10.3,0,6,4958.5,31790,failed: 6 M4 spacing markers where stacked SRAM banks abut; 25.5 min
 3,bd1a377,final,5.2,0.0,-3.7,,6,4958.5,31790,"fill and extraction on the failed route, not a result of the chain"
+4,9206723,cts,-3092.0,-88374.1,-1.6,,,5365.4,33532,stitched chain; clk_core WNS +39.9 ps (total WNS is scan_in under the crossing bound); insertion 357 ps and skew 60 ps at placement estimate; 3599 hold buffers
+4,9206723,grt,-3111.8,-89173.2,4.1,0,,5598.1,35811,"clk_core WNS +47.2 ps; 2270 hold buffers at 15 ps margin, 24 delay cells on port endpoints; 324 s; route stopped for the new bank spacing"
+5,9206723,cts,-3092.9,-88586.9,1.5,,,5457.3,33736,banks a row apart; clk_core WNS +56.6 ps; insertion 378 ps and skew 68 ps at placement estimate; 3578 hold buffers and 19 port delay cells; 131 s
+5,9206723,grt,-3189.5,-89595.5,10.0,0,,5676.9,35886,clk_core WNS +46.8 ps; 2139 hold buffers and 29 port delay cells; 306 s
+6,f99a1c1,place,153.1,0.0,11.2,,,4789.8,28496,"REPLAY_DEPTH 24, registered AXI response, replay head register; banks a row apart"
