@@ -86,8 +86,10 @@ clock-report: final
 
 # must fail: a skew limit of 1 ps
 test-clock-report: cts
+	@mkdir -p build/f3
 	@! CLOCK_DB=$(BUILD_DIR)/8_cts.odb CLOCK_REPORT=build/f3/clock_report_1ps.txt CLOCK_SKEW_LIMIT_PS=1 \
-	  $(CLOCK_REPORT) | grep "clock_report: FAIL"
+	  $(CLOCK_REPORT) > build/f3/clock_report_1ps.log
+	@grep "clock_report: FAIL" build/f3/clock_report_1ps.log
 	@echo "test-clock-report: failed as it must at 1 ps"
 
 gds-layers: gds
@@ -97,7 +99,8 @@ gds-layers: gds
 test-gds-layers:
 	@mkdir -p build/f3
 	@$(PYTHON_EXE) tests/cases/gds_on_m8.py build/f3/gds_on_m8.gds
-	@! $(PYTHON_EXE) scripts/check_gds_layers.py build/f3/gds_on_m8.gds | tail -1
+	@! $(PYTHON_EXE) scripts/check_gds_layers.py build/f3/gds_on_m8.gds > build/f3/gds_on_m8.txt
+	@grep FAIL build/f3/gds_on_m8.txt
 	@echo "test-gds-layers: failed as it must on an M8 shape"
 
 slvt-share: final

@@ -10,3 +10,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 5,9206723,cts,-3092.9,-88586.9,1.5,,,5457.3,33736,banks a row apart; clk_core WNS +56.6 ps; insertion 378 ps and skew 68 ps at placement estimate; 3578 hold buffers and 19 port delay cells; 131 s
 5,9206723,grt,-3189.5,-89595.5,10.0,0,,5676.9,35886,clk_core WNS +46.8 ps; 2139 hold buffers and 29 port delay cells; 306 s
 6,f99a1c1,place,153.1,0.0,11.2,,,4789.8,28496,"REPLAY_DEPTH 24, registered AXI response, replay head register; banks a row apart"
+5,9206723,route,,,,0,0,,,detailed route clean after 4 optimisation iterations; 840 s
