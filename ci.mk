@@ -19,7 +19,7 @@ ci-design-files:
 	  sys.exit(bool(missing or extra or not first))'
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/hde.function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/hde.function -j $(SIGNOFF_CORES)
 
 ci-early: gpl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_CORES)
