@@ -54,3 +54,13 @@ reason = "the APB request and acknowledge toggles, each taken by a two-flop sync
 scheme = "qualified"
 from = ["access_addr[*]_reg", "access_write_reg", "access_wdata[*]_reg", "u_apb.held_rdata[*]_reg", "u_apb.held_error_reg"]
 reason = "address, write data and direction are held on the pclk side, and read data and error on the clk_core side, before the toggle that announces them, and are taken only when the synchronised toggle says so"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "records are 16 bytes, so every burst address is 16-byte aligned, and a burst has at most four beats, so awlen stays below 4; the port keeps the AXI4 widths"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "split_prefix[11]"]
+reason = "registers are word-aligned, so the byte address bits are ignored; a split reaches its writes only with a local depth below 12, so prefix bit 11 is never used"
