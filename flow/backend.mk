@@ -43,7 +43,7 @@ BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summar
 CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
   $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: cts grt route final gds views clock-report test-clock-report gds-layers test-gds-layers slvt-share \
+.PHONY: cts grt route final gds views route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
   test-slvt-share final-m7-share backend-checks backend-tests signoff
 
 cts: stitch
@@ -78,6 +78,11 @@ views: gds
 	  --outputs $(addprefix $(BUILD_DIR)/views/hde,.gds .lef .v .spef .sdc _slow.lib _typical.lib _fast.lib) \
 	  -- sh -c 'for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
 	  done && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hde.gds && cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/hde.v'
+
+ROUTE_PICTURE ?= runs/hde_routed.png
+
+route-picture: final
+	BUILD_DIR=$(BUILD_DIR) PICTURE=$(ROUTE_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/route_picture.tcl
 
 # own checks
 clock-report: final
@@ -121,6 +126,7 @@ backend-tests: test-clock-report test-gds-layers test-slvt-share test-checks
 # sign-off from a clean checkout: the chain to GDS and views, signoff's checks, then the project's own
 signoff: views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@$(MAKE) --no-print-directory -f Makefile -f ci.mk $(BUILD_DIR)/hde_power.toml
 	@start=$$(date +%s); signoff run signoff/hde.toml --out $(SIGNOFF_OUT) -j 4; status=$$?; \
 	  echo "signoff: exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/signoff_time.txt; \
 	  echo $$status > $(BUILD_DIR)/reports/signoff_status.txt

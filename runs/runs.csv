@@ -11,3 +11,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 5,9206723,grt,-3189.5,-89595.5,10.0,0,,5676.9,35886,clk_core WNS +46.8 ps; 2139 hold buffers and 29 port delay cells; 306 s
 6,f99a1c1,place,153.1,0.0,11.2,,,4789.8,28496,"REPLAY_DEPTH 24, registered AXI response, replay head register; banks a row apart"
 5,9206723,route,,,,0,0,,,detailed route clean after 4 optimisation iterations; 840 s
+7,d97032b,cts,56.6,0.0,1.5,,,5453.4,33714,"constraints with scan ports on their chain's clock; 3596 hold buffers, no port endpoint left; 101 s"
+7,d97032b,grt,47.0,0.0,11.8,0,,5672.8,35864,2150 hold buffers at 15 ps margin; 243 s
+7,d97032b,route,,,,0,0,5672.8,35864,no marker after 4 optimisation iterations; 812 s
+7,d97032b,final,94.8,0.0,3.4,,0,5672.8,35864,route clean in 812 s; extracted at both corners; insertion 259 ps and skew 75.5 ps at SS; 52 s
