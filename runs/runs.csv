@@ -15,3 +15,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 7,d97032b,grt,47.0,0.0,11.8,0,,5672.8,35864,2150 hold buffers at 15 ps margin; 243 s
 7,d97032b,route,,,,0,0,5672.8,35864,no marker after 4 optimisation iterations; 812 s
 7,d97032b,final,94.8,0.0,3.4,,0,5672.8,35864,route clean in 812 s; extracted at both corners; insertion 259 ps and skew 75.5 ps at SS; 52 s
+7,d97032b,signoff,93.5,,7.2,0,0,5672.8,35864,"signoff FAIL on ir, clocks (clock-pin slew 74.7 ps at TT, limit 60), rebuilt, record; 943 s"
