@@ -75,13 +75,13 @@ Findings
      - serious
      - The synchronized reset forces every clock gate open.
      - four-state reset simulation; gate-level reset runs from random start states
-     - four-state simulation passes on the synthesized netlist; gate-level runs open
+     - passes: four-state simulation on the synthesized and final netlists, and every bench run on both netlists from three random starts and all ones (sign-off gatesim, run 8)
    * - 11
      - Some 50 to 70 gated groups on a hand-built clock trunk can exceed the 80 ps skew limit.
      - serious
      - The clock tree tool builds the tree from the west-edge root, and a gated branch that breaks skew is balanced with buffers after the tree.
      - skew and insertion-delay measurement at every clock tree run
-     - passes at the first tree (run 3: 327 ps, 51 ps); final figure open
+     - passes: 259 ps insertion and 75.5 ps skew at SS on the extracted final database (run 7)
    * - 12
      - A window opens at an edge at which a lookup compared just before enters R3. It is neither diverted nor marked, reads the old entry and completes after the acknowledge under response back-pressure.
      - minor
