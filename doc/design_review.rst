@@ -1,7 +1,7 @@
 hde design review
 =================
 
-The plan of hde was reviewed before design work by reviewers who had no part in it. They worked concrete cases through the plan and reported faults they could show. A second review of the revised plan added three cases on the replay queue and the marks, and modelling added one more. Each finding below gives the failing case, the fix now in the specification, and what covers it. A cover marked open does not exist yet or has not passed. The bench runs are those of the self-checking testbench, and the model properties are those of the two Murphi models described under Model checking.
+The plan of hde was reviewed before design work. The review worked concrete cases through the plan and reported the faults that it could show. A second review of the revised plan added three cases on the replay queue and the marks, and modelling added one more. Each finding below gives the failing case, the fix now in the specification, and what covers it. A cover marked open does not exist yet or has not passed. The bench runs are those of the self-checking testbench, and the model properties are those of the two Murphi models described under Model checking.
 
 Findings
 --------

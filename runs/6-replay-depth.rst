@@ -3,7 +3,7 @@ Run 6: replay queue depth and placement of the revised RTL
 
 The trial netlist of run 2 placed 26,189 cells against a planned size of 50,000. The specification lets ``REPLAY_DEPTH`` run from 8 to 24, and 24 is the depth nearest the planned size, so the package now sets 24. ``WINDOW_LOG2`` stays 3, because the largest power of two not above 12 is 8. The same RTL revision registers the AXI write response at the port, holds the oldest replay entry in a register, keeps one response credit back while reissues wait, and spaces the stacked banks one row apart.
 
-``make place`` at commit f99a1c1 in a build folder of its own (``build/lead/hde``), from synthesis on. Timing is the placement estimate at SS with ideal clocks, scan flops and clock gates in, 5% derates and 10% on the SRAM, so figures that involve the SRAM are estimates.
+``make place`` at commit f99a1c1 in a build folder of its own, from synthesis on. Timing is the placement estimate at SS with ideal clocks, scan flops and clock gates in, 5% derates and 10% on the SRAM, so figures that involve the SRAM are estimates.
 
 .. list-table::
    :header-rows: 1

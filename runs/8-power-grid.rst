@@ -5,7 +5,7 @@ Run 7 failed static IR drop at 5.1% on VDD and 9.2% on VSS, both at SRAMs near t
 
 The fix keeps the feed points on their 40 um grid for each net and moves the origin to 10 um, so six straps fit across the 114.7 um die (VDD at 10, 50 and 90 um, VSS at 30, 70 and 110 um). The west edge then lies 30 um from a VSS strap instead of 40, and the VSS strap at 110 um runs over the log SRAM. M6 straps widen to 0.416 um and halve their pitch to 5.4 um, and M5 straps widen to 0.216 um. The M7 widths stay at 0.544 um, the widest that the technology's width table allows.
 
-``make gds`` with the grid of commit 5651735 in ``build/lead/hde``, and ``signoff run signoff/hde.toml -D build=build/lead/hde --record``.
+``make gds`` with the grid of commit 5651735 in a build folder of its own, and ``signoff run signoff/hde.toml -D build=BUILD --record`` on it.
 
 .. list-table::
    :header-rows: 1
