@@ -145,20 +145,32 @@ Power grid
      - 0.54 um
    * - M5
      - vertical VDD and VSS pairs, across the SRAMs
-     - 0.12 um
+     - 0.312 um
      - 5.4 um
    * - M6
      - horizontal VDD and VSS pairs
-     - 0.288 um
-     - 10.8 um
+     - 0.544 um
+     - 5.4 um
    * - M7
-     - vertical straps under the feed points, VDD at x = 20 + 40 k um, VSS at x = 40 + 40 k um
+     - vertical straps under the feed points, VDD at x = 10 + 40 k um, VSS at x = 30 + 40 k um
      - 0.544 um
      - 40 um for each net
 
-Power enters on M7 at feed points on a 40 um grid. ``scripts/feed_points.py`` writes one point on each M7 strap at every 40 um row (y = 20 + 40 k um) into ``build/hde/feed_points.txt`` (lines of layer, x and y in um, and net), and the sign-off configuration takes them as the power sources. The M7 straps take 50 of 1,698 M7 tracks in the core in run 1 (2.9%, limit 25%), as measured by ``scripts/m7_share.py``. A track counts as taken when a minimum-width wire on it would come closer to a strap than the spacing rule.
+Power enters on M7 at feed points on a 40 um grid for each net, with the origin 10 um from the west edge so that six straps fit across the 114.7 um die (VDD at 10, 50 and 90 um, VSS at 30, 70 and 110 um) and the VSS strap at 110 um runs over the log SRAM. ``scripts/feed_points.py`` writes one point on each M7 strap at every 40 um row into ``build/hde/feed_points.txt`` (lines of layer, x and y in um, and net), and the sign-off configuration takes them as the power sources. The M7 straps take 3.3% of the M7 tracks in the core in run 9 (limit 25%), as measured by ``scripts/m7_share.py``. A track counts as taken when a minimum-width wire on it would come closer to a strap than the spacing rule.
 
-The SRAM supply pins are M4 stripes across the macro, and the M5 straps cross the macros and connect to them. The M6 to M7 vias use a cut pitch of 0.08 um because the default arrays break the V6 spacing rule. M6 is the only horizontal layer above the macro obstruction (M1 to M4), so the response bits and the bank addresses cross the west column on M6. The M6 pairs every 10.8 um take about 12 of the 169 M6 tracks in each period, which leaves about 2,400 of the 2,625 M6 tracks over the 168 um column free for signals.
+The widths follow the static drop. With M6 straps of 0.288 um every 10.8 um and M5 straps of 0.12 um (run 7), the drop was 5.1% on VDD and 9.2% on VSS; six M7 straps and M6 at 0.416 um every 5.4 um brought VDD to 3.11% (run 8); M6 at 0.544 um and M5 at 0.312 um, the widest that the technology's width tables allow below M7, bring both rails within 3% (run 9). The M7 straps are at the widest width that its table allows.
+
+The SRAM supply pins are M4 stripes across the macro, and the M5 straps cross the macros and connect to them. The M6 to M7 vias use a cut pitch of 0.08 um because the default arrays break the V6 spacing rule. M6 is the only horizontal layer above the macro obstruction (M1 to M4), so the response bits and the bank addresses cross the west column on M6. The M6 pairs every 5.4 um take about 40 of the 169 M6 tracks in each 10.8 um (each pair of 0.544 um straps 0.096 um apart, with spacing, covers about 20 tracks of 0.064 um), which leaves about three quarters of the M6 tracks over the 168 um column free for signals.
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the west edge and ``pclk`` on the north edge. The tree is built by ``clock_tree_synthesis`` with BUFx12 at the root, BUFx4 to BUFx12 below it and the wire estimate of M5, where most of the tree runs. The nine SRAM clock pins leave the clock net before the tree is built and are then hung on the register tree, each behind a BUFx12 of its own fed from the nearest leaf buffer's input, since the tree builder would otherwise give the macros a tree of their own that arrives far from the registers. After the tree, ``flow/cts.tcl`` delays clock gates whose registers arrive more than 20 ps before the free registers, gives sinks that the builder hung on a trunk net a buffer of their own, and splits each leaf whose slowest clock pin is over 55 ps at SS in two by distance, the far half on a copy of the leaf buffer fed from the same net. The last step is there for sign-off's 60 ps clock-pin slew at TT: the replay-entry gated trees end in one buffer driving flops over about 40 by 20 um, which reached 69 to 78 ps at TT in runs 7 to 9. The SS slew of a leaf is 1.06 to 1.5 times its TT slew on this tree, and after the split the placement estimate of the worst TT clock-pin slew is under 50 ps. Insertion delay and skew at SS are measured on every run by ``scripts/clock_report.tcl`` (limits 350 ps and 80 ps).
+
+Repair after routing
+--------------------
+
+The flow repairs slew, capacitance and fanout with placement and global-route estimates. Detailed routing makes some nets longer than their estimate, such as the 64-load net behind the APB acknowledge synchroniser, which reached 383 ps of slew at SS in run 9 against the Liberty limit of 320 ps. ``flow/eco.tcl`` therefore extracts the routed database, repairs it with ``repair_design``, legalises the new and resized cells around the locked rest, and routes the design again on its global-route guides, with the guides of the changed nets renewed by an incremental global route. It writes the violations before and after into ``build/hde/reports/eco_drv_before.txt`` and ``eco_drv_after.txt``.
 
 Routing layers
 --------------

@@ -4,6 +4,9 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 PORT_BUFFER = BUFx2_ASAP7_75t_L
 CTS_BALANCE_PS = 20
+# clock-pin slew at SS above which a leaf is split: sign-off allows 60 ps at TT, and on this tree a leaf's SS slew is
+# 1.06 to 1.5 times its TT slew; at 55 ps the estimated TT slew after the split stays under 50 ps
+CTS_LEAF_SLEW_PS = 55
 CLOCK_INSERTION_LIMIT_PS = 350
 CLOCK_SKEW_LIMIT_PS = 80
 
@@ -31,11 +34,11 @@ SLVT_SHARE_LIMIT_PCT = 35
 SIGNOFF_OUT ?= build/signoff/hde
 PYTHON_EXE ?= python3
 
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
   HOLD_BUFFER_PCT PORT_HOLD_CELL GRT_HOLD_MARGIN_PS GRT_ADJUSTMENT
 export FILL_CELLS RCX_RULES SLVT_SHARE_LIMIT_PCT
 
-CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
+CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
   HOLD_BUFFER_PCT PORT_HOLD_CELL DONT_USE_CELLS
 GRT_ENV := GRT_ADJUSTMENT SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT PORT_HOLD_CELL DONT_USE_CELLS
 BACKEND_SDC := $(sort $(wildcard constraints/*.sdc))
@@ -43,7 +46,7 @@ BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summar
 CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
   $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: cts grt route final gds views route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
+.PHONY: cts grt route eco final gds views route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
   test-slvt-share final-m7-share backend-checks backend-tests signoff
 
 cts: stitch
@@ -60,8 +63,13 @@ route: grt
 	@$(STAGE) route --inputs $(BACKEND_TCL) $(FLOW_DIR)/route.tcl $(BUILD_DIR)/9_grt.odb \
 	  --outputs $(BUILD_DIR)/10_route.odb -- $(OPENROAD) $(FLOW_DIR)/route.tcl
 
-final: route
-	@$(STAGE) final --inputs $(BACKEND_TCL) $(FLOW_DIR)/final.tcl $(BUILD_DIR)/10_route.odb --env FILL_CELLS RCX_RULES \
+eco: route
+	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(BUILD_DIR)/10_route.odb --env RCX_RULES DONT_USE_CELLS \
+	  --outputs $(BUILD_DIR)/11_eco.odb -- $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	@cat $(BUILD_DIR)/reports/eco_summary.txt
+
+final: eco
+	@$(STAGE) final --inputs $(BACKEND_TCL) $(FLOW_DIR)/final.tcl $(BUILD_DIR)/11_eco.odb --env FILL_CELLS RCX_RULES \
 	  --outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef \
 	  -- $(OPENROAD) $(FLOW_DIR)/final.tcl
 	@cat $(BUILD_DIR)/reports/final_summary.txt

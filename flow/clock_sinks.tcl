@@ -133,3 +133,88 @@ proc balance_early_sinks {clock tolerance buffer} {
     estimate_parasitics -placement
   }
 }
+
+# leaf nets of the tree whose slowest clock pin is over a slew limit at the slow corner: each is split in two by
+# distance, the far half of its sinks on a copy of its buffer fed from the same net, so that both halves keep
+# about the leaf's delay; the tree builder sizes a leaf by its load, and a leaf spread over tens of um stays slow
+proc split_slow_leaves {clock limit_ps} {
+  set block [ord::get_db_block]
+  set index 0
+  for {set round 0} {$round < 4} {incr round} {
+    set slow {}
+    foreach iterm [clock_sinks_below [$block findNet $clock]] {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set below [clock_sinks_below [[$inst findITerm GCLK] getNet]]
+      } else {
+        set below [list $iterm]
+      }
+      foreach sink $below {
+        set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit_ps} {
+          dict set slow [[$sink getNet] getName] $slew
+        }
+      }
+    }
+    if {![dict size $slow]} {
+      return
+    }
+    dict for {net_name slew} $slow {
+      set net [$block findNet $net_name]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "cts: $net_name is over the clock slew limit but has no buffer to copy"
+        continue
+      }
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set box [$iterm getBBox]
+          lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      if {[llength $sinks] < 2} {
+        continue
+      }
+      # halves along the longer side of the sinks' box
+      set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+      set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+      set sinks [lsort -integer -index $axis $sinks]
+      set half [expr {[llength $sinks] / 2}]
+      set near [lrange $sinks 0 [expr {$half - 1}]]
+      set far [lrange $sinks $half end]
+      set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+      set copy_net [odb::dbNet_create $block clknet_split_$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      foreach group [list $near $far] inst [list $driver $copy] {
+        set x 0
+        set y 0
+        foreach sink $group {
+          incr x [lindex $sink 1]
+          incr y [lindex $sink 2]
+        }
+        $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+      }
+      puts [format "cts: %s split at %.1f ps, %d sinks on %s and %d on clkbuf_split_%d" $net_name $slew \
+        [llength $near] [$driver getName] [llength $far] $index]
+      incr index
+    }
+    estimate_parasitics -placement
+  }
+  puts "cts: clock leaves still over $limit_ps ps after four rounds"
+}

@@ -104,6 +104,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_gated_branches clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER)
 balance_early_sinks clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER)
+foreach clock {clk_core pclk} {
+  split_slow_leaves $clock $::env(CTS_LEAF_SLEW_PS)
+}
 report_gated_branches clk_core $reports/cts_gated_branches.txt
 
 # port budgets from the built tree

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(BUILD_DIR)/10_route.odb
+read_db $::env(BUILD_DIR)/11_eco.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/summary.tcl
