@@ -15,6 +15,8 @@ SETUP_MARGIN_PS = 10
 HOLD_MARGIN_PS = 5
 # routed clock wires took 14 ps of fast-corner hold from the SRAM inputs between global route and extraction
 GRT_HOLD_MARGIN_PS = 15
+# the repair on the routed database, which routes the design again: the reroute moved hold by up to 3.4 ps in run 10
+ECO_HOLD_MARGIN_PS = 10
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 HOLD_BUFFER_PCT = 40
 PORT_HOLD_CELL = HB4xp67_ASAP7_75t_L
@@ -35,7 +37,7 @@ SIGNOFF_OUT ?= build/signoff/hde
 PYTHON_EXE ?= python3
 
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
-  HOLD_BUFFER_PCT PORT_HOLD_CELL GRT_HOLD_MARGIN_PS GRT_ADJUSTMENT
+  HOLD_BUFFER_PCT PORT_HOLD_CELL GRT_HOLD_MARGIN_PS ECO_HOLD_MARGIN_PS GRT_ADJUSTMENT
 export FILL_CELLS RCX_RULES SLVT_SHARE_LIMIT_PCT
 
 CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
@@ -64,7 +66,8 @@ route: grt
 	  --outputs $(BUILD_DIR)/10_route.odb -- $(OPENROAD) $(FLOW_DIR)/route.tcl
 
 eco: route
-	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(BUILD_DIR)/10_route.odb --env RCX_RULES DONT_USE_CELLS \
+	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(BUILD_DIR)/10_route.odb --env RCX_RULES DONT_USE_CELLS HOLD_CELLS \
+	  ECO_HOLD_MARGIN_PS HOLD_BUFFER_PCT \
 	  --outputs $(BUILD_DIR)/11_eco.odb -- $(OPENROAD) $(FLOW_DIR)/eco.tcl
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
 

@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -verbose
+# hold from the extracted wires: routing the design again moves clock and data wires by a few ps (run 10 came out
+# of the reroute at -2.1 ps of hold at FF from +1.3 ps before it), so paths within the margin get delay now
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
 set_dont_use $::env(HOLD_CELLS)
 
