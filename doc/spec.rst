@@ -39,7 +39,7 @@ Each reset pin is synchronized by two flip-flops into each clock domain, and the
 
 The minimum length covers the two synchronizer stages in the slower domain, one cycle of capture uncertainty and one cycle in which the synchronized reset acts, with a margin of one ``pclk`` cycle.
 
-While ``rst_core_n`` is asserted, and until the directory has been initialized afterwards, ``req_ready`` and ``split_ready`` are low. ``rsp_valid``, ``split_ack_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low while the core is in reset. ``apb_pready`` is low while the APB port is in reset. An APB access that is in progress when the core end of the crossing enters reset, or that starts while it is in reset, completes with ``apb_pslverr`` high and has no effect. This holds until the ``pclk`` side has seen the end of the core reset, which takes up to four ``pclk`` cycles after ``rst_core_n`` rises, so software must repeat an access that completes with ``apb_pslverr`` in that time. An access that starts during ``presetn`` or within two ``pclk`` cycles after it rises waits with ``apb_pready`` low and then completes normally.
+While ``rst_core_n`` is asserted, and until the directory has been initialized afterwards, ``req_ready`` and ``split_ready`` are low. ``rsp_valid``, ``split_ack_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low while the core is in reset. ``apb_pready`` is low while the APB port is in reset. An APB access that is in progress when the core end of the crossing enters reset, or that starts while it is in reset, completes with ``apb_pslverr`` high and has no effect. This holds until the ``pclk`` side has seen the end of the core reset, which takes up to four ``pclk`` cycles after ``rst_core_n`` rises, so software must repeat an access that completes with ``apb_pslverr`` in that time. An access whose setup phase begins while ``rst_core_n`` is low, at least two ``pclk`` cycles after it fell, is refused on the ``pclk`` side without a round trip through the crossing and completes with one wait state, unless ``presetn`` holds it as described next. An access that starts during ``presetn`` or within two ``pclk`` cycles after it rises waits with ``apb_pready`` low and then completes normally.
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and each reset comes from its pin, so scan patterns control it directly.
 
