@@ -314,7 +314,7 @@ Every burst is INCR with 16-byte beats and full strobes, and carries one record 
 Registers
 ---------
 
-The register map, with offsets, reset values and fields, is the table in the specification's Registers section. Every access completes with ``apb_pready`` after the crossing's round trip, a few ``pclk`` cycles. The side effects of an access are these.
+The register map, with offsets, reset values and fields, is the table in the specification's Registers section. An access completes with ``apb_pready`` after the crossing's round trip, a few ``pclk`` cycles, except one refused during a core reset, which completes with one wait state as the specification's Clocks and resets section states. The side effects of an access are these.
 
 .. list-table::
    :header-rows: 1
