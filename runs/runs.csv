@@ -18,3 +18,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 7,d97032b,signoff,93.5,,7.2,0,0,5672.8,35864,"signoff FAIL on ir, clocks (clock-pin slew 74.7 ps at TT, limit 60), rebuilt, record; 943 s"
 8,5651735,signoff,114.0,0.0,2.6,0,0,5664.4,35797,"six M7 straps, M6 0.416 um at 5.4 um, M5 0.216 um; IR VDD 3.11%, VSS under 3%; clock-pin slew 77.9 ps at TT; one signal slew over at SS"
 9,696782b,signoff,106.5,,4.7,0,0,5681.4,,"M6 0.544 um and M5 0.312 um straps; IR meets 3% on both rails; clock-pin slew 68.8 ps at TT on 24 pins; 58 signal pins over slew at SS"
+10,718c4f2,signoff,99.5,,-2.1,0,0,5678.1,35877,"38 clock leaves split; eco stage mends 3 nets and reroutes; clock-pin slew 48.0 ps at TT; no slew miss; hold -2.1 ps on one endpoint"
+11,8ee0aae,signoff,98.1,,-1.9,0,0,5679.0,35886,"eco hold repair at 10 ps adds 9 buffers; the same endpoint misses by 1.9 ps, behind the buffer that repair_design put on its inverter"
