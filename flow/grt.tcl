@@ -16,7 +16,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 estimate_parasitics -global_routing
 write_summary grt_routed $reports/grt_routed_summary.txt
 global_route -start_incremental
-repair_design
+# detailed routing lengthens some nets past this estimate (the scan-out wire from the APB acknowledge synchroniser
+# went from under 320 ps at global route to 418 ps routed in run 10), so slew is repaired to a margin below the limit
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 # hold repair may use the kit's delay cells, which the flow bars elsewhere as weak drivers: scan shift paths
 # alone need a buffer or more at several thousand flops
