@@ -20,3 +20,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 9,696782b,signoff,106.5,,4.7,0,0,5681.4,,"M6 0.544 um and M5 0.312 um straps; IR meets 3% on both rails; clock-pin slew 68.8 ps at TT on 24 pins; 58 signal pins over slew at SS"
 10,718c4f2,signoff,99.5,,-2.1,0,0,5678.1,35877,"38 clock leaves split; eco stage mends 3 nets and reroutes; clock-pin slew 48.0 ps at TT; no slew miss; hold -2.1 ps on one endpoint"
 11,8ee0aae,signoff,98.1,,-1.9,0,0,5679.0,35886,"eco hold repair at 10 ps adds 9 buffers; the same endpoint misses by 1.9 ps, behind the buffer that repair_design put on its inverter"
+12,c660929,signoff,99.6,0.0,8.9,0,0,5679.8,35890,"slew repaired to 20% under the limit at global route; eco stage mends one net and reroutes; SIGNOFF PASS, 30 checks"

@@ -1,59 +1,84 @@
 # hde
 
-hde is the extendible-hash directory engine of a key-value SSD controller. It hashes each 256-bit host key, returns the bucket pointer from a directory of 4,096 entries in eight SRAM banks, and rewrites and doubles that directory on split commands while logging every change to DRAM over AXI4.
+hde is the extendible-hash directory engine of a key-value SSD controller. It hashes each 256-bit host key, returns the bucket pointer from a directory of 4,096 entries in eight SRAM banks, and rewrites and doubles that directory on split commands while logging every change to DRAM over AXI4. The block is closed flat as one level, `hde`, on ASAP7 with the metal stack cut to M1 through M7, at 800 MHz.
 
-The block is closed flat as one level, `hde`, on ASAP7 with the metal stack cut to M1 through M7.
+![Routed layout of hde](runs/hde_routed.png)
 
-![Layout of hde](runs/hde_layout.png)
+The block is a single level, so its sign-off timing is already flat. `signoff run signoff/hde.toml` gives SIGNOFF PASS on the routed database of run 12 (commit c660929), with nothing in `signoff/pending`.
 
 ## Targets and results
 
-| Target | Value | Measured |
-|---|---|---|
-| `clk_core` period, setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF | 1.25 ns (800 MHz) | not yet measured |
-| `pclk` period, asynchronous to `clk_core` | 10 ns | not yet measured |
-| Clock uncertainty | 40 ps setup, 8 ps hold | not yet measured |
-| Shift mode, both clocks | 10 ns, ports at 40% of the period | not yet measured |
-| `clk_core` insertion delay | at most 350 ps | not yet measured |
-| `clk_core` skew | at most 80 ps | not yet measured |
-| Request and response ports | 500 ps in, 500 ps out | not yet measured |
-| Split command ports | 550 ps | not yet measured |
-| AXI4 ports | 650 ps | not yet measured |
-| APB ports | 4.0 ns | not yet measured |
-| Lookup throughput | one a cycle, at least three in four cycles during a split | 100%, and 87.5% during splits (RTL, workload run) |
-| Lookup latency, no hazard or bank conflict | at most 8 cycles | 8 cycles (RTL, workload run) |
-| Placed standard cells | about 50,000, with nine SRAM macros | not yet measured |
-| SLVT share of cells | at most 35% | not yet measured |
-| Outline | 1.6:1, 53% starting utilisation | not yet measured |
-| Static IR drop, 3 mW for each SRAM | at most 3% on each rail | not yet measured |
-| M7 tracks taken by power straps | at most 25% | not yet measured |
-| Layers in the GDS | M1 to M7 only | not yet measured |
+Figures come from `signoff run signoff/hde.toml` on the routed database of run 12 (commit c660929) unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only.
 
-Figures that depend on the SRAM timing are estimates, because `fakeram_256x64` has a typical view only.
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| `clk_core` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 1.25 ns | +99.6 ps slack | sign-off, run 12 |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps slack | +8.9 ps (FF) | sign-off, run 12 |
+| Shift mode, both clocks at 10 ns, ports at 40% | met | +521 ps setup, +8.9 ps hold | sign-off, run 12 |
+| `clk_core` insertion delay at SS | at most 350 ps | 248.9 ps (own script), 314 ps mean arrival (sign-off) | run 12 |
+| `clk_core` skew at SS | at most 80 ps | 66.7 ps (own script), 55.8 ps (sign-off) | run 12 |
+| Clock-pin slew at TT | at most 60 ps | 49.2 ps | sign-off, run 12 |
+| Signal slew, capacitance and fanout | Liberty's limits | met | sign-off `electrical`, run 12 |
+| Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns) | met at every corner | met, port skew 25 ps | sign-off `slack` and `clocks`, run 12 |
+| Lookup throughput without a split | one a cycle | 100% | bench, workload run |
+| Lookup throughput during splits and doublings | at least 75% | 87.8% | bench, workload run |
+| Lookup latency without hazard | at most 8 cycles | 8 cycles | bench, workload run |
+| Placed standard cells | about 50,000 | 35,890 (28,496 before the tree) | run 12 (run 6) |
+| SLVT share of cells | at most 35% | 1.8% | own script, run 12 |
+| Outline | 1.6:1 at 53% starting utilisation | 114.7 x 183.6 um die (1.60), 53.6% at the floorplan | own script, run 12 |
+| Static IR drop, 3 mW for each SRAM | at most 3% per rail | 2.65% VDD, 1.95% VSS | sign-off, run 12 |
+| M7 tracks taken by power straps | at most 25% | 3.3% | own script, run 12 |
+| Layers in the GDS | M1 to M7 only | no shape on M8, M9 or V7 to V9 | own script, run 12 |
+| DRC and routing | no violation | 0 | sign-off, run 12 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | sign-off, run 12 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run 12 |
+| Power, workload at TT | | 56.7 mW, of which 47.6 mW in the SRAMs | sign-off, run 12 |
+
+The planned size of 50,000 cells is not reached. `REPLAY_DEPTH` is at 24, the top of its allowed range, and the block places 28,496 cells before the clock tree (run 6). Nothing was added to make up the difference.
 
 ## Status
 
-The design is not signed off. The bench passes its workload run on the RTL. The constraints of both modes pass the early sign-off checks (sdc, constrained and exceptions) on the synthesised netlist and on the globally placed database, and the crossings check passes on that database before the scan chains are stitched. The other bench runs, coverage and mutants, the layout from the clock tree onwards, timing with parasitics, power and the decks are open.
+The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func` and `shift` modes, the flow from synthesis through scan stitching, clock tree, routing, repair on the routed database, fill and GDS, the hand-off views, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in both modes.
 
-## Constraints
+Known weaknesses, none of which fails a check:
 
-| File | Read by | Contents |
-|---|---|---|
-| `constraints/hde_flow.sdc` | the implementation flow | functional clocks and port budgets, with `scan_en` and `test_mode` free so that shift paths are repaired too |
-| `constraints/hde_func.sdc` | sign-off mode `func` | the flow constraints with `scan_en` and `test_mode` held at 0 |
-| `constraints/hde_shift.sdc` | sign-off mode `shift` | both clocks at 10 ns, `scan_en` and `test_mode` held at 1, every port at 4 ns |
-| `constraints/hde_common.sdc` | all three | port drive and load, OCV derates, reset pins and the APB crossing |
+| Item | What stands |
+|---|---|
+| Cell count | 35,890 placed cells against the planned 50,000, with `REPLAY_DEPTH` at its maximum (run 6) |
+| Mutant in the initialization sweep | survives: it writes wrong words only at or above 2^G0, and every doubling rewrites them before a lookup can read them |
+| Mutant on bit 13 of an engine read's hash | survives: nothing reads that bit for an engine read |
+| RTL comparison | 6,147 of 6,814 register next states proved; the rest rest on 64 random runs of 20,000 cycles |
+| Repair on the routed database | when it acts, the whole design is routed again, and its hold repair reads the new nets without parasitics (run 11 missed hold by 1.9 ps so) |
+| SRAM timing and power | estimates, from the typical-only `fakeram_256x64` view with a 10% derate |
+| LVS | the kit has no LVS deck: sign-off traces metal and vias to the cells' pins, and the SRAMs are black boxes |
 
-Times are in ps and capacitances in fF. Port delays count from the mean clock arrival at the registers, so the flow must read `constraints/hde_flow.sdc` again after the clock tree is built, with `::clock_tree_built` set to 1.
+## Documents
 
-## Sign-off and test
+| Document | Contents |
+|---|---|
+| `doc/spec.rst` | the specification: design, clocking, directory, lookup and split rules, log, drain, registers, figures |
+| `doc/interface.rst` | ports and registers as seen from outside, and the outcome wherever requests meet |
+| `doc/floorplan.rst` | floorplan, pins and power grid, with their sizes derived |
+| `doc/design_review.rst` | the review findings, their fixes and covers, and the model checking |
+| `runs/` | a record of each run that decided something, and `runs/runs.csv` |
 
-Sign-off uses the `signoff` command installed on the machine (version 1.6d), configured in `signoff/hde.toml`. The project needs it and does not ship it.
+## Building and sign-off
+
+Sign-off uses the `signoff` command installed on the machine (version 1.6d), configured in `signoff/hde.toml`, which includes the locked `signoff/hde.limits.toml`. The project needs the command and does not ship it. The flow also needs Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts, as installed on the machine. `make -C model model` runs the Murphi models and needs rumur, which is not part of CI.
+
+| Command | What it does |
+|---|---|
+| `make place` | synthesis, floorplan, power grid, scan flop swap, placement |
+| `make gds` | then scan stitching, clock tree, routing, the repair on the routed database, fill and GDS |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC |
+| `make signoff` | the whole chain from a clean checkout, `signoff run signoff/hde.toml` and the project's own checks |
+
+Each stage keeps a hash of its inputs and runs again only when their content changes. The build folder is `build/`.
 
 The test command, which CI runs through `.ci/run`, is
 
     make -f Makefile -f ci.mk ci
 
-It checks that `design.json` lists every RTL file, runs `signoff run signoff/hde.toml --only lock,design,bench`, runs the flow through global placement with its own checks, and runs `signoff run signoff/hde.toml --early build/hde/5_gpl.odb`.
+It checks that `design.json` lists every RTL file, runs `signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement with its own checks, and runs `signoff run signoff/hde.toml --early` on the placed database.
 
-The power sources for sign-off are regenerated from the feed points of a built grid with `make -f Makefile -f ci.mk power-sources`, and sign-off compares the committed file with the one just built.
+The project's own checks cover what sign-off does not: the floorplan and scan targets (`scripts/check_floorplan.py`), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, a scan shift simulation through all 16 chains, and a four-state reset simulation. Each has a make target that shows it failing on a bad input (`make test-checks backend-tests scan-checks`).
