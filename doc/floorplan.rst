@@ -170,7 +170,7 @@ Clock tree
 Repair after routing
 --------------------
 
-The flow repairs slew, capacitance and fanout with placement and global-route estimates. Detailed routing makes some nets longer than their estimate, such as the 64-load net behind the APB acknowledge synchroniser, which reached 383 ps of slew at SS in run 9 against the Liberty limit of 320 ps. ``flow/eco.tcl`` therefore extracts the routed database, repairs it with ``repair_design``, legalises the new and resized cells around the locked rest, and routes the design again on its global-route guides, with the guides of the changed nets renewed by an incremental global route. It writes the violations before and after into ``build/hde/reports/eco_drv_before.txt`` and ``eco_drv_after.txt``.
+The flow repairs slew, capacitance and fanout with placement and global-route estimates, and at global route it repairs slew to 20% below the Liberty limit of 320 ps. Detailed routing makes some nets longer than their estimate, such as the wire from the APB acknowledge synchroniser to ``scan_out[15]``, which reached 418 ps at SS in run 10. ``flow/eco.tcl`` therefore extracts the routed database, repairs it with ``repair_design``, legalises the new and resized cells around the locked rest, and routes the design again on its global-route guides, with the guides of the changed nets renewed by an incremental global route. It writes the violations before and after into ``build/hde/reports/eco_drv_before.txt`` and ``eco_drv_after.txt``.
 
 Routing layers
 --------------
