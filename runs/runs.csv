@@ -21,3 +21,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 10,718c4f2,signoff,99.5,,-2.1,0,0,5678.1,35877,"38 clock leaves split; eco stage mends 3 nets and reroutes; clock-pin slew 48.0 ps at TT; no slew miss; hold -2.1 ps on one endpoint"
 11,8ee0aae,signoff,98.1,,-1.9,0,0,5679.0,35886,"eco hold repair at 10 ps adds 9 buffers; the same endpoint misses by 1.9 ps, behind the buffer that repair_design put on its inverter"
 12,c660929,signoff,99.6,0.0,8.9,0,0,5679.8,35890,"slew repaired to 20% under the limit at global route; eco stage mends one net and reroutes; SIGNOFF PASS, 30 checks"
+13,c660929,signoff,99.6,0.0,8.9,0,0,5679.8,35890,"make signoff from a clean clone in about 73 min; same database and figures as run 12; SIGNOFF PASS and own checks pass"

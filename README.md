@@ -4,7 +4,7 @@ hde is the extendible-hash directory engine of a key-value SSD controller. It ha
 
 ![Routed layout of hde](runs/hde_routed.png)
 
-The block is a single level, so its sign-off timing is already flat. `signoff run signoff/hde.toml` gives SIGNOFF PASS on the routed database of run 12 (commit c660929), with nothing in `signoff/pending`.
+The block is a single level, so its sign-off timing is already flat. `signoff run signoff/hde.toml` gives SIGNOFF PASS on the routed database of run 12 (commit c660929), with nothing in `signoff/pending`, and `make signoff` from a clean checkout of that commit gave the same database, figures and verdict, with every own check passing (run 13, about 73 minutes).
 
 ## Targets and results
 
