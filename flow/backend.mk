@@ -4,6 +4,18 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 PORT_BUFFER = BUFx2_ASAP7_75t_L
 CTS_BALANCE_PS = 20
+# the buffer that each SRAM clock pin of 25 fF gets on the register tree
+CTS_SRAM_BUFFER = BUFx12_ASAP7_75t_L
+# clock gates: the tree builder clusters them as macros, four to a leaf by default, which gave the trunk to the gates
+# three levels; below each gate the leaf buffers hang on one level of first-level buffers, widened past 10 leaves
+CTS_GATE_CLUSTER_SIZE = 8
+CTS_GATE_CLUSTER_UM = 150
+CTS_WIDE_BUFFER = BUFx24_ASAP7_75t_L
+CTS_WIDE_FANOUT = 10
+# tree buffers over this output slew at SS take the next size of the ladder
+CTS_BUFFER_SLEW_PS = 45
+CTS_BUFFER_LADDER = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L
 # clock-pin slew at SS above which a leaf is split: sign-off allows 60 ps at TT, and on this tree a leaf's SS slew is
 # 1.06 to 1.5 times its TT slew; at 55 ps the estimated TT slew after the split stays under 50 ps
 CTS_LEAF_SLEW_PS = 55
@@ -37,11 +49,13 @@ SLVT_SHARE_LIMIT_PCT = 35
 SIGNOFF_OUT ?= build/signoff/hde
 PYTHON_EXE ?= python3
 
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_SRAM_BUFFER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_UM \
+  CTS_WIDE_BUFFER CTS_WIDE_FANOUT CTS_BUFFER_SLEW_PS CTS_BUFFER_LADDER CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
   HOLD_BUFFER_PCT PORT_HOLD_CELL GRT_HOLD_MARGIN_PS ECO_HOLD_MARGIN_PS GRT_ADJUSTMENT GRT_SLEW_MARGIN_PCT
 export FILL_CELLS RCX_RULES SLVT_SHARE_LIMIT_PCT
 
-CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
+CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_SRAM_BUFFER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_UM \
+  CTS_WIDE_BUFFER CTS_WIDE_FANOUT CTS_BUFFER_SLEW_PS CTS_BUFFER_LADDER CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
   HOLD_BUFFER_PCT PORT_HOLD_CELL DONT_USE_CELLS
 GRT_ENV := GRT_ADJUSTMENT GRT_SLEW_MARGIN_PCT SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT PORT_HOLD_CELL DONT_USE_CELLS
 BACKEND_SDC := $(sort $(wildcard constraints/*.sdc))
@@ -98,13 +112,17 @@ route-picture: final
 
 # own checks
 clock-report: final
-	@CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_REPORT=$(BUILD_DIR)/reports/clock_report.txt \
-	  CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) $(CLOCK_REPORT) | grep -A6 "^clock clk_core"
+	@status=0; for corner in SS FF; do CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD_DIR)/final.odb \
+	  CLOCK_REPORT=$(BUILD_DIR)/reports/clock_report_$$corner.txt CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	  $(CLOCK_REPORT) > $(BUILD_DIR)/reports/clock_report_$$corner.log || status=1; \
+	  grep "clock_report" $(BUILD_DIR)/reports/clock_report_$$corner.log; done; \
+	  cat $(BUILD_DIR)/reports/clock_report_SS.txt $(BUILD_DIR)/reports/clock_report_FF.txt \
+	  > $(BUILD_DIR)/reports/clock_report.txt && cat $(BUILD_DIR)/reports/clock_report.txt; exit $$status
 
 # must fail: a skew limit of 1 ps
 test-clock-report: cts
 	@mkdir -p build/f3
-	@! CLOCK_DB=$(BUILD_DIR)/8_cts.odb CLOCK_REPORT=build/f3/clock_report_1ps.txt CLOCK_SKEW_LIMIT_PS=1 \
+	@! CLOCK_CORNER=SS CLOCK_DB=$(BUILD_DIR)/8_cts.odb CLOCK_REPORT=build/f3/clock_report_1ps.txt CLOCK_SKEW_LIMIT_PS=1 \
 	  $(CLOCK_REPORT) > build/f3/clock_report_1ps.log
 	@grep "clock_report: FAIL" build/f3/clock_report_1ps.log
 	@echo "test-clock-report: failed as it must at 1 ps"

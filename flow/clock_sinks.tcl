@@ -218,3 +218,215 @@ proc split_slow_leaves {clock limit_ps} {
   }
   puts "cts: clock leaves still over $limit_ps ps after four rounds"
 }
+
+# the tree builder stops splitting a gated net only at 15 sinks a region, so each clock gate of the response and
+# replay queues (83 to 121 flops within a few tens of um) drove three or four levels of buffers; here the buffers
+# between the first level below a gate and the leaf buffers go, each leaf hangs on the nearest first-level buffer,
+# and a first-level buffer with more than wide_fanout leaves takes wide_cell
+proc collapse_gated_trees {clock wide_cell wide_fanout} {
+  set block [ord::get_db_block]
+  set wide_master [[ord::get_db] findMaster $wide_cell]
+  set removed 0
+  set widened 0
+  foreach iterm [clock_sinks_below [$block findNet $clock]] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set top [[$gate findITerm GCLK] getNet]
+    set heads {}
+    foreach load [$top getITerms] {
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        lappend heads [$load getInst]
+      }
+    }
+    if {![llength $heads]} {
+      continue
+    }
+
+    # buffers below the heads, and those that drive a register or SRAM
+    set buffers {}
+    set sink_nets {}
+    set nets [lmap head $heads {[$head findITerm Y] getNet}]
+    set head_nets [lmap net $nets {$net getName}]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend nets $out
+          }
+        } elseif {[$net getName] ni $head_nets} {
+          dict set sink_nets [$net getName] 1
+        }
+      }
+    }
+
+    set middle {}
+    set leaves {}
+    foreach buffer $buffers {
+      set out [[$buffer findITerm Y] getNet]
+      if {$out ne "NULL" && [dict exists $sink_nets [$out getName]]} {
+        lappend leaves $buffer
+      } else {
+        lappend middle $buffer
+      }
+    }
+    foreach buffer $middle {
+      set out [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$out ne "NULL" && [llength [$out getITerms]] == 0} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+    }
+    set count [dict create]
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set nearest ""
+      foreach head $heads {
+        lassign [$head getLocation] head_x head_y
+        set distance [expr {abs($head_x - $x) + abs($head_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $head
+          set best $distance
+        }
+      }
+      set pin [$leaf findITerm A]
+      $pin disconnect
+      $pin connect [[$nearest findITerm Y] getNet]
+      dict incr count [$nearest getName]
+    }
+    foreach head $heads {
+      if {[dict exists $count [$head getName]] && [dict get $count [$head getName]] > $wide_fanout} {
+        $head swapMaster $wide_master
+        incr widened
+      }
+    }
+  }
+  puts "cts: $removed buffers removed between clock gates and their leaf buffers, $widened first-level buffers widened"
+}
+
+# the delay buffers that the tree builder put ahead of the register tree matched the deeper gated trees
+proc remove_delay_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    foreach load [$output getITerms] {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "cts: $removed delay buffers removed"
+}
+
+# once the gated trees are shallower, the register tree may arrive late or early against the gated registers as a
+# whole: it gets delay buffers ahead of its root, one at a time, until it is within tolerance of their mean
+proc balance_register_tree {clock tolerance buffer} {
+  set block [ord::get_db_block]
+  set index 0
+  for {set round 0} {$round < 6} {incr round} {
+    set free {}
+    set gated {}
+    foreach iterm [clock_sinks_below [$block findNet $clock]] {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated {*}[clock_sinks_below [[$inst findITerm GCLK] getNet]]
+      } else {
+        lappend free $iterm
+      }
+    }
+    set lag [expr {[mean_arrival $gated] - [mean_arrival $free]}]
+    puts [format "cts: gated registers arrive %.1f ps after the register tree" $lag]
+    if {$lag <= $tolerance} {
+      return
+    }
+
+    # the register tree's root: the buffer on the clock's first net with no clock gate below it
+    set root ""
+    set net [$block findNet $clock]
+    while {$root eq ""} {
+      set buffers {}
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+        }
+      }
+      foreach inst $buffers {
+        set below [clock_sinks_below [[$inst findITerm Y] getNet]]
+        set gates [lsearch -all -glob [lmap sink $below {[[$sink getInst] getMaster] getName}] ICG*]
+        if {![llength $gates]} {
+          set root $inst
+        }
+      }
+      set next [expr {[llength $buffers] == 1 ? [[[lindex $buffers 0] findITerm Y] getNet] : ""}]
+      if {$root eq ""} {
+        if {$next eq ""} {
+          puts "cts: no root of the register tree of $clock"
+          return
+        }
+        set net $next
+      }
+    }
+    lassign [$root getLocation] x y
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins [$root getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_register_delay_$index -net_name clknet_register_delay_$index
+    puts "cts: register tree of $clock delayed by one $buffer at [$root getName]"
+    incr index
+    estimate_parasitics -placement
+  }
+}
+
+# clock buffers whose output slew at the slow corner is over a limit take the next size up, a round at a time
+proc widen_slow_clock_buffers {clock limit_ps ladder} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 4} {incr round} {
+    set widened 0
+    set nets [list [$block findNet $clock]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {![$load isInputSignal] || ![string match BUF* $master]} {
+          if {[$load isInputSignal] && [string match ICG* $master]} {
+            lappend nets [[$inst findITerm GCLK] getNet]
+          }
+          continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL"} {
+          continue
+        }
+        lappend nets $out
+        set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+        set step [lsearch -exact $ladder $master]
+        if {$slew > $limit_ps && $step >= 0 && $step < [llength $ladder] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+          incr widened
+        }
+      }
+    }
+    puts "cts: $widened clock buffers of $clock widened for slew over $limit_ps ps"
+    if {!$widened} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+}

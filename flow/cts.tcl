@@ -55,11 +55,12 @@ foreach inst [$block getInsts] {
 # tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_UM)
 
 # srams onto the register tree
-# each SRAM gets a root-sized buffer of its own, fed from the input of the nearest leaf buffer, because its
-# 25 fF clock pin would slow a shared leaf
+# each SRAM gets a buffer of its own, fed a level above the nearest leaf buffer, because its 25 fF clock pin
+# would slow a shared leaf, and its own buffer takes about a level's delay more than a leaf
 set index 0
 foreach sram $srams {
   lassign $sram inst net_name
@@ -92,21 +93,38 @@ foreach sram $srams {
   if {$nearest eq ""} {
     error "cts: no leaf buffer of $net_name for [$inst getName]"
   }
-  [$inst findITerm clk] connect [[$nearest findITerm A] getNet]
-  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) \
+  set feed [[$nearest findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  [$inst findITerm clk] connect $feed
+  insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) \
     -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == clk"] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
-  puts "cts: [$inst getName] clock from [$nearest getName]'s input, [format %.1f [ord::dbu_to_microns $best]] um away"
+  puts "cts: [$inst getName] clock a level above [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um away"
   incr index
 }
+# input buffer at the clk_core pin, so that the port's driver sees one cell rather than the trunk to both roots
+set pin_box [[$block findBTerm clk_core] getBBox]
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets clk_core] \
+  -location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]] \
+  -buffer_name clkbuf_input_clk_core -net_name clknet_input_clk_core
+
+collapse_gated_trees clk_core $::env(CTS_WIDE_BUFFER) $::env(CTS_WIDE_FANOUT)
+remove_delay_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+widen_slow_clock_buffers clk_core $::env(CTS_BUFFER_SLEW_PS) $::env(CTS_BUFFER_LADDER)
+balance_register_tree clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER)
 balance_gated_branches clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER)
 balance_early_sinks clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER)
 foreach clock {clk_core pclk} {
   split_slow_leaves $clock $::env(CTS_LEAF_SLEW_PS)
 }
+widen_slow_clock_buffers clk_core $::env(CTS_BUFFER_SLEW_PS) $::env(CTS_BUFFER_LADDER)
 report_gated_branches clk_core $reports/cts_gated_branches.txt
 
 # port budgets from the built tree

@@ -1,4 +1,27 @@
-source $::env(FLOW_DIR)/read_design.tcl
+source $::env(KIT_TCL)
+set_thread_count 4
+suppress_message STA 1212
+
+set corner $::env(CLOCK_CORNER)
+switch $corner {
+  SS {
+    set libs $ss_libs
+  }
+  FF {
+    set libs $ff_libs
+  }
+  default {
+    error "clock_report: no corner $corner"
+  }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
@@ -11,8 +34,12 @@ foreach net [$block getNets] {
     break
   }
 }
+# extraction fills the database, and the timer sees the wires only once the SPEF is read back
 if {$routed} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef [file rootname $::env(CLOCK_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -52,7 +79,7 @@ set mean [expr {$sum / [llength $arrivals]}]
 set skew [expr {$latest - $earliest}]
 
 set lines [list \
-  "clock $clock at SS, [expr {$routed ? {extracted} : {placement}}] parasitics, [llength $arrivals] sinks" \
+  "clock $clock at $corner from the $clock port, [expr {$routed ? {extracted} : {placement}}] parasitics, [llength $arrivals] sinks" \
   [format "insertion_ps %.1f limit %s" $latest $::env(CLOCK_INSERTION_LIMIT_PS)] \
   [format "skew_ps %.1f limit %s" $skew $::env(CLOCK_SKEW_LIMIT_PS)] \
   [format "mean_ps %.1f" $mean] \
