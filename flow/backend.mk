@@ -50,7 +50,7 @@ CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTI
   $(OPENROAD) scripts/clock_report.tcl
 
 .PHONY: cts grt route eco final gds views route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
-  test-slvt-share final-m7-share backend-checks backend-tests signoff
+  test-slvt-share final-m7-share backend-checks backend-tests signoff integration-tables
 
 cts: stitch
 	@$(STAGE) cts --inputs $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/hold.tcl $(BUILD_DIR)/7_scan.odb \
@@ -90,6 +90,10 @@ views: gds
 	  --outputs $(addprefix $(BUILD_DIR)/views/hde,.gds .lef .v .spef .sdc _slow.lib _typical.lib _fast.lib) \
 	  -- sh -c 'for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
 	  done && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hde.gds && cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/hde.v'
+
+# pin and scan chain tables of the integration document
+integration-tables: final
+	$(OPENROAD_PYTHON) scripts/integration_tables.py $(BUILD_DIR)/final.odb doc/integration.rst
 
 ROUTE_PICTURE ?= runs/hde_routed.png
 
