@@ -6,6 +6,9 @@ from openroad import Design, Tech
 PIN_BLOCK = "pin table"
 CHAIN_BLOCK = "scan chain table"
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
+FLOP = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_")
+TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_")
+TRANSPARENT = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_")
 CLOCKS = ("clk_core", "pclk")
 EDGE_ORDER = ["west", "north", "east", "south"]
 EDGE_TITLES = {
@@ -36,11 +39,6 @@ def edge_of(box, die):
     if box.yMax() == die.yMax():
         touches.append("north")
     return touches[0] if len(touches) == 1 else None
-
-
-TRANSPARENT = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_")
-FLOP = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_")
-TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_")
 
 
 def input_registered(net, seen=None):
