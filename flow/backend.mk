@@ -50,7 +50,7 @@ CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTI
   $(OPENROAD) scripts/clock_report.tcl
 
 .PHONY: cts grt route eco final gds views route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
-  test-slvt-share final-m7-share backend-checks backend-tests signoff
+  test-slvt-share final-m7-share exception-endpoints test-exception-endpoints backend-checks backend-tests signoff
 
 cts: stitch
 	@$(STAGE) cts --inputs $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/hold.tcl $(BUILD_DIR)/7_scan.odb \
@@ -131,9 +131,29 @@ test-slvt-share: final
 final-m7-share: final
 	@$(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/final.odb
 
+# endpoints under each timing exception, one mode a session, on the routed database
+EXCEPTION_MODES = func shift flow
+EXCEPTION_ENDPOINTS := EXCEPTION_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/exception_endpoints.tcl
+
+exception-endpoints:
+	@for mode in $(EXCEPTION_MODES); do \
+	  EXCEPTION_MODE=$$mode EXCEPTION_SDC=constraints/hde_$$mode.sdc $(EXCEPTION_ENDPOINTS) \
+	    > $(BUILD_DIR)/logs/exception_endpoints_$$mode.log || exit 1; \
+	  grep -E "^(mode|exception|case)" $(BUILD_DIR)/reports/exception_endpoints_$$mode.txt; done
+	@echo "func and shift: $$(cut -f3 $(BUILD_DIR)/reports/exception_endpoints_func.tsv \
+	  $(BUILD_DIR)/reports/exception_endpoints_shift.tsv | sort -u | wc -l) endpoints under at least one exception"
+
+# must fail: an edge-specific exception point
+test-exception-endpoints:
+	@mkdir -p build/f3
+	@! EXCEPTION_MODE=rise_from EXCEPTION_SDC=tests/cases/rise_from_exception.sdc $(EXCEPTION_ENDPOINTS) \
+	  > build/f3/rise_from_exception.log 2>&1
+	@grep "is not counted" build/f3/rise_from_exception.log
+	@echo "test-exception-endpoints: failed as it must on -rise_from"
+
 backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share
 
-backend-tests: test-clock-report test-gds-layers test-slvt-share test-checks
+backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-endpoints test-checks
 
 # sign-off from a clean checkout: the chain to GDS and views, signoff's checks, then the project's own
 signoff: views
