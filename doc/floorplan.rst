@@ -1,37 +1,72 @@
 hde floorplan
 =============
 
-The block is a rectangle 1.6 times as tall as it is wide. Eight directory banks (``fakeram_256x64``, 16.72 by 42.0 um) stand in two columns of four, flush with the south core edge, and face one vertical channel that holds the bank registers, the 8:1 read mux and the read register. The request front, hazard unit, replay queue and response queue fill the west band between the west pins and the west column. The log SRAM stands flush with the east and south core edges, with the AXI4 logic above it and beside it. The band above the columns holds the APB crossing, the registers and the split engine where the columns leave room.
+The block is a rectangle 1.6 times as tall as it is wide, 114.70 by 183.60 um. Eight directory banks (``fakeram_256x64``, 16.72 by 42.0 um) stand in two columns of four, one row apart and flush with the south core edge, and face one vertical channel that holds the bank registers, the 8:1 read mux, the read register and part of the replay queue. The response queue, the request front and the hazard unit fill the west band between the west pins and the west column, with the rest of the replay queue. The log SRAM stands flush with the east and south core edges. The strip east of the east column holds the log writer, the drain and the AXI4 manager beside and above the log SRAM, and above them the split engine, the registers and both ends of the APB crossing.
 
 .. figure:: ../runs/hde_layout.png
    :width: 50%
 
-   Placed layout of run 1. The M7 straps are the wide vertical lines, the M6 straps the horizontal ones.
+   Placed layout of the frozen netlist (``make place picture`` at commit 9c52700, whose flow, RTL and constraints are those of run 12). The M7 straps are the wide vertical lines, the M6 straps the horizontal ones.
 
 The floorplan is built by ``flow/floorplan.tcl`` and ``scripts/floorplan.py`` from the synthesised netlist, the pins by ``scripts/pins.py`` and the grid by ``flow/pdn.tcl``. Every macro is found by query: a bank by its master and the bank number in its name under ``u_dir``, the log SRAM by ``u_log`` in its name. ``scripts/check_floorplan.py`` holds the database and the flow settings to the rules below.
+
+Figures marked "placement build" come from that ``make place`` (reports ``synth_stat.txt``, ``place_summary.txt`` and the floorplan log, and the databases ``2_floorplan.odb``, ``4_scan.odb`` and ``6_place.odb``). Figures marked "run 12" come from the routed database of run 12. Both have the same floorplan, macro positions and pins.
 
 Outline
 -------
 
-The core area follows from the synthesised standard-cell area and the nine macros at a starting utilisation of 53%. The die is the core plus a margin of 2.16 um on every side for the pins, with its height 1.6 times its width. The core width is rounded down to whole sites (0.054 um) and the core height to whole rows (0.27 um).
+The core area follows from the standard-cell area of the synthesised netlist and the nine macros at a starting utilisation of 53%. The die is the core plus a margin of 2.16 um on every side for the pins, with its height 1.6 times its width. The die width that satisfies both is 114.75 um. The core width is then rounded down to whole sites (0.054 um) and the core height to the nearest whole row (0.27 um).
 
-.. list-table:: Outline of run 1
+.. list-table:: Outline of the frozen netlist (placement build)
    :header-rows: 1
 
    * - Item
      - Value
    * - Standard cells after synthesis
-     - 3,846.6 um2 (26,135 cells)
+     - 4,172.4 um2 (28,247 cells, 6,811 of them ``DFFHQNx1``)
    * - Macros
      - 6,320.2 um2 (nine of 702.24 um2)
    * - Core area at 53%
-     - (3,846.6 + 6,320.2) / 0.53 = 19,183 um2
+     - (4,172.4 + 6,320.2) / 0.53 = 19,797 um2
    * - Core
-     - 108.65 by 176.58 um
+     - 110.376 by 179.28 um (19,788 um2)
    * - Die
-     - 112.97 by 180.90 um (aspect 1.601)
+     - 114.696 by 183.60 um (21,058 um2, aspect 1.601)
+   * - Taps and endcaps
+     - 4,145 cells, 120.9 um2
+   * - Utilisation at the floorplan
+     - 53.6% (cells, taps and macros over the core)
 
-The core is smaller than the early estimate of 117 by 187 um because synthesis gave 3,847 um2 of cells against the 5,200 um2 planned. The columns (4 x 42 = 168 um) then leave a band of 8.58 um above them.
+The die meets the outline goal of at most 21,300 um2. The scan swap that follows the floorplan replaces every ``DFFHQNx1`` with ``SDFHx1`` and adds 496.6 um2 (0.073 um2 for each of the 6,811 flops), so the cells occupy 4,669.0 um2 and the utilisation rises to 56.1%. The core is sized before the swap. Sized on the area after it, the core would be 20,734 um2 and the die 117.34 by 187.65 um (22,019 um2), over the goal.
+
+.. list-table:: Utilisation by stage
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Cell area
+     - Utilisation
+     - Source
+   * - Floorplan
+     - 28,247
+     - 4,172.4 um2
+     - 53.6%
+     - placement build
+   * - After the scan swap
+     - 28,247
+     - 4,669.0 um2
+     - 56.1%
+     - placement build
+   * - Placed
+     - 28,504
+     - 4,789.6 um2
+     - 56.8%
+     - placement build
+   * - Routed, after the tree, hold repair and the repair stage
+     - 35,890
+     - 5,679.8 um2
+     - 61.3%
+     - run 12
 
 Macros
 ------
@@ -45,52 +80,67 @@ Macros
      - Pins face
    * - Banks 0 to 3
      - MY
-     - west column, x = 28.188 um, y = 2.16 + 42 k um
+     - west column, x = 28.188 um, y = 2.160 + 42.288 k um
      - east, into the channel
    * - Banks 4 to 7
      - R0
-     - east column, x = 62.910 um, y = 2.16 + 42 k um
+     - east column, x = 62.910 um, y = 2.160 + 42.288 k um
      - west, into the channel
    * - Log SRAM
      - R0
-     - x = core east edge minus 16.72 um, y = 2.16 um
+     - x = 95.816 um (core east edge minus 16.72 um), y = 2.160 um
      - west, towards the log and AXI4 logic
 
-The macro pins are all on M4 on the left edge of the LEF, so the west column is mirrored. The macro origin is placed on a multiple of the M4 track pitch (0.048 um) so that every pin lies on an M4 track, and the column x positions are on the site grid. Banks in a column abut, so no channel forms between them. Every macro has a halo of 2 um, and the rows are cut by the same halo, so no cell or tap is placed there.
+The macro pins are all on M4 on the left edge of the LEF, so the west column is mirrored. The macro origin is placed on a multiple of the M4 track pitch (0.048 um) so that every pin lies on an M4 track, and the column x positions are on the site grid.
 
-A channel narrower than 14 um, between two macros or between a macro and the core edge, gets no tap cells and is covered by a placement blockage. In run 1 that is the band of 8.58 um above each column, which leaves the rest of the band above the columns free.
+Stacked banks are one row apart. The lowest M4 pin of a bank lies 0.048 um above its lower edge, and when two banks abut that pin touches the M4 obstruction of the bank below, which no routing can clear (six spacing markers in run 3). The bank pitch is therefore the bank height plus one row (42.27 um), rounded up to the M4 pitch, 42.288 um, which leaves a gap of 0.288 um. A column is 3 x 42.288 + 42.0 = 168.864 um tall and ends at y = 171.024 um, 10.416 um below the core's north edge.
+
+Every macro has a halo of 2 um, and the rows are cut by the same halo, so no cell or tap is placed there. A channel narrower than 14 um, between two macros or between a macro and the core edge, gets no tap cells and is covered by a placement blockage. Here that is each gap of 0.288 um between stacked banks and the band of 10.416 um above each column, eight blockages in all. The gap of 16.186 um between the east column and the log SRAM is above the limit, so it has rows and taps.
 
 Widths of the bands
 -------------------
 
-The widths are set in ``flow/config.mk`` (``WEST_BAND_UM``, ``CHANNEL_UM``). What remains east of the east column follows from the core width.
+The widths are set in ``flow/config.mk`` (``WEST_BAND_UM``, ``CHANNEL_UM``) and rounded up to the site grid. What remains east of the east column follows from the core width.
 
-Channel (18 um between the columns). Its logic is the bank address, control and write data registers, the 8:1 mux and the read register (746 registers under ``u_dir``, 272 um2 as scan flops), the mux (about 80 um2), and room for hold buffers on the SRAM inputs, which need about five buffers each (8 x 74 x 5 x 0.087 = 258 um2). That is about 610 um2, or 6 um of width over 168 um at a density of 0.6. The wiring needs more. About 400 wires run vertically past the middle of the channel (256 read bits from the banks above and below the mux, 64 write data bits and the address and control bits). M3, M5 and M7 give 64 vertical tracks per um, and with half of them usable beside the macro pin access and the straps this needs 12.5 um. A channel must also be at least 14 um wide to receive rows and taps. With the two halos of 2 um, a channel of 18 um has 14 um of rows.
+Channel (18.0 um, 18.002 um between the columns). Its logic is the bank address, control and write data registers, the 8:1 mux and the read register (746 registers under ``u_dir``, 271.9 um2 as scan flops), the mux (about 80 um2), and room for hold buffers on the SRAM inputs, which need about five buffers each (8 x 74 x 5 x 0.087 = 258 um2). That is about 610 um2, or 6 um of width over the 168.9 um column at a density of 0.6. The wiring needs more. About 400 wires run vertically past the middle of the channel (256 read bits from the banks above and below the mux, 64 write data bits and the address and control bits). M3, M5 and M7 give 64 vertical tracks per um, and with half of them usable beside the macro pin access and the straps this needs 12.5 um. A channel must also be at least 14 um wide to receive rows and taps. With the two halos of 2 um, a channel of 18 um has 14 um of rows.
 
-West band (26 um). The request front, hazard unit, replay queue and response queue hold 3,719 of the 6,141 registers (61%). Taking the same share of the cell area after the scan swap (3,847 + 6,141 x 0.073 = 4,295 um2) gives 2,620 um2, which needs 22.8 um over the core height at the placement density of 0.65. The halo of the west column adds 2 um.
+West band (26.0 um, 26.028 um on the site grid). The request front, hazard unit, replay queue and response queue hold 4,302 of the 6,811 registers (63%). Taking the same share of the cell area after the scan swap (4,669.0 um2) gives 2,949 um2, which would need 25.3 um over the core height at the placement density of 0.65, and 27.3 um with the halo of the west column. The band is narrower than that, and placement keeps the whole response queue (1,734 registers) and 550 of the 552 front registers in it but moves 1,512 of the 1,924 replay-queue registers into the channel and the east strip. The band then holds 3,133 registers at a density of 54% (placement build).
 
-East of the east column (14.47 um in run 1). This is what is left of the core width: 108.65 - 26.03 - 2 x 16.72 - 18.00 - 16.72 um. It holds the log writer, the drain and part of the AXI4 manager beside the log SRAM, and it widens to 31 um above it. It is above the limit of 14 um, so it has rows and taps.
+East of the east column (32.906 um). This is what is left of the core width: 110.376 - 26.028 - 2 x 16.72 - 18.002 um. Beside the log SRAM it is 16.186 um wide between the two macros, and above the SRAM's halo it is the full width. It holds the log writer, the drain, the AXI4 manager, the split engine, the registers and the APB crossing, and 531 replay-queue registers.
 
-.. list-table:: Placement density by region in run 1
+.. list-table:: Placement density by region
    :header-rows: 1
 
    * - Region
      - Width
-     - Cell area
-     - Density
+     - Row area
+     - Cell area, placed
      - Registers
+     - Density, placed
+     - Density, routed (run 12)
    * - West band
-     - 26.03 um
-     - 2,150 um2
-     - 47%
-     - 3,024
+     - 26.028 um
+     - 4,315.6 um2
+     - 2,327.3 um2
+     - 3,133
+     - 53.9%
+     - 63.2%
    * - Channel
-     - 18.00 um
-     - 1,213 um2
-     - 38%
-     - 1,846
+     - 18.002 um
+     - 2,531.8 um2
+     - 1,158.6 um2
+     - 1,844
+     - 45.8%
+     - 59.0%
+   * - East of the east column
+     - 32.906 um
+     - 4,729.8 um2
+     - 1,303.7 um2
+     - 1,834
+     - 27.6%
+     - 30.8%
 
-654 of the 746 cells under ``u_dir`` were placed in the channel.
+The placed figures are those of the placement build. 666 of the 746 registers under ``u_dir`` were placed in the channel and 80 in the east strip, and the channel also holds 981 replay-queue registers.
 
 Pins
 ----
@@ -129,6 +179,8 @@ Pins are spread along each edge in interface order, each port at its share of th
      - ``scan_en``, ``test_mode``, then ``scan_in[i]`` beside ``scan_out[i]``
      - 34
 
+The database of the placement build, like that of run 12, has 749 signal pins: 394 on the west edge (198 on M4, 196 on M6), 192 on the east edge (96 on each layer), 129 on the north edge and 34 on the south edge on M5. The supply nets have one pin on each M7 strap, the length of the core.
+
 Power grid
 ----------
 
@@ -156,11 +208,11 @@ Power grid
      - 0.544 um
      - 40 um for each net
 
-Power enters on M7 at feed points on a 40 um grid for each net, with the origin 10 um from the west edge so that six straps fit across the 114.7 um die (VDD at 10, 50 and 90 um, VSS at 30, 70 and 110 um) and the VSS strap at 110 um runs over the log SRAM. ``scripts/feed_points.py`` writes one point on each M7 strap at every 40 um row into ``build/hde/feed_points.txt`` (lines of layer, x and y in um, and net), and the sign-off configuration takes them as the power sources. The M7 straps take 3.3% of the M7 tracks in the core in run 9 (limit 25%), as measured by ``scripts/m7_share.py``. A track counts as taken when a minimum-width wire on it would come closer to a strap than the spacing rule.
+Power enters on M7 at feed points on a 40 um grid for each net, with the origin 10 um from the west edge so that six straps fit across the 114.7 um die (VDD at 10, 50 and 90 um, VSS at 30, 70 and 110 um) and the VSS strap at 110 um runs over the log SRAM. ``scripts/feed_points.py`` writes one point on each M7 strap at every 40 um row into ``build/hde/feed_points.txt`` (lines of layer, x and y in um, and net), and the sign-off configuration takes them as the power sources. The M7 straps take 57 of the 1,725 M7 tracks in the core (3.3%, limit 25%) in the placement build and in run 12, as measured by ``scripts/m7_share.py``. A track counts as taken when a minimum-width wire on it would come closer to a strap than the spacing rule.
 
 The widths follow the static drop. With M6 straps of 0.288 um every 10.8 um and M5 straps of 0.12 um (run 7), the drop was 5.1% on VDD and 9.2% on VSS; six M7 straps and M6 at 0.416 um every 5.4 um brought VDD to 3.11% (run 8); M6 at 0.544 um and M5 at 0.312 um, the widest that the technology's width tables allow below M7, bring both rails within 3% (run 9). The M7 straps are at the widest width that its table allows.
 
-The SRAM supply pins are M4 stripes across the macro, and the M5 straps cross the macros and connect to them. The M6 to M7 vias use a cut pitch of 0.08 um because the default arrays break the V6 spacing rule. M6 is the only horizontal layer above the macro obstruction (M1 to M4), so the response bits and the bank addresses cross the west column on M6. The M6 pairs every 5.4 um take about 40 of the 169 M6 tracks in each 10.8 um (each pair of 0.544 um straps 0.096 um apart, with spacing, covers about 20 tracks of 0.064 um), which leaves about three quarters of the M6 tracks over the 168 um column free for signals.
+The SRAM supply pins are M4 stripes across the macro, and the M5 straps cross the macros and connect to them. The M6 to M7 vias use a cut pitch of 0.08 um because the default arrays break the V6 spacing rule. M6 is the only horizontal layer above the macro obstruction (M1 to M4), so the response bits and the bank addresses cross the west column on M6. The M6 pairs every 5.4 um take about 40 of the 169 M6 tracks in each 10.8 um (each pair of 0.544 um straps 0.096 um apart, with spacing, covers about 20 tracks of 0.064 um), which leaves about three quarters of the M6 tracks over the 168.9 um column free for signals.
 
 Clock tree
 ----------
@@ -180,4 +232,4 @@ The technology LEF used by the flow is written at build time by ``scripts/stack.
 Scan
 ----
 
-Every flip-flop is mapped to ``DFFHQNx1`` to ``DFFHQNx3`` in synthesis and swapped for the ``SDFH`` cell of the same drive and threshold before placement by ``scripts/scan.py``. ``SDFH`` has only the inverted output, as ``DFFHQN`` has, so the function is unchanged with ``SE`` low. ``SE`` is connected to ``scan_en``, and ``SI`` to the flop's own output until the chains are stitched. The synchroniser flip-flops are scan flops too. Chains are stitched in a later stage, and ``check_floorplan.py`` counts them once they are.
+Synthesis maps every flip-flop to ``DFFHQN``, and ``scripts/scan.py`` swaps each for the ``SDFH`` cell of the same drive and threshold before placement. In the frozen netlist all 6,811 are ``DFFHQNx1`` and become ``SDFHx1``. ``SDFH`` has only the inverted output, as ``DFFHQN`` has, so the function is unchanged with ``SE`` low. ``SE`` is connected to ``scan_en``, and ``SI`` to the flop's own output until the chains are stitched. The synchroniser flip-flops are scan flops too. Chains are stitched in a later stage, and ``check_floorplan.py`` counts them once they are.
