@@ -429,3 +429,90 @@ The testbench prints three figures from its workload run.
    * - ``lookup_latency_cycles``
      - the longest time from acceptance to response transfer of a lookup that was not diverted, with ``rsp_ready`` high
      - at most 8
+
+Timing constraints
+------------------
+
+Sign-off times the block in two modes at the SS, TT and FF corners. In operation (``func``) ``scan_en`` and ``test_mode`` are held low, ``clk_core`` has a period of 1.25 ns and ``pclk`` of 10 ns. In shift mode (``shift``) both pins are held high and both clocks have a period of 10 ns. The flow builds the placement, the clock tree and the repairs against constraints of its own, which are those of operation without the two held pins and with one bound on the test pins.
+
+.. list-table:: Timing exceptions and the endpoints they cover
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - ``func``
+     - ``shift``
+     - Flow
+     - Reason
+   * - ``set_max_delay 1250 -ignore_clock_latency`` from ``rst_core_n`` and ``presetn``
+     - ``func``, ``shift``, flow
+     - 6
+     - 687
+     - 687
+     - The reset pins are asynchronous and enter two-flop synchronizers, so they are bounded by one ``clk_core`` period in place of a clock. In ``func`` the six endpoints are the first stages of the four synchronizers and two inputs of the ``test_mode`` bypass, where the path from the pin ends at a gate whose output ``test_mode`` holds constant. In ``shift`` and in the flow the bypass passes the pins to the reset logic of 638 registers and to the enables of 49 clock gates, which open during reset. There the bound is wider than its reason: no synchronizer is on these paths, and in ``shift`` the pins are tester inputs at the 10 ns period. The bound is tighter than the roughly 6 ns that the 4,000 ps input budget leaves every other input in ``shift``, and it sets the worst setup slack of that mode (+521 ps, ``rst_core_n`` to ``log_seq[7]`` at SS, sign-off of run 12).
+   * - ``set_false_path -hold`` from ``rst_core_n`` and ``presetn``
+     - ``func``, ``shift``, flow
+     - 6
+     - 687
+     - 687
+     - The first synchronizer stage takes either value of the pin, so hold does not apply. That covers the six endpoints of ``func`` only. In ``shift``, and in the flow's hold repair, the same 687 endpoints have no hold check although the tester drives the pins like any other input.
+   * - ``set_max_delay 1250 -ignore_clock_latency`` from ``pclk`` to ``clk_core``
+     - ``func``, ``shift``, flow
+     - 240 (239)
+     - 93 (92)
+     - 240 (239)
+     - Address, write data and direction are held before the request toggles, and ``clk_core`` reads them only after the toggle has passed its synchronizer, so one ``clk_core`` period bounds the whole transfer. The endpoints are the configuration registers, the held read data and error flag, the error counters, the request synchronizer and the enables of six clock gates on the configuration registers. One endpoint in each count, the ``clk_core`` synchronizer of ``presetn``, is reached only from that pin, and the reset bound governs it because an exception from a port takes precedence over one from a clock. The count in ``shift`` is explained below the table.
+   * - ``set_false_path -hold`` from ``pclk`` to ``clk_core``
+     - ``func``, ``shift``, flow
+     - 240 (239)
+     - 93 (92)
+     - 240 (239)
+     - The held values change only after the acknowledge has come back, so hold does not apply.
+   * - ``set_max_delay 1250 -ignore_clock_latency`` from ``clk_core`` to ``pclk``
+     - ``func``, ``shift``, flow
+     - 35 (34)
+     - 81 (34)
+     - 166 (34)
+     - Read data and error flag are held before the acknowledge toggles, and ``pclk`` reads them only after the toggle has passed its synchronizer, so the same bound applies. The 34 endpoints reached from ``clk_core`` registers are ``apb_prdata`` (32), ``apb_pslverr`` and the acknowledge synchronizer in every mode. The others are reached only from ports whose input delay refers to ``clk_core``, and another exception governs them: ``rst_core_n`` under the reset bound (in ``func`` the ``pclk`` synchronizer of the core reset, in ``shift`` and the flow 47 ``pclk`` registers that the pin reaches through the bypass, its synchronizer among them), and in the flow ``scan_en`` under the bound on the test pins (``SE`` of the 85 ``pclk`` flip-flops).
+   * - ``set_false_path -hold`` from ``clk_core`` to ``pclk``
+     - ``func``, ``shift``, flow
+     - 35 (34)
+     - 81 (34)
+     - 166 (34)
+     - The held values change only after the next request has arrived, so hold does not apply.
+   * - ``set_max_delay 6000`` from ``scan_en`` and ``test_mode``
+     - flow only
+     -
+     -
+     - 7,547
+     - Sign-off holds both pins in every mode, so the flow needs them only as start points for buffering and hold repair. They switch only with the clocks at the 10 ns shift period, 40% of which the tester takes, so their trees get the remaining 6 ns. The endpoints are ``SE`` of 6,811 flip-flops and 53 clock gates and, through the ``test_mode`` bypass, the reset logic of 634 registers and 49 gate enables.
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - ``func``
+     -
+     -
+     -
+     - ``scan_en`` is tied low in operation, so every scan flip-flop takes its functional input and the clock gates follow their enables.
+   * - ``set_case_analysis 0`` on ``test_mode``
+     - ``func``
+     -
+     -
+     -
+     - ``test_mode`` is tied low in operation, so the resets come through their synchronizers.
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - ``shift``
+     -
+     -
+     -
+     - Shift mode holds ``scan_en`` high, so every scan flip-flop takes its scan input and every clock gate is open.
+   * - ``set_case_analysis 1`` on ``test_mode``
+     - ``shift``
+     -
+     -
+     -
+     - ``test_mode`` bypasses the reset synchronizers, so scan patterns drive the resets from the pins.
+
+The counts are made by ``make exception-endpoints`` (``scripts/exception_endpoints.tcl``) with OpenSTA on the routed database of run 12 at SS, one session for each set of constraints. The script takes the exceptions as the timer holds them and counts, for each one, the distinct endpoints of the setup paths that the timer finds between the exception's own start and end points. Unconstrained paths are included, so that a hold-only false path is counted on the same paths as the bound beside it. A ``-from`` clock also matches every port whose input delay refers to that clock, so for the crossing bounds the count is repeated with the start points limited to that clock's registers, which is the figure in parentheses.
+
+Sign-off counts 10 exceptions, the six path exceptions and the four case analyses. Its 2,578 excepted endpoints are the sum over both modes and the six path exceptions, 562 in ``func`` (2 x (6 + 240 + 35)) and 2,016 in ``shift`` (2 x (687 + 240 + 81)), so an endpoint under two exceptions or in both modes is counted each time. The script gives the same figures in ``func`` and for the reset and ``clk_core`` to ``pclk`` pairs in ``shift``, but 93 for the ``pclk`` to ``clk_core`` pair in ``shift``, which makes its sum 2,284. Counted once, 279 endpoints are under at least one exception in ``func``, 721 in ``shift`` and 723 in either mode.
+
+The 147 endpoints missing from the script's ``shift`` count are the configuration registers behind clock gates (``init_base``, ``ring_base``, ``ring_consumed`` and ``inject_mask``). In the script's session the case analysis ``scan_en = 1`` stops the rising clock edge at every ``ICGx1``, because the Liberty model gives its conditional ``CLK`` to ``GCLK`` arc (``ENA + SE``) for the falling edge only and the timer disables the unconditional arc whenever that condition holds. Those registers then have no ``clk_core`` edge and no path to ``clk_core``, and in that session 4,791 of the 6,820 register and SRAM clock pins have no clock in ``shift``. The sign-off reports of run 12 for ``shift`` show the gated registers clocked through their gates, so the sign-off figure of 240 stands and the script's ``shift`` count for this pair is a lower bound.

@@ -56,7 +56,7 @@ Known weaknesses, none of which fails a check:
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | the specification: design, clocking, directory, lookup and split rules, log, drain, registers, figures |
+| `doc/spec.rst` | the specification: design, clocking, directory, lookup and split rules, log, drain, registers, figures, timing constraints and their exceptions |
 | `doc/interface.rst` | ports and registers as seen from outside, and the outcome wherever requests meet |
 | `doc/floorplan.rst` | floorplan, pins and power grid, with their sizes derived |
 | `doc/design_review.rst` | the review findings, their fixes and covers, and the model checking |
