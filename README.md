@@ -71,6 +71,7 @@ Sign-off uses the `signoff` command installed on the machine (version 1.6d), con
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement |
 | `make gds` | then scan stitching, clock tree, routing, the repair on the routed database, fill and GDS |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC |
+| `make exception-endpoints` | on the routed database, the endpoints under each timing exception in `func`, `shift` and the flow's constraints (fails when the database is missing or an exception cannot be read) |
 | `make signoff` | the whole chain from a clean checkout, `signoff run signoff/hde.toml` and the project's own checks |
 
 Each stage keeps a hash of its inputs and runs again only when their content changes. The build folder is `build/`.
