@@ -56,7 +56,7 @@ Known weaknesses, none of which fails a check:
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | the specification: design, clocking, directory, lookup and split rules, log, drain, registers, figures |
+| `doc/spec.rst` | the specification: design, clocking, directory, lookup and split rules, log, drain, registers, figures, timing constraints and their exceptions |
 | `doc/interface.rst` | ports and registers as seen from outside, and the outcome wherever requests meet |
 | `doc/floorplan.rst` | floorplan, pins and power grid, with their sizes derived |
 | `doc/design_review.rst` | the review findings, their fixes and covers, and the model checking |
@@ -71,6 +71,7 @@ Sign-off uses the `signoff` command installed on the machine (version 1.6d), con
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement |
 | `make gds` | then scan stitching, clock tree, routing, the repair on the routed database, fill and GDS |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC |
+| `make exception-endpoints` | on the routed database, the endpoints under each timing exception in `func`, `shift` and the flow's constraints (fails when the database is missing or an exception cannot be read) |
 | `make signoff` | the whole chain from a clean checkout, `signoff run signoff/hde.toml` and the project's own checks |
 
 Each stage keeps a hash of its inputs and runs again only when their content changes. The build folder is `build/`.
