@@ -2,6 +2,9 @@
 set_case_analysis 1 [get_ports scan_en]
 # test_mode bypasses the reset synchronisers, so scan patterns drive the resets from the pins
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets released while it shifts; their paths end at D and enable inputs, which scan_en
+# deselects at every scan flop and clock gate, so without this the reset bound would cover 687 shift endpoints
+set_case_analysis 1 [get_ports {rst_core_n presetn}]
 
 source /opt/signoff/sdc.tcl
 set constraints_dir [file dirname [info script]]
