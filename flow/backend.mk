@@ -49,7 +49,7 @@ BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summar
 CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
   $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: cts grt route eco final gds views route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
+.PHONY: cts grt route eco final gds views views-commit route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
   test-slvt-share final-m7-share backend-checks backend-tests signoff
 
 cts: stitch
@@ -90,6 +90,14 @@ views: gds
 	  --outputs $(addprefix $(BUILD_DIR)/views/hde,.gds .lef .v .spef .sdc _slow.lib _typical.lib _fast.lib) \
 	  -- sh -c 'for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
 	  done && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hde.gds && cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/hde.v'
+
+# the views that the repository keeps, which sign-off holds equal to the build
+COMMITTED_VIEWS := hde.lef hde_slow.lib hde_typical.lib hde_fast.lib
+
+views-commit: views
+	@mkdir -p views
+	@cp $(addprefix $(BUILD_DIR)/views/,$(COMMITTED_VIEWS)) views/
+	@echo "views-commit: $(COMMITTED_VIEWS) copied to views/"
 
 ROUTE_PICTURE ?= runs/hde_routed.png
 

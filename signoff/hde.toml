@@ -39,6 +39,23 @@ reason = "scan flops are swapped in and the chains stitched in the layout databa
 committed = "signoff/hde_power.toml"
 built = "$build/hde_power.toml"
 
+# hand-off views kept in the repository
+[[rebuilt]]
+committed = "views/hde.lef"
+built = "$build/views/hde.lef"
+
+[[rebuilt]]
+committed = "views/hde_slow.lib"
+built = "$build/views/hde_slow.lib"
+
+[[rebuilt]]
+committed = "views/hde_typical.lib"
+built = "$build/views/hde_typical.lib"
+
+[[rebuilt]]
+committed = "views/hde_fast.lib"
+built = "$build/views/hde_fast.lib"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
