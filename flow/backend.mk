@@ -50,7 +50,7 @@ CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTI
   $(OPENROAD) scripts/clock_report.tcl
 
 .PHONY: cts grt route eco final gds views views-commit route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
-  test-slvt-share final-m7-share backend-checks backend-tests signoff
+  test-slvt-share final-m7-share abstract-check test-abstract-check backend-checks backend-tests signoff
 
 cts: stitch
 	@$(STAGE) cts --inputs $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/hold.tcl $(BUILD_DIR)/7_scan.odb \
@@ -139,9 +139,25 @@ test-slvt-share: final
 final-m7-share: final
 	@$(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/final.odb
 
-backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share
+CHECK_ABSTRACT := $(PYTHON_EXE) scripts/check_abstract.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/views/hde.v
 
-backend-tests: test-clock-report test-gds-layers test-slvt-share test-checks
+abstract-check: views
+	@$(CHECK_ABSTRACT) $(BUILD_DIR)/views/hde.lef --report $(BUILD_DIR)/reports/abstract_check.txt
+
+# must fail: req_valid moved to the east edge, and an M8 obstruction
+test-abstract-check: views
+	@mkdir -p build/f3
+	@$(PYTHON_EXE) tests/cases/abstract_bad.py $(BUILD_DIR)/views/hde.lef build/f3/abstract_moved_pin.lef \
+	  build/f3/abstract_on_m8.lef
+	@! $(CHECK_ABSTRACT) build/f3/abstract_moved_pin.lef > build/f3/abstract_moved_pin.txt
+	@grep "FAIL: req_valid" build/f3/abstract_moved_pin.txt
+	@! $(CHECK_ABSTRACT) build/f3/abstract_on_m8.lef > build/f3/abstract_on_m8.txt
+	@grep "FAIL: shapes on M8" build/f3/abstract_on_m8.txt
+	@echo "test-abstract-check: failed as it must on the moved pin and on the M8 shape"
+
+backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share abstract-check
+
+backend-tests: test-clock-report test-gds-layers test-slvt-share test-checks test-abstract-check
 
 # sign-off from a clean checkout: the chain to GDS and views, signoff's checks, then the project's own
 signoff: views
