@@ -50,7 +50,8 @@ CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTI
   $(OPENROAD) scripts/clock_report.tcl
 
 .PHONY: cts grt route eco final gds views views-commit route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
-  test-slvt-share final-m7-share abstract-check test-abstract-check backend-checks backend-tests signoff
+  test-slvt-share final-m7-share abstract-check test-abstract-check timing-model-check test-timing-model-check \
+  interface-timing backend-checks backend-tests signoff
 
 cts: stitch
 	@$(STAGE) cts --inputs $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/hold.tcl $(BUILD_DIR)/7_scan.odb \
@@ -155,9 +156,43 @@ test-abstract-check: views
 	@grep "FAIL: shapes on M8" build/f3/abstract_on_m8.txt
 	@echo "test-abstract-check: failed as it must on the moved pin and on the M8 shape"
 
-backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share abstract-check
+# the slow model against flat timing of the database, func mode, setup only
+# the model carries nominal delays, and the integrator's derate reaches its clock-to-output arcs but not its setup
+# arcs, so the inputs lose the 5% on the capture clock and the block's own input logic (10 to 26 ps at SS)
+MODEL_INPUT_TOLERANCE_PS = 30
+MODEL_OUTPUT_TOLERANCE_PS = 10
+INTERFACE_TABLE := $(BUILD_DIR)/reports/interface_timing_slow.txt
+CHECK_TIMING_MODEL := env MODEL_INPUT_TOLERANCE_PS=$(MODEL_INPUT_TOLERANCE_PS) \
+  MODEL_OUTPUT_TOLERANCE_PS=$(MODEL_OUTPUT_TOLERANCE_PS) INTERFACE_TABLE=$(INTERFACE_TABLE) \
+  NETLIST=$(BUILD_DIR)/views/hde.v SDC_FILE=$(FUNC_SDC_FILE) sta -no_splash -exit scripts/check_timing_model.tcl
 
-backend-tests: test-clock-report test-gds-layers test-slvt-share test-checks test-abstract-check
+interface-timing: views
+	@$(STAGE) interface-timing --inputs $(FLOW_DIR)/interface_timing.tcl $(FLOW_DIR)/read_final.tcl \
+	  $(FLOW_DIR)/port_slack.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(BACKEND_SDC) $(BUILD_DIR)/final.odb \
+	  $(BUILD_DIR)/views/hde.spef --outputs $(INTERFACE_TABLE) -- env TIMING_CORNER=slow SDC_FILE=$(FUNC_SDC_FILE) \
+	  INTERFACE_TABLE=$(INTERFACE_TABLE) $(OPENROAD) $(FLOW_DIR)/interface_timing.tcl
+
+timing-model-check: interface-timing
+	@rm -f $(BUILD_DIR)/reports/timing_model_check.txt
+	@MODEL_LIB=$(BUILD_DIR)/views/hde_slow.lib MODEL_CHECK_DIR=$(BUILD_DIR)/model_check \
+	  MODEL_REPORT=$(BUILD_DIR)/reports/timing_model_check.txt $(CHECK_TIMING_MODEL) \
+	  > $(BUILD_DIR)/logs/timing_model_check.log 2>&1; status=$$?; \
+	  cat $(BUILD_DIR)/reports/timing_model_check.txt 2>/dev/null || tail -5 $(BUILD_DIR)/logs/timing_model_check.log; \
+	  exit $$status
+
+# must fail: the clock-to-output delay of rsp_valid scaled by 1.25
+test-timing-model-check: interface-timing
+	@mkdir -p build/f3
+	@rm -f build/f3/timing_model_scaled.txt
+	@$(PYTHON_EXE) tests/cases/scale_model_arc.py $(BUILD_DIR)/views/hde_slow.lib build/f3/hde_slow_scaled.lib
+	@! MODEL_LIB=build/f3/hde_slow_scaled.lib MODEL_CHECK_DIR=build/f3/model_check \
+	  MODEL_REPORT=build/f3/timing_model_scaled.txt $(CHECK_TIMING_MODEL) > build/f3/timing_model_scaled.log
+	@grep "rsp .*output  setup.*FAIL" build/f3/timing_model_scaled.txt
+	@echo "test-timing-model-check: failed as it must on the scaled rsp_valid arc"
+
+backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share abstract-check timing-model-check
+
+backend-tests: test-clock-report test-gds-layers test-slvt-share test-checks test-abstract-check test-timing-model-check
 
 # sign-off from a clean checkout: the chain to GDS and views, signoff's checks, then the project's own
 signoff: views
