@@ -49,9 +49,9 @@ BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summar
 CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
   $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: cts grt route eco final gds views views-commit route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
-  test-slvt-share final-m7-share abstract-check test-abstract-check timing-model-check test-timing-model-check \
-  interface-timing backend-checks backend-tests signoff
+.PHONY: cts grt route eco final gds views views-commit route-picture clock-report test-clock-report gds-layers test-gds-layers \
+  slvt-share test-slvt-share final-m7-share abstract-check test-abstract-check timing-model-check test-timing-model-check \
+  interface-timing worst-paths backend-checks backend-tests signoff
 
 cts: stitch
 	@$(STAGE) cts --inputs $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/hold.tcl $(BUILD_DIR)/7_scan.odb \
@@ -189,6 +189,21 @@ test-timing-model-check: interface-timing
 	  MODEL_REPORT=build/f3/timing_model_scaled.txt $(CHECK_TIMING_MODEL) > build/f3/timing_model_scaled.log
 	@grep "rsp .*output  setup.*FAIL" build/f3/timing_model_scaled.txt
 	@echo "test-timing-model-check: failed as it must on the scaled rsp_valid arc"
+
+# five worst setup paths at SS and hold paths at FF in each mode, one corner a session
+WORST_PATHS := $(BUILD_DIR)/reports/worst_paths.txt
+
+worst-paths: views
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@rm -f $(BUILD_DIR)/reports/worst_*.txt
+	@for mode in func shift; do for corner in slow fast; do \
+	  TIMING_CORNER=$$corner WORST_MODE=$$mode SDC_FILE=constraints/hde_$$mode.sdc \
+	  WORST_PATHS_OUT=$(BUILD_DIR)/reports/worst_$${mode}_$$corner.txt $(OPENROAD) $(FLOW_DIR)/worst_paths.tcl \
+	  > $(BUILD_DIR)/logs/worst_$${mode}_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/worst_$${mode}_$$corner.log; exit 1; }; \
+	  done; done
+	@for mode in func shift; do for corner in slow fast; do cat $(BUILD_DIR)/reports/worst_$${mode}_$$corner.txt; echo; \
+	  done; done > $(WORST_PATHS)
+	@cat $(WORST_PATHS)
 
 backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share abstract-check timing-model-check
 

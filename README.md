@@ -60,6 +60,7 @@ Known weaknesses, none of which fails a check:
 | `doc/interface.rst` | ports and registers as seen from outside, and the outcome wherever requests meet |
 | `doc/floorplan.rst` | floorplan, pins and power grid, with their sizes derived |
 | `doc/design_review.rst` | the review findings, their fixes and covers, and the model checking |
+| `views/README.rst` | the hand-off views, their corners, and the accuracy of the timing models |
 | `runs/` | a record of each run that decided something, and `runs/runs.csv` |
 
 ## Building and sign-off
@@ -71,6 +72,8 @@ Sign-off uses the `signoff` command installed on the machine (version 1.6d), con
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement |
 | `make gds` | then scan stitching, clock tree, routing, the repair on the routed database, fill and GDS |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC |
+| `make views-commit` | copies the LEF abstract and the three Liberty models into `views/`, which sign-off holds equal to the build |
+| `make worst-paths` | the five worst setup paths at SS and hold paths at FF in each mode, in `build/hde/reports/worst_paths.txt` |
 | `make signoff` | the whole chain from a clean checkout, `signoff run signoff/hde.toml` and the project's own checks |
 
 Each stage keeps a hash of its inputs and runs again only when their content changes. The build folder is `build/`.
@@ -81,4 +84,4 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks that `design.json` lists every RTL file, runs `signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement with its own checks, and runs `signoff run signoff/hde.toml --early` on the placed database.
 
-The project's own checks cover what sign-off does not: the floorplan and scan targets (`scripts/check_floorplan.py`), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, a scan shift simulation through all 16 chains, and a four-state reset simulation. Each has a make target that shows it failing on a bad input (`make test-checks backend-tests scan-checks`).
+The project's own checks cover what sign-off does not: the floorplan and scan targets (`scripts/check_floorplan.py`), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (`scripts/check_abstract.py`), the slow timing model against flat timing of the database (`scripts/check_timing_model.tcl`), a scan shift simulation through all 16 chains, and a four-state reset simulation. Each has a make target that shows it failing on a bad input (`make test-checks backend-tests scan-checks`).
