@@ -63,9 +63,10 @@ BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summar
 CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
   $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: cts grt route eco final gds views route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
-  test-slvt-share final-m7-share exception-endpoints test-exception-endpoints backend-checks backend-tests signoff \
-  integration-tables
+.PHONY: cts grt route eco final gds views views-commit route-picture clock-report test-clock-report gds-layers test-gds-layers \
+  slvt-share test-slvt-share final-m7-share abstract-check test-abstract-check timing-model-check test-timing-model-check \
+  interface-timing worst-paths exception-endpoints test-exception-endpoints integration-tables backend-checks backend-tests \
+  signoff
 
 cts: stitch
 	@$(STAGE) cts --inputs $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/hold.tcl $(BUILD_DIR)/7_scan.odb \
@@ -109,6 +110,14 @@ views: gds
 # pin and scan chain tables of the integration document
 integration-tables: final
 	$(OPENROAD_PYTHON) scripts/integration_tables.py $(BUILD_DIR)/final.odb doc/integration.rst
+
+# the views that the repository keeps, which sign-off holds equal to the build
+COMMITTED_VIEWS := hde.lef hde_slow.lib hde_typical.lib hde_fast.lib
+
+views-commit: views
+	@mkdir -p views
+	@cp $(addprefix $(BUILD_DIR)/views/,$(COMMITTED_VIEWS)) views/
+	@echo "views-commit: $(COMMITTED_VIEWS) copied to views/"
 
 ROUTE_PICTURE ?= runs/hde_routed.png
 
@@ -174,9 +183,75 @@ test-exception-endpoints:
 	@grep "is not counted" build/f3/rise_from_exception.log
 	@echo "test-exception-endpoints: failed as it must on -rise_from"
 
-backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share
+CHECK_ABSTRACT := $(PYTHON_EXE) scripts/check_abstract.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/views/hde.v
 
-backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-endpoints test-checks
+abstract-check: views
+	@$(CHECK_ABSTRACT) $(BUILD_DIR)/views/hde.lef --report $(BUILD_DIR)/reports/abstract_check.txt
+
+# must fail: req_valid moved to the east edge, and an M8 obstruction
+test-abstract-check: views
+	@mkdir -p build/f3
+	@$(PYTHON_EXE) tests/cases/abstract_bad.py $(BUILD_DIR)/views/hde.lef build/f3/abstract_moved_pin.lef \
+	  build/f3/abstract_on_m8.lef
+	@! $(CHECK_ABSTRACT) build/f3/abstract_moved_pin.lef > build/f3/abstract_moved_pin.txt
+	@grep "FAIL: req_valid" build/f3/abstract_moved_pin.txt
+	@! $(CHECK_ABSTRACT) build/f3/abstract_on_m8.lef > build/f3/abstract_on_m8.txt
+	@grep "FAIL: shapes on M8" build/f3/abstract_on_m8.txt
+	@echo "test-abstract-check: failed as it must on the moved pin and on the M8 shape"
+
+# the slow model against flat timing of the database, func mode, setup only
+# the model carries nominal delays, and the integrator's derate reaches its clock-to-output arcs but not its setup
+# arcs, so the inputs lose the 5% on the capture clock and the block's own input logic (10 to 26 ps at SS)
+MODEL_INPUT_TOLERANCE_PS = 30
+MODEL_OUTPUT_TOLERANCE_PS = 10
+INTERFACE_TABLE := $(BUILD_DIR)/reports/interface_timing_slow.txt
+CHECK_TIMING_MODEL := env MODEL_INPUT_TOLERANCE_PS=$(MODEL_INPUT_TOLERANCE_PS) \
+  MODEL_OUTPUT_TOLERANCE_PS=$(MODEL_OUTPUT_TOLERANCE_PS) INTERFACE_TABLE=$(INTERFACE_TABLE) \
+  NETLIST=$(BUILD_DIR)/views/hde.v SDC_FILE=$(FUNC_SDC_FILE) sta -no_splash -exit scripts/check_timing_model.tcl
+
+interface-timing: views
+	@$(STAGE) interface-timing --inputs $(FLOW_DIR)/interface_timing.tcl $(FLOW_DIR)/read_final.tcl \
+	  $(FLOW_DIR)/port_slack.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(BACKEND_SDC) $(BUILD_DIR)/final.odb \
+	  $(BUILD_DIR)/views/hde.spef --outputs $(INTERFACE_TABLE) -- env TIMING_CORNER=slow SDC_FILE=$(FUNC_SDC_FILE) \
+	  INTERFACE_TABLE=$(INTERFACE_TABLE) $(OPENROAD) $(FLOW_DIR)/interface_timing.tcl
+
+timing-model-check: interface-timing
+	@rm -f $(BUILD_DIR)/reports/timing_model_check.txt
+	@MODEL_LIB=$(BUILD_DIR)/views/hde_slow.lib MODEL_CHECK_DIR=$(BUILD_DIR)/model_check \
+	  MODEL_REPORT=$(BUILD_DIR)/reports/timing_model_check.txt $(CHECK_TIMING_MODEL) \
+	  > $(BUILD_DIR)/logs/timing_model_check.log 2>&1; status=$$?; \
+	  cat $(BUILD_DIR)/reports/timing_model_check.txt 2>/dev/null || tail -5 $(BUILD_DIR)/logs/timing_model_check.log; \
+	  exit $$status
+
+# must fail: the clock-to-output delay of rsp_valid scaled by 1.25
+test-timing-model-check: interface-timing
+	@mkdir -p build/f3
+	@rm -f build/f3/timing_model_scaled.txt
+	@$(PYTHON_EXE) tests/cases/scale_model_arc.py $(BUILD_DIR)/views/hde_slow.lib build/f3/hde_slow_scaled.lib
+	@! MODEL_LIB=build/f3/hde_slow_scaled.lib MODEL_CHECK_DIR=build/f3/model_check \
+	  MODEL_REPORT=build/f3/timing_model_scaled.txt $(CHECK_TIMING_MODEL) > build/f3/timing_model_scaled.log
+	@grep "rsp .*output  setup.*FAIL" build/f3/timing_model_scaled.txt
+	@echo "test-timing-model-check: failed as it must on the scaled rsp_valid arc"
+
+# five worst setup paths at SS and hold paths at FF in each mode, one corner a session
+WORST_PATHS := $(BUILD_DIR)/reports/worst_paths.txt
+
+worst-paths: views
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@rm -f $(BUILD_DIR)/reports/worst_*.txt
+	@for mode in func shift; do for corner in slow fast; do \
+	  TIMING_CORNER=$$corner WORST_MODE=$$mode SDC_FILE=constraints/hde_$$mode.sdc \
+	  WORST_PATHS_OUT=$(BUILD_DIR)/reports/worst_$${mode}_$$corner.txt $(OPENROAD) $(FLOW_DIR)/worst_paths.tcl \
+	  > $(BUILD_DIR)/logs/worst_$${mode}_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/worst_$${mode}_$$corner.log; exit 1; }; \
+	  done; done
+	@for mode in func shift; do for corner in slow fast; do cat $(BUILD_DIR)/reports/worst_$${mode}_$$corner.txt; echo; \
+	  done; done > $(WORST_PATHS)
+	@cat $(WORST_PATHS)
+
+backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share abstract-check timing-model-check
+
+backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-endpoints test-checks test-abstract-check \
+  test-timing-model-check
 
 # sign-off from a clean checkout: the chain to GDS and views, signoff's checks, then the project's own
 signoff: views
