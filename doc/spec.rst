@@ -447,37 +447,37 @@ Sign-off times the block in two modes at the SS, TT and FF corners. In operation
    * - ``set_max_delay 1250 -ignore_clock_latency`` from ``rst_core_n`` and ``presetn``
      - ``func``, ``shift``, flow
      - 6
+     - 0
      - 687
-     - 687
-     - The reset pins are asynchronous and enter two-flop synchronizers, so they are bounded by one ``clk_core`` period in place of a clock. In ``func`` the six endpoints are the first stages of the four synchronizers and two inputs of the ``test_mode`` bypass, where the path from the pin ends at a gate whose output ``test_mode`` holds constant. In ``shift`` and in the flow the bypass passes the pins to the reset logic of 638 registers and to the enables of 49 clock gates, which open during reset. There the bound is wider than its reason: no synchronizer is on these paths, and in ``shift`` the pins are tester inputs at the 10 ns period. The bound is tighter than the roughly 6 ns that the 4,000 ps input budget leaves every other input in ``shift``, and it sets the worst setup slack of that mode (+521 ps, ``rst_core_n`` to ``log_seq[7]`` at SS, sign-off of run 12).
+     - The reset pins are asynchronous and enter two-flop synchronizers, so they are bounded by one ``clk_core`` period in place of a clock. In ``func`` the six endpoints are the first stages of the four synchronizers and two inputs of the ``test_mode`` bypass, where the path from the pin ends at a gate whose output ``test_mode`` holds constant. In ``shift`` both pins are held released, so the bound covers nothing. The flow leaves ``test_mode`` free, so there the bypass passes the pins to the reset logic of 638 registers and to the enables of 49 clock gates, and the bound is tighter than the 10 ns shift period would need.
    * - ``set_false_path -hold`` from ``rst_core_n`` and ``presetn``
      - ``func``, ``shift``, flow
      - 6
+     - 0
      - 687
-     - 687
-     - The first synchronizer stage takes either value of the pin, so hold does not apply. That covers the six endpoints of ``func`` only. In ``shift``, and in the flow's hold repair, the same 687 endpoints have no hold check although the tester drives the pins like any other input.
+     - The first synchronizer stage takes either value of the pin, so hold does not apply. In the flow the 681 bypass endpoints get no hold repair. They would be timed only in a capture cycle with ``test_mode`` high and a reset pin switching, which no sign-off mode covers.
    * - ``set_max_delay 1250 -ignore_clock_latency`` from ``pclk`` to ``clk_core``
      - ``func``, ``shift``, flow
      - 240 (239)
-     - 93 (92)
+     - 92 (92)
      - 240 (239)
      - Address, write data and direction are held before the request toggles, and ``clk_core`` reads them only after the toggle has passed its synchronizer, so one ``clk_core`` period bounds the whole transfer. The endpoints are the configuration registers, the held read data and error flag, the error counters, the request synchronizer and the enables of six clock gates on the configuration registers. One endpoint in each count, the ``clk_core`` synchronizer of ``presetn``, is reached only from that pin, and the reset bound governs it because an exception from a port takes precedence over one from a clock. The count in ``shift`` is explained below the table.
    * - ``set_false_path -hold`` from ``pclk`` to ``clk_core``
      - ``func``, ``shift``, flow
      - 240 (239)
-     - 93 (92)
+     - 92 (92)
      - 240 (239)
      - The held values change only after the acknowledge has come back, so hold does not apply.
    * - ``set_max_delay 1250 -ignore_clock_latency`` from ``clk_core`` to ``pclk``
      - ``func``, ``shift``, flow
      - 35 (34)
-     - 81 (34)
+     - 34 (34)
      - 166 (34)
-     - Read data and error flag are held before the acknowledge toggles, and ``pclk`` reads them only after the toggle has passed its synchronizer, so the same bound applies. The 34 endpoints reached from ``clk_core`` registers are ``apb_prdata`` (32), ``apb_pslverr`` and the acknowledge synchronizer in every mode. The others are reached only from ports whose input delay refers to ``clk_core``, and another exception governs them: ``rst_core_n`` under the reset bound (in ``func`` the ``pclk`` synchronizer of the core reset, in ``shift`` and the flow 47 ``pclk`` registers that the pin reaches through the bypass, its synchronizer among them), and in the flow ``scan_en`` under the bound on the test pins (``SE`` of the 85 ``pclk`` flip-flops).
+     - Read data and error flag are held before the acknowledge toggles, and ``pclk`` reads them only after the toggle has passed its synchronizer, so the same bound applies. The 34 endpoints reached from ``clk_core`` registers are ``apb_prdata`` (32), ``apb_pslverr`` and the acknowledge synchronizer in every mode. The others are reached only from ports whose input delay refers to ``clk_core``, and another exception governs them: ``rst_core_n`` under the reset bound (in ``func`` the ``pclk`` synchronizer of the core reset, in the flow 47 ``pclk`` registers that the pin reaches through the bypass, its synchronizer among them), and in the flow ``scan_en`` under the bound on the test pins (``SE`` of the 85 ``pclk`` flip-flops).
    * - ``set_false_path -hold`` from ``clk_core`` to ``pclk``
      - ``func``, ``shift``, flow
      - 35 (34)
-     - 81 (34)
+     - 34 (34)
      - 166 (34)
      - The held values change only after the next request has arrived, so hold does not apply.
    * - ``set_max_delay 6000`` from ``scan_en`` and ``test_mode``
@@ -510,6 +510,12 @@ Sign-off times the block in two modes at the SS, TT and FF corners. In operation
      -
      -
      - ``test_mode`` bypasses the reset synchronizers, so scan patterns drive the resets from the pins.
+   * - ``set_case_analysis 1`` on ``rst_core_n`` and ``presetn``
+     - ``shift``
+     -
+     -
+     -
+     - The tester holds both resets released while it shifts. Their paths end at ``D`` and enable inputs, which ``scan_en`` deselects at every scan flip-flop and clock gate.
 
 The counts are made by ``make exception-endpoints`` (``scripts/exception_endpoints.tcl``) with OpenSTA on the routed database of run 12 at SS, one session for each set of constraints. The script takes the exceptions as the timer holds them and counts, for each one, the distinct endpoints of the setup paths that the timer finds between the exception's own start and end points. Unconstrained paths are included, so that a hold-only false path is counted on the same paths as the bound beside it. A ``-from`` clock also matches every port whose input delay refers to that clock, so for the crossing bounds the count is repeated with the start points limited to that clock's registers, which is the figure in parentheses.
 
