@@ -170,7 +170,13 @@ Clock tree
 Repair after routing
 --------------------
 
-The flow repairs slew, capacitance and fanout with placement and global-route estimates, and at global route it repairs slew to 20% below the Liberty limit of 320 ps. Detailed routing makes some nets longer than their estimate, such as the wire from the APB acknowledge synchroniser to ``scan_out[15]``, which reached 418 ps at SS in run 10. ``flow/eco.tcl`` therefore extracts the routed database, repairs it with ``repair_design``, legalises the new and resized cells around the locked rest, and routes the design again on its global-route guides, with the guides of the changed nets renewed by an incremental global route. It writes the violations before and after into ``build/hde/reports/eco_drv_before.txt`` and ``eco_drv_after.txt``.
+The flow repairs slew, capacitance and fanout with placement and global-route estimates, and at global route it repairs slew to 20% below the Liberty limit of 320 ps. Detailed routing makes some nets longer than their estimate, such as the wire from the APB acknowledge synchroniser to ``scan_out[15]``, which reached 418 ps at SS in run 10. ``flow/eco.tcl`` therefore extracts the routed database and repairs it in rounds. In each round it extracts both corners, runs ``repair_design`` when a slew, capacitance or fanout limit is broken, and runs hold repair when the worst hold slack is below ``ECO_HOLD_MARGIN_PS`` (2 ps). The new and resized cells are legalised around the locked rest. Only the changed nets are routed again, with an incremental global route and a detailed route over the kept wires. A net is changed when a pin was added to it or removed from it, or when one of its cells is new, resized or moved. At most ``ECO_ROUNDS`` (3) rounds are routed, and a last extraction follows the last of them. When the first extraction shows no violation and hold at or above the margin, the database is written unchanged.
+
+The margin is small because the nets that are not changed keep their wires, so their delays do not move. The hold repair reads the nets that ``repair_design`` has just made without parasitics (run 11 missed hold so), and the extraction of the next round checks them.
+
+Extraction rewrites every routed wire as a tree and drops the router's patches. The detailed router then finds over a million violations in the kept wires, so each wire is copied to the net's global wire before extraction and copied back before routing or writing. The router can stop with DRT-1231 (a pin without an access point) on a net that was not changed. That net's wire is removed and the router is run again. The stage writes one line for each extraction and each routing round into ``build/hde/reports/eco_rounds.txt``, and the violations of the first and last extraction into ``eco_drv_before.txt`` and ``eco_drv_after.txt``.
+
+``make eco-planted`` plants a hold miss on a copy of the routed database and runs the stage on it. ``make test-eco-planted`` runs the same plant with no round allowed and must fail.
 
 Routing layers
 --------------

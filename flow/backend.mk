@@ -15,8 +15,9 @@ SETUP_MARGIN_PS = 10
 HOLD_MARGIN_PS = 5
 # routed clock wires took 14 ps of fast-corner hold from the SRAM inputs between global route and extraction
 GRT_HOLD_MARGIN_PS = 15
-# the repair on the routed database, which routes the design again: the reroute moved hold by up to 3.4 ps in run 10
-ECO_HOLD_MARGIN_PS = 10
+# the repair on the routed database routes only the nets it changed, and the next round extracts them again
+ECO_HOLD_MARGIN_PS = 2
+ECO_ROUNDS = 3
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 HOLD_BUFFER_PCT = 40
 PORT_HOLD_CELL = HB4xp67_ASAP7_75t_L
@@ -38,7 +39,7 @@ SIGNOFF_OUT ?= build/signoff/hde
 PYTHON_EXE ?= python3
 
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
-  HOLD_BUFFER_PCT PORT_HOLD_CELL GRT_HOLD_MARGIN_PS ECO_HOLD_MARGIN_PS GRT_ADJUSTMENT GRT_SLEW_MARGIN_PCT
+  HOLD_BUFFER_PCT PORT_HOLD_CELL GRT_HOLD_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_ROUNDS GRT_ADJUSTMENT GRT_SLEW_MARGIN_PCT
 export FILL_CELLS RCX_RULES SLVT_SHARE_LIMIT_PCT
 
 CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
@@ -49,7 +50,7 @@ BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summar
 CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
   $(OPENROAD) scripts/clock_report.tcl
 
-.PHONY: cts grt route eco final gds views route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
+.PHONY: eco-planted test-eco-planted cts grt route eco final gds views route-picture clock-report test-clock-report gds-layers test-gds-layers slvt-share \
   test-slvt-share final-m7-share backend-checks backend-tests signoff
 
 cts: stitch
@@ -66,10 +67,16 @@ route: grt
 	@$(STAGE) route --inputs $(BACKEND_TCL) $(FLOW_DIR)/route.tcl $(BUILD_DIR)/9_grt.odb \
 	  --outputs $(BUILD_DIR)/10_route.odb -- $(OPENROAD) $(FLOW_DIR)/route.tcl
 
+# the repair on the routed database starts again when the router stops on DRT-1231, with the pins it named
+define eco_attempts
+rm -f $(1)/reports/eco_access.txt; for attempt in 1 2 3; do BUILD_DIR=$(1) $(2) $(OPENROAD) $(FLOW_DIR)/eco.tcl && exit 0; \
+  test -s $(1)/reports/eco_access.txt || exit 1; done; exit 1
+endef
+
 eco: route
 	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(BUILD_DIR)/10_route.odb --env RCX_RULES DONT_USE_CELLS HOLD_CELLS \
-	  ECO_HOLD_MARGIN_PS HOLD_BUFFER_PCT \
-	  --outputs $(BUILD_DIR)/11_eco.odb -- $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	  ECO_HOLD_MARGIN_PS ECO_ROUNDS HOLD_BUFFER_PCT \
+	  --outputs $(BUILD_DIR)/11_eco.odb -- sh -c '$(call eco_attempts,$(BUILD_DIR))'
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
 
 final: eco
@@ -90,6 +97,29 @@ views: gds
 	  --outputs $(addprefix $(BUILD_DIR)/views/hde,.gds .lef .v .spef .sdc _slow.lib _typical.lib _fast.lib) \
 	  -- sh -c 'for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
 	  done && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hde.gds && cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/hde.v'
+
+# the repair on the routed database, on a copy with a planted hold miss
+ECO_PLANTED_DIR ?= build/eco-planted
+ECO_IDLE_DIR ?= build/eco-idle
+PLANT_HOLD_MISS := $(OPENROAD) tests/cases/eco_hold_miss.tcl
+
+eco-planted:
+	@test -f $(BUILD_DIR)/10_route.odb
+	@mkdir -p $(ECO_PLANTED_DIR)/reports
+	@BUILD_DIR=$(ECO_PLANTED_DIR) PLANT_FROM=$(BUILD_DIR)/10_route.odb $(PLANT_HOLD_MISS) > $(ECO_PLANTED_DIR)/plant.log
+	@grep "^plant:" $(ECO_PLANTED_DIR)/plant.log | tail -1
+	@sh -c '$(call eco_attempts,$(ECO_PLANTED_DIR))' > $(ECO_PLANTED_DIR)/eco.log 2>&1
+	@$(PYTHON_EXE) scripts/check_eco.py $(ECO_PLANTED_DIR)
+
+# must fail: the same plant, with the stage allowed no round of repair
+test-eco-planted:
+	@test -f $(BUILD_DIR)/10_route.odb
+	@mkdir -p $(ECO_IDLE_DIR)/reports
+	@BUILD_DIR=$(ECO_IDLE_DIR) PLANT_FROM=$(BUILD_DIR)/10_route.odb $(PLANT_HOLD_MISS) > $(ECO_IDLE_DIR)/plant.log
+	@sh -c '$(call eco_attempts,$(ECO_IDLE_DIR),ECO_ROUNDS=0)' > $(ECO_IDLE_DIR)/eco.log 2>&1
+	@! $(PYTHON_EXE) scripts/check_eco.py $(ECO_IDLE_DIR) > $(ECO_IDLE_DIR)/check_eco.txt
+	@grep FAIL $(ECO_IDLE_DIR)/check_eco.txt
+	@echo "test-eco-planted: failed as it must with no round of repair"
 
 ROUTE_PICTURE ?= runs/hde_routed.png
 

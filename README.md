@@ -38,7 +38,7 @@ The planned size of 50,000 cells is not reached. `REPLAY_DEPTH` is at 24, the to
 
 ## Status
 
-The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func` and `shift` modes, the flow from synthesis through scan stitching, clock tree, routing, repair on the routed database, fill and GDS, the hand-off views, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in both modes.
+The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func` and `shift` modes, the flow from synthesis through scan stitching, clock tree, routing, incremental repair on the routed database, fill and GDS, the hand-off views, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in both modes.
 
 Known weaknesses, none of which fails a check:
 
@@ -48,7 +48,7 @@ Known weaknesses, none of which fails a check:
 | Mutant in the initialization sweep | survives: it writes wrong words only at or above 2^G0, and every doubling rewrites them before a lookup can read them |
 | Mutant on bit 13 of an engine read's hash | survives: nothing reads that bit for an engine read |
 | RTL comparison | 6,147 of 6,814 register next states proved; the rest rest on 64 random runs of 20,000 cycles |
-| Repair on the routed database | when it acts, the whole design is routed again, and its hold repair reads the new nets without parasitics (run 11 missed hold by 1.9 ps so) |
+| Repair on the routed database | only the changed nets are routed again, but a stop of the router on DRT-1231 starts the stage again, and the nets that the repair makes are timed without parasitics until the next round extracts them |
 | SRAM timing and power | estimates, from the typical-only `fakeram_256x64` view with a 10% derate |
 | LVS | the kit has no LVS deck: sign-off traces metal and vias to the cells' pins, and the SRAMs are black boxes |
 
