@@ -132,6 +132,7 @@ proc route_detail {log drc access} {
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set rounds $::env(ECO_ROUNDS)
 set record [open $reports/eco_rounds.txt w]
+set routed_nets [open $reports/eco_nets.txt w]
 set start [clock seconds]
 set rerouted 0
 set round 1
@@ -230,6 +231,10 @@ while 1 {
   restore_wires $block $changed
   set changed [dict keys $changed]
   incr rerouted [llength $changed]
+  foreach name $changed {
+    puts $routed_nets "$round $name"
+  }
+  flush $routed_nets
   puts "eco: round $round, [dict size $moved] cells placed anew, [llength $changed] nets to route: [lrange $changed 0 19]"
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion_round$round.rpt
@@ -259,6 +264,7 @@ set line [format "total rounds %d rerouted_nets %d drv %d setup_ps %.1f hold_ps 
 puts "eco: $line"
 puts $record $line
 close $record
+close $routed_nets
 
 write_db $::env(BUILD_DIR)/11_eco.odb
 report_stage eco

@@ -36,8 +36,11 @@ def main():
         else:
             failures.append(f"eco_rounds.txt: unparsed line '{line}'")
 
-    if "endpoint" not in plant or "hold_after_ps" not in plant:
-        failures.append("plant.txt: no endpoint or planted hold slack")
+    routed_nets = {line.split(" ", 1)[1] for line in read("eco_nets.txt").splitlines() if " " in line}
+    if "net" in plant:
+        checks.append((plant["net"] in routed_nets, f"planted net {plant['net']} routed again"))
+    if "endpoint" not in plant or "hold_after_ps" not in plant or "net" not in plant:
+        failures.append("plant.txt: no endpoint, net or planted hold slack")
     elif not extracted:
         failures.append("eco_rounds.txt: no extraction")
     else:

@@ -1,66 +1,88 @@
-# a hold miss planted on a copy of the routed database: every LVT cell on the worst hold path at FF is
-# swapped for its SLVT twin, which has the same pins and outline, so the wires stay valid and only the delay falls
+# a hold miss planted on a copy of the routed database: the hold buffer on the worst hold path at FF that has
+# one is removed, its loads go to the net that drove it, and that net takes over the wire of the removed one
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(PLANT_FROM)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set db [ord::get_db]
 set spef $::env(BUILD_DIR)/plant.spef
 
+# extraction rewrites the routed wires, so they are kept in the global wire meanwhile
+set routed {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    [odb::dbWire_create $net 1] append [$net getWire]
+    lappend routed $net
+  }
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+foreach net $routed {
+  odb::dbWire_destroy [$net getWire]
+  [odb::dbWire_create $net] append [$net getGlobalWire]
+  odb::dbWire_destroy [$net getGlobalWire]
+}
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-# the clock tree stays as it is, so that the capture edge does not move with the data
-proc clock_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
+set buffer NULL
+foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1] {
+  foreach pin [[$end path] pins] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
+      set buffer $inst
+      set endpoint [get_full_name [$end pin]]
+      break
     }
   }
-  return 0
+  if {$buffer ne "NULL"} {
+    break
+  }
+}
+if {$buffer eq "NULL"} {
+  error "plant: no hold buffer on the 50 worst hold paths"
 }
 
-set end [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1] 0]
-set endpoint [get_full_name [$end pin]]
-set swapped {}
-foreach pin [[$end path] pins] {
-  set name [string map {\\ {}} [get_full_name $pin]]
-  if {[string first / $name] < 0} {
-    continue
-  }
-  set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-  if {$inst eq "NULL" || [lsearch -exact $swapped [$inst getName]] >= 0} {
-    continue
-  }
-  set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $name] || [clock_cell $inst]} {
-    continue
-  }
-  set twin [$db findMaster [string range $name 0 end-1]SL]
-  if {$twin eq "NULL"} {
-    continue
-  }
-  $inst swapMaster $twin
-  lappend swapped [$inst getName]
-  puts "plant: [$inst getName] $name to [$twin getName]"
+set kept [[$buffer findITerm A] getNet]
+set lost [[$buffer findITerm Y] getNet]
+if {[llength [$lost getBTerms]]} {
+  error "plant: [$buffer getName] drives a port"
 }
+set master [[$buffer getMaster] getName]
+set loads {}
+foreach iterm [$lost getITerms] {
+  if {[$iterm getInst] ne $buffer} {
+    lappend loads $iterm
+  }
+}
+if {[$kept getWire] eq "NULL"} {
+  error "plant: [$kept getName] has no wire"
+}
+if {[$lost getWire] ne "NULL"} {
+  [$kept getWire] append [$lost getWire]
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $kept
+}
+set buffer_name [$buffer getName]
+odb::dbInst_destroy $buffer
+odb::dbNet_destroy $lost
 
 set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set report [open $::env(BUILD_DIR)/reports/plant.txt w]
 puts $report "endpoint $endpoint"
-puts $report "swapped [llength $swapped] $swapped"
+puts $report "removed $buffer_name $master"
+puts $report "net [$kept getName]"
 puts $report [format "hold_before_ps %.1f" $before]
 puts $report [format "hold_after_ps %.1f" $after]
 close $report
-puts [format "plant: %d cells to SLVT on the path to %s, hold %.1f ps before, %.1f ps after" \
-  [llength $swapped] $endpoint $before $after]
+puts [format "plant: %s (%s) removed on the path to %s, %d loads to %s, hold %.1f ps before, %.1f ps after" \
+  $buffer_name $master $endpoint [llength $loads] [$kept getName] $before $after]
 if {$after >= 0} {
   error "plant: hold still met at $after ps, no defect planted"
 }
