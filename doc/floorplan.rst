@@ -174,7 +174,7 @@ The flow repairs slew, capacitance and fanout with placement and global-route es
 
 The margin is small because the nets that are not changed keep their wires, so their delays do not move. The hold repair reads the nets that ``repair_design`` has just made without parasitics (run 11 missed hold so), and the extraction of the next round checks them.
 
-Extraction rewrites every routed wire as a tree and drops the router's patches. The detailed router then finds over a million violations in the kept wires, so each wire is copied to the net's global wire before extraction and copied back before routing or writing. The router can stop with DRT-1231 (a pin without an access point) on a net that was not changed. That net's wire is removed and the router is run again. The stage writes one line for each extraction and each routing round into ``build/hde/reports/eco_rounds.txt``, and the violations of the first and last extraction into ``eco_drv_before.txt`` and ``eco_drv_after.txt``.
+Extraction rewrites every routed wire as a tree and drops the router's patches. The detailed router then finds over a million violations in the kept wires, so each wire is copied to the net's global wire before extraction and copied back before routing or writing. The router can stop with DRT-1231 (a pin without an access point) on a net that was not changed, and a second run in the same session keeps the markers of the stopped one. The stage then writes the pin into ``eco_access.txt``, and make starts it again from the routed database, at most three times, with the wire of that pin's net removed as well. The stage writes one line for each extraction and each routing round into ``build/hde/reports/eco_rounds.txt``, and the violations of the first and last extraction into ``eco_drv_before.txt`` and ``eco_drv_after.txt``.
 
 ``make eco-planted`` plants a hold miss on a copy of the routed database and runs the stage on it. ``make test-eco-planted`` runs the same plant with no round allowed and must fail.
 

@@ -22,3 +22,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 11,8ee0aae,signoff,98.1,,-1.9,0,0,5679.0,35886,"eco hold repair at 10 ps adds 9 buffers; the same endpoint misses by 1.9 ps, behind the buffer that repair_design put on its inverter"
 12,c660929,signoff,99.6,0.0,8.9,0,0,5679.8,35890,"slew repaired to 20% under the limit at global route; eco stage mends one net and reroutes; SIGNOFF PASS, 30 checks"
 13,c660929,signoff,99.6,0.0,8.9,0,0,5679.8,35890,"make signoff from a clean clone in about 73 min; same database and figures as run 12; SIGNOFF PASS and own checks pass"
+14,0471f8e,eco,103.4,0.0,6.2,,0,5682.0,35954,"incremental repair on a routed database with the figures of run 9: 6 nets routed again, 0 violations, 11 min with one restart on DRT-1231; planted hold miss of -28.0 ps met at +6.2 ps; sign-off timing +106.5 / +4.7 ps, clocks fail as in run 9"
