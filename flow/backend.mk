@@ -163,7 +163,7 @@ final-m7-share: final
 
 backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share
 
-backend-tests: test-clock-report test-gds-layers test-slvt-share test-checks
+backend-tests: test-clock-report test-gds-layers test-slvt-share test-checks test-eco-planted
 
 # sign-off from a clean checkout: the chain to GDS and views, signoff's checks, then the project's own
 signoff: views

@@ -113,7 +113,7 @@ proc access_nets {block file} {
 
 proc route_detail {log drc access} {
   file delete $log $drc
-  if {![catch {tee -file $log {detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1}}]} {
+  if {![catch {tee -file $log [list detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1]}]} {
     return
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $log]]]

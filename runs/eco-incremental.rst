@@ -31,9 +31,9 @@ changed nets. The same first pass then reported 109 violations, and after the re
 
 The router stopped in its first pass with DRT-1231 on ``u_replay.entries[74]_reg/D`` (net ``divert_tag[7]``),
 at (55.6, 177.1) um, far from the three new buffers. Running it again in the same session kept the 37 markers of
-the stopped run, ended with 37 violations and wrote no report, while a fresh session over the written database
-found none. The stage therefore writes the pins that DRT-1231 names and is started again by make, with the wires
-of their nets removed as well. ``drt::check_drc`` was tried as an independent count and is not used, because it
+the stopped run and ended with 37 violations, while a fresh session over the written database found none.
+The stage therefore writes the pins that DRT-1231 names and is started again by make, with the wires of their
+nets removed as well. ``drt::check_drc`` was tried as an independent count and is not used, because it
 reports 96 violations on the routed database that the router finished clean.
 
 Results
@@ -42,7 +42,9 @@ Results
 The new stage on the routed database, and on the planted case of ``make eco-planted``, which removes the hold
 buffer ``hold3888`` (HB4xp67) from the path to ``u_replay.entries[95]_reg/SI`` and hands its load to net
 ``_06343_``. Hold is the worst over both corners, which is the fast corner in every run here. Figures of the
-full reroute are those of run 12 and of run 13 for the time.
+full reroute are those of run 12 and of run 13 for the time. The routed database was repaired by the stage
+of commit 0471f8e, and the planted case by the present one, which only writes the router's report into the
+reports folder.
 
 .. list-table::
    :header-rows: 1
@@ -78,14 +80,14 @@ full reroute are those of run 12 and of run 13 for the time.
    * - Stage run time
      - about 23 min
      - 11 min 9 s, of which 7 min 15 s in the second start
-     - 11 min 24 s, of which 6 min 57 s in the second start
+     - 10 min 21 s, of which 6 min 47 s in the second start
 
-The detailed route itself took 349 s on the routed database and 324 s on the planted case, and reached no
+The detailed route itself took 349 s on the routed database and 323 s on the planted case, and reached no
 violation after three passes. Without the restart the stage would take about 7 minutes. One round was enough in
 both, and the second extraction showed no slew, capacitance or fanout violation::
 
   eco: round 1 drv 64 setup_ps 103.4 hold_ps -28.0
-  eco: round 1 cells 4 nets 8 access 1 drc 0 route_s 324
+  eco: round 1 cells 4 nets 8 access 1 drc 0 route_s 323
   eco: round 2 drv 0 setup_ps 103.4 hold_ps 6.2
   check_eco: pass planted net _06343_ routed again
   check_eco: PASS build/eco-planted
