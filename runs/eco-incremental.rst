@@ -43,8 +43,8 @@ The new stage on the routed database, and on the planted case of ``make eco-plan
 buffer ``hold3888`` (HB4xp67) from the path to ``u_replay.entries[95]_reg/SI`` and hands its load to net
 ``_06343_``. Hold is the worst over both corners, which is the fast corner in every run here. Figures of the
 full reroute are those of run 12 and of run 13 for the time. The routed database was repaired by the stage
-of commit 0471f8e, and the planted case by the present one, which only writes the router's report into the
-reports folder.
+of commit 0471f8e, and the planted case by that of commit ec6f706, which only writes the router's report into
+the reports folder.
 
 .. list-table::
    :header-rows: 1
