@@ -38,7 +38,7 @@ The planned size of 50,000 cells is not reached. `REPLAY_DEPTH` is at 24, the to
 
 ## Status
 
-The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func` and `shift` modes, the flow from synthesis through scan stitching, clock tree, routing, repair on the routed database, fill and GDS, the hand-off views, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in both modes.
+The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func` and `shift` modes, the flow from synthesis through scan stitching, clock tree, routing, incremental repair on the routed database, fill and GDS, the hand-off views, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in both modes.
 
 Known weaknesses, none of which fails a check:
 
@@ -48,7 +48,7 @@ Known weaknesses, none of which fails a check:
 | Mutant in the initialization sweep | survives: it writes wrong words only at or above 2^G0, and every doubling rewrites them before a lookup can read them |
 | Mutant on bit 13 of an engine read's hash | survives: nothing reads that bit for an engine read |
 | RTL comparison | 6,147 of 6,814 register next states proved; the rest rest on 64 random runs of 20,000 cycles |
-| Repair on the routed database | when it acts, the whole design is routed again, and its hold repair reads the new nets without parasitics (run 11 missed hold by 1.9 ps so) |
+| Repair on the routed database | only the changed nets are routed again, but a stop of the router on DRT-1231 starts the stage again, and the nets that the repair makes are timed without parasitics until the next round extracts them |
 | SRAM timing and power | estimates, from the typical-only `fakeram_256x64` view with a 10% derate |
 | LVS | the kit has no LVS deck: sign-off traces metal and vias to the cells' pins, and the SRAMs are black boxes |
 
@@ -85,4 +85,4 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks that `design.json` lists every RTL file, runs `signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement with its own checks, and runs `signoff run signoff/hde.toml --early` on the placed database.
 
-The project's own checks cover what sign-off does not: the floorplan and scan targets (`scripts/check_floorplan.py`), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (`scripts/check_abstract.py`), the slow timing model against flat timing of the database (`scripts/check_timing_model.tcl`), a scan shift simulation through all 16 chains, and a four-state reset simulation. Each has a make target that shows it failing on a bad input (`make test-checks backend-tests scan-checks`).
+The project's own checks cover what sign-off does not: the floorplan and scan targets (`scripts/check_floorplan.py`), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (`scripts/check_abstract.py`), the slow timing model against flat timing of the database (`scripts/check_timing_model.tcl`), a scan shift simulation through all 16 chains, and a four-state reset simulation. Each has a make target that shows it failing on a bad input (`make test-checks backend-tests scan-checks`). `make eco-planted` plants a hold miss on a copy of the routed database and checks that the repair stage finds it, routes the changed nets clean, and meets hold and slew. `make test-eco-planted`, part of `backend-tests`, runs the same plant with no round allowed and must fail.
