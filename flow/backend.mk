@@ -231,9 +231,11 @@ test-abstract-check: views
 
 # the slow model against flat timing of the database, func mode, setup only
 # the model carries nominal delays, and the integrator's derate reaches its clock-to-output arcs but not its setup
-# arcs, so the inputs lose the 5% on the capture clock and the block's own input logic (10 to 26 ps at SS)
-MODEL_INPUT_TOLERANCE_PS = 30
+# arcs, so an input is allowed the share that the 5% derate of the constraints adds to its worst flat path, on the
+# block's own logic and on the capture clock, on top of the tolerance
+MODEL_INPUT_TOLERANCE_PS = 10
 MODEL_OUTPUT_TOLERANCE_PS = 10
+MODEL_DERATE = 0.05
 INTERFACE_TABLE := $(BUILD_DIR)/reports/interface_timing_slow.txt
 CHECK_TIMING_MODEL := env MODEL_INPUT_TOLERANCE_PS=$(MODEL_INPUT_TOLERANCE_PS) \
   MODEL_OUTPUT_TOLERANCE_PS=$(MODEL_OUTPUT_TOLERANCE_PS) INTERFACE_TABLE=$(INTERFACE_TABLE) \
@@ -242,8 +244,8 @@ CHECK_TIMING_MODEL := env MODEL_INPUT_TOLERANCE_PS=$(MODEL_INPUT_TOLERANCE_PS) \
 interface-timing: views
 	@$(STAGE) interface-timing --inputs $(FLOW_DIR)/interface_timing.tcl $(FLOW_DIR)/read_final.tcl \
 	  $(FLOW_DIR)/port_slack.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(BACKEND_SDC) $(BUILD_DIR)/final.odb \
-	  $(BUILD_DIR)/views/hde.spef --outputs $(INTERFACE_TABLE) -- env TIMING_CORNER=slow SDC_FILE=$(FUNC_SDC_FILE) \
-	  INTERFACE_TABLE=$(INTERFACE_TABLE) $(OPENROAD) $(FLOW_DIR)/interface_timing.tcl
+	  $(BUILD_DIR)/views/hde.spef --env MODEL_DERATE --outputs $(INTERFACE_TABLE) -- env TIMING_CORNER=slow SDC_FILE=$(FUNC_SDC_FILE) \
+	  INTERFACE_TABLE=$(INTERFACE_TABLE) MODEL_DERATE=$(MODEL_DERATE) $(OPENROAD) $(FLOW_DIR)/interface_timing.tcl
 
 timing-model-check: interface-timing
 	@rm -f $(BUILD_DIR)/reports/timing_model_check.txt

@@ -22,7 +22,8 @@ foreach port [get_ports *] {
   if {$direction ni {input output}} {
     continue
   }
-  puts $table "port [get_full_name $port] $direction [port_slack $port max] [port_slack $port min]"
+  set share [expr {$direction eq "input" ? [input_derate_share $port $::env(MODEL_DERATE)] : 0}]
+  puts $table "port [get_full_name $port] $direction [port_slack $port max] [port_slack $port min] $share"
 }
 close $table
 puts "interface_timing: [llength [get_ports *]] ports written to $::env(INTERFACE_TABLE)"

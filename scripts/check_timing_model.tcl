@@ -22,8 +22,12 @@ while {[gets $handle line] >= 0} {
       set reference($clock) [list $pin $late $early]
     }
     port {
-      lassign $line - port direction setup hold
-      set flat($port) [list $direction $setup $hold]
+      lassign $line - port direction setup hold share
+      if {$share eq ""} {
+        puts "check_timing_model: FAIL, no derate share for $port in $flat_table"
+        exit 1
+      }
+      set flat($port) [list $direction $setup $hold $share]
     }
   }
 }
@@ -143,7 +147,7 @@ foreach name [lsort [array names flat]] {
   if {$interface eq ""} {
     continue
   }
-  lassign $flat($name) direction flat_setup flat_hold
+  lassign $flat($name) direction flat_setup flat_hold share
   set port [get_ports -quiet $name]
   if {$port eq ""} {
     lappend missing $name
@@ -152,16 +156,21 @@ foreach name [lsort [array names flat]] {
   foreach check {setup hold} flat_slack [list $flat_setup $flat_hold] min_max {max min} {
     set key $interface,$direction,$check
     if {![info exists worst($key)]} {
-      set worst($key) {none none}
+      set worst($key) {none none 0}
     }
-    lassign $worst($key) flat_worst model_worst
-    set worst($key) [list [worse $flat_worst $flat_slack] [worse $model_worst [port_slack $port $min_max]]]
+    lassign $worst($key) flat_worst model_worst worst_share
+    # the allowance follows the port whose flat slack is the interface's worst
+    if {[worse $flat_worst $flat_slack] ne $flat_worst} {
+      set worst_share [expr {$share eq "none" ? 0 : $share}]
+    }
+    set worst($key) [list [worse $flat_worst $flat_slack] [worse $model_worst [port_slack $port $min_max]] $worst_share]
   }
 }
 
 set lines [list "timing model $model_lib against flat $flat_table, $::env(SDC_FILE)" \
-  "setup judged within $tolerance(input) ps on inputs and $tolerance(output) ps on outputs, hold and resets listed" \
-  [format "%-9s %-7s %-6s %10s %10s %8s  %s" interface ports check flat_ps model_ps diff_ps verdict]]
+  "setup judged within $tolerance(input) ps on inputs, plus the derate share of the worst flat path, and\
+ $tolerance(output) ps on outputs; hold and resets listed" \
+  [format "%-9s %-7s %-6s %10s %10s %8s %9s  %s" interface ports check flat_ps model_ps diff_ps allowed_ps verdict]]
 set failed 0
 foreach name $missing {
   lappend lines "FAIL: port $name is not on the wrapper"
@@ -180,7 +189,7 @@ foreach interface {req rsp split axi apb scan} {
 
 foreach key [lsort [array names worst]] {
   lassign [split $key ,] interface direction check
-  lassign $worst($key) flat_worst model_worst
+  lassign $worst($key) flat_worst model_worst share
   set judged [expr {$check eq "setup" && $interface ne "reset"}]
   if {$flat_worst eq "none" || $model_worst eq "none"} {
     set verdict listed
@@ -188,21 +197,22 @@ foreach key [lsort [array names worst]] {
       set verdict "FAIL, timed on [expr {$flat_worst eq $model_worst ? {neither side} : {one side only}}]"
       set failed 1
     }
-    lappend lines [format "%-9s %-7s %-6s %10s %10s %8s  %s" $interface $direction $check $flat_worst $model_worst - \
+    lappend lines [format "%-9s %-7s %-6s %10s %10s %8s %9s  %s" $interface $direction $check $flat_worst $model_worst - - \
       $verdict]
     continue
   }
   set diff [expr {$model_worst - $flat_worst}]
+  set allowed [expr {$tolerance($direction) + ($direction eq "input" ? $share : 0)}]
   set verdict listed
   if {$judged} {
     set verdict pass
-    if {abs($diff) > $tolerance($direction)} {
+    if {abs($diff) > $allowed} {
       set verdict FAIL
       set failed 1
     }
   }
-  lappend lines [format "%-9s %-7s %-6s %10.1f %10.1f %8.1f  %s" $interface $direction $check $flat_worst $model_worst \
-    $diff $verdict]
+  lappend lines [format "%-9s %-7s %-6s %10.1f %10.1f %8.1f %9.1f  %s" $interface $direction $check $flat_worst \
+    $model_worst $diff $allowed $verdict]
 }
 lappend lines "check_timing_model: [expr {$failed ? {FAIL} : {pass}}]"
 set report [open $::env(MODEL_REPORT) w]
