@@ -217,7 +217,39 @@ The SRAM supply pins are M4 stripes across the macro, and the M5 straps cross th
 Clock tree
 ----------
 
-``clk_core`` enters at the middle of the west edge and ``pclk`` on the north edge. The tree is built by ``clock_tree_synthesis`` with BUFx12 at the root, BUFx4 to BUFx12 below it and the wire estimate of M5, where most of the tree runs. The nine SRAM clock pins leave the clock net before the tree is built and are then hung on the register tree, each behind a BUFx12 of its own fed from the nearest leaf buffer's input, since the tree builder would otherwise give the macros a tree of their own that arrives far from the registers. After the tree, ``flow/cts.tcl`` delays clock gates whose registers arrive more than 20 ps before the free registers, gives sinks that the builder hung on a trunk net a buffer of their own, and splits each leaf whose slowest clock pin is over 55 ps at SS in two by distance, the far half on a copy of the leaf buffer fed from the same net. The last step is there for sign-off's 60 ps clock-pin slew at TT: the replay-entry gated trees end in one buffer driving flops over about 40 by 20 um, which reached 69 to 78 ps at TT in runs 7 to 9. The SS slew of a leaf is 1.06 to 1.5 times its TT slew on this tree, and after the split the placement estimate of the worst TT clock-pin slew is under 50 ps. Insertion delay and skew at SS are measured on every run by ``scripts/clock_report.tcl`` (limits 350 ps and 80 ps).
+``clk_core`` enters at the middle of the west edge and ``pclk`` on the north edge. A BUFx12 input buffer stands at the ``clk_core`` pin, so that the port's driver sees one cell in place of the trunk to both roots. The tree is built by ``clock_tree_synthesis`` with BUFx12 at the root, BUFx4 to BUFx12 below it and the wire estimate of M5, where most of the tree runs. The builder treats the 53 clock gates as macros and clusters them eight to a leaf within 150 um, which gives the trunk to the gates two levels below the root. Below each gate it builds a tree of its own, splitting the gate's region until 15 sinks are left. The 24 replay entries and 16 response entries have 83 to 121 flip-flops each, spread over most of the block's height, so each of their gates drove three or four levels of buffers, and the builder put three delay buffers ahead of the register tree to match them.
+
+``flow/cts.tcl`` therefore rebuilds the gated trees after the builder. The buffers between the first buffer below each gate and the leaf buffers are removed, every leaf hangs on the nearest first-level buffer, and a first-level buffer with more than ten leaves becomes a BUFx24. The builder's delay buffers are removed too, and every tree buffer whose output slew at SS is over 45 ps takes the next size, up to BUFx24. The nine SRAM clock pins leave the clock net before the tree is built and are then hung on the register tree, each behind a BUFx12 of its own fed a level above the nearest leaf buffer, since the builder would otherwise give the macros a tree of their own that arrives far from the registers, and the SRAM's own buffer takes about a level's delay more than a leaf.
+
+The branches are then balanced at SS with BUFx2 delay buffers. The register tree is delayed as a whole while the gated registers arrive more than 20 ps after it, clock gates whose registers arrive more than 20 ps before the free registers are delayed, and sinks that the builder hung on a trunk net get a buffer of their own. Each leaf whose slowest clock pin is over 55 ps at SS is split in two by distance, the far half on a copy of the leaf buffer fed from the same net. The last step is there for sign-off's 60 ps clock-pin slew at TT, since the SS slew of a leaf is 1.06 to 1.5 times its TT slew on this tree.
+
+``scripts/clock_report.tcl`` measures the latest arrival at every register and SRAM clock pin of ``clk_core`` from the ``clk_core`` port, through the input buffer, at SS and at FF, with the parasitics extracted from the routed database (limits 350 ps of insertion and 80 ps of skew).
+
+.. list-table:: ``clk_core`` arrivals from the ``clk_core`` port at its 6,744 register and SRAM clock pins, run 16
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - Insertion delay (latest arrival)
+     - 328.3 ps
+     - 210.9 ps
+     - ``scripts/clock_report.tcl``
+   * - Skew (latest minus earliest arrival)
+     - 72.5 ps
+     - 60.3 ps
+     - ``scripts/clock_report.tcl``
+   * - Mean arrival
+     - 285.1 ps
+     - 171.4 ps
+     - ``scripts/clock_report.tcl``
+   * - Mean arrival
+     - 264.4 ps
+     - 159.6 ps
+     - sign-off, ``clock_arrival_clk_core_func_SS_ns`` and ``_FF_ns``
+
+The latest pins are replay-entry flip-flops at SS and an SRAM clock pin at FF, and the earliest are the AXI write data registers behind their clock gate. With the builder's gated trees (run 12) the same script gives 375.4 ps of insertion, 61.3 ps of skew and a mean of 335.8 ps at SS.
 
 Repair after routing
 --------------------
