@@ -517,8 +517,8 @@ Sign-off times the block in two modes at the SS, TT and FF corners. In operation
      -
      - The tester holds both resets released while it shifts. Their paths end at ``D`` and enable inputs, which ``scan_en`` deselects at every scan flip-flop and clock gate.
 
-The counts are made by ``make exception-endpoints`` (``scripts/exception_endpoints.tcl``) with OpenSTA on the routed database of run 12 at SS, one session for each set of constraints. The script takes the exceptions as the timer holds them and counts, for each one, the distinct endpoints of the setup paths that the timer finds between the exception's own start and end points. Unconstrained paths are included, so that a hold-only false path is counted on the same paths as the bound beside it. A ``-from`` clock also matches every port whose input delay refers to that clock, so for the crossing bounds the count is repeated with the start points limited to that clock's registers, which is the figure in parentheses.
+The counts are made by ``make exception-endpoints`` (``scripts/exception_endpoints.tcl``) with OpenSTA on the routed database of run 16 at SS, one session for each set of constraints. The script takes the exceptions as the timer holds them and counts, for each one, the distinct endpoints of the setup paths that the timer finds between the exception's own start and end points. Unconstrained paths are included, so that a hold-only false path is counted on the same paths as the bound beside it. A ``-from`` clock also matches every port whose input delay refers to that clock, so for the crossing bounds the count is repeated with the start points limited to that clock's registers, which is the figure in parentheses.
 
-Sign-off counts 10 exceptions, the six path exceptions and the four case analyses. Its 2,578 excepted endpoints are the sum over both modes and the six path exceptions, 562 in ``func`` (2 x (6 + 240 + 35)) and 2,016 in ``shift`` (2 x (687 + 240 + 81)), so an endpoint under two exceptions or in both modes is counted each time. The script gives the same figures in ``func`` and for the reset and ``clk_core`` to ``pclk`` pairs in ``shift``, but 93 for the ``pclk`` to ``clk_core`` pair in ``shift``, which makes its sum 2,284. Counted once, 279 endpoints are under at least one exception in ``func``, 721 in ``shift`` and 723 in either mode.
+Sign-off counts 11 exceptions, the six path exceptions and the five case analyses, and 1,108 excepted endpoints (run 16), the sum over both modes and the six path exceptions, so an endpoint under two exceptions or in both modes is counted each time. The script's ``func`` counts give 562 of them (2 x (6 + 240 + 35)). The other 546 are in ``shift``, which fits 239 endpoints for each exception of the ``pclk`` to ``clk_core`` pair and 34 for each of the other pair, where the script finds 92 and 34. Counted once, 279 endpoints are under at least one exception in ``func`` and 126 in ``shift`` by the script.
 
-The 147 endpoints missing from the script's ``shift`` count are the configuration registers behind clock gates (``init_base``, ``ring_base``, ``ring_consumed`` and ``inject_mask``). In the script's session the case analysis ``scan_en = 1`` stops the rising clock edge at every ``ICGx1``, because the Liberty model gives its conditional ``CLK`` to ``GCLK`` arc (``ENA + SE``) for the falling edge only and the timer disables the unconditional arc whenever that condition holds. Those registers then have no ``clk_core`` edge and no path to ``clk_core``, and in that session 4,791 of the 6,820 register and SRAM clock pins have no clock in ``shift``. The sign-off reports of run 12 for ``shift`` show the gated registers clocked through their gates, so the sign-off figure of 240 stands and the script's ``shift`` count for this pair is a lower bound.
+The endpoints missing from the script's ``shift`` count for the ``pclk`` to ``clk_core`` pair are the configuration registers behind clock gates (``init_base``, ``ring_base``, ``ring_consumed`` and ``inject_mask``). In the script's session the case analysis ``scan_en = 1`` stops the rising clock edge at every ``ICGx1``, because the Liberty model gives its conditional ``CLK`` to ``GCLK`` arc (``ENA + SE``) for the falling edge only and the timer disables the unconditional arc whenever that condition holds. Those registers then have no ``clk_core`` edge and no path to ``clk_core``, and in that session 4,791 of the 6,820 register and SRAM clock pins have no clock in ``shift``. The sign-off reports for ``shift`` show the gated registers clocked through their gates, so the script's ``shift`` count for this pair is a lower bound.
