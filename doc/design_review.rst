@@ -81,7 +81,7 @@ Findings
      - serious
      - The clock tree tool builds the tree from the west-edge root, and a gated branch that breaks skew is balanced with buffers after the tree.
      - skew and insertion-delay measurement at every clock tree run
-     - passes: 248.9 ps insertion and 66.7 ps skew at SS on the extracted final database (runs 12 and 13)
+     - passes: 328.3 ps insertion from the ``clk_core`` port and 72.5 ps skew at SS, 210.9 and 60.3 ps at FF, on the extracted final database (run 16); the 248.9 ps of runs 12 and 13 was timed without the wires, which give 375.4 ps, and the gated trees were rebuilt
    * - 12
      - A window opens at an edge at which a lookup compared just before enters R3. It is neither diverted nor marked, reads the old entry and completes after the acknowledge under response back-pressure.
      - minor

@@ -63,10 +63,10 @@ The die meets the outline goal of at most 21,300 um2. The scan swap that follows
      - 56.8%
      - placement build
    * - Routed, after the tree, hold repair and the repair stage
-     - 35,890
-     - 5,679.8 um2
-     - 61.3%
-     - run 12
+     - 36,439
+     - 5,705.6 um2
+     - 61.4%
+     - run 16
 
 Macros
 ------

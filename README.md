@@ -4,51 +4,62 @@ hde is the extendible-hash directory engine of a key-value SSD controller. It ha
 
 ![Routed layout of hde](runs/hde_routed.png)
 
-The block is a single level, so its sign-off timing is already flat. `signoff run signoff/hde.toml` gives SIGNOFF PASS on the routed database of run 12 (commit c660929), with nothing in `signoff/pending`, and `make signoff` from a clean checkout of that commit gave the same database, figures and verdict, with every own check passing (run 13, about 73 minutes).
+The block is a single level, so its sign-off timing is already flat. `signoff run signoff/hde.toml` gives SIGNOFF PASS on the routed database of run 16 (commit 05e3466, views of commit bc85b5c), with nothing in `signoff/pending` and the outline goal met, and every own check of `make signoff` passes.
 
 ## Targets and results
 
-Figures come from `signoff run signoff/hde.toml` on the routed database of run 12 (commit c660929) unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only.
+Figures come from `signoff run signoff/hde.toml --record` on the routed database of run 16 unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the `clk_core` or `pclk` port at time 0, with the port driven by a BUFx2 as the constraints state.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 1.25 ns | +99.6 ps slack | sign-off, run 12 |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps slack | +8.9 ps (FF) | sign-off, run 12 |
-| Shift mode, both clocks at 10 ns, ports at 40% | met | +521 ps setup, +8.9 ps hold | sign-off, run 12 |
-| `clk_core` insertion delay at SS | at most 350 ps | 248.9 ps (own script), 314 ps mean arrival (sign-off) | run 12 |
-| `clk_core` skew at SS | at most 80 ps | 66.7 ps (own script), 55.8 ps (sign-off) | run 12 |
-| Clock-pin slew at TT | at most 60 ps | 49.2 ps | sign-off, run 12 |
-| Signal slew, capacitance and fanout | Liberty's limits | met | sign-off `electrical`, run 12 |
-| Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns) | met at every corner | met, port skew 25 ps | sign-off `slack` and `clocks`, run 12 |
+| `clk_core` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 1.25 ns | +111.5 ps slack | sign-off, run 16 |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps slack | +6.3 ps (FF) | sign-off, run 16 |
+| Shift mode, both clocks at 10 ns, ports at 40% | met | +554 ps setup (SS), +6.3 ps hold (FF) | sign-off, run 16 |
+| `clk_core` insertion delay at SS, latest arrival from the `clk_core` port over the 6,744 register and SRAM clock pins | at most 350 ps | 328.3 ps (`u_replay.entries[157]_reg/CLK`) | `scripts/clock_report.tcl`, extracted, run 16 |
+| `clk_core` insertion delay at FF, the same measure | | 210.9 ps | `scripts/clock_report.tcl`, run 16 |
+| `clk_core` skew at SS and FF, latest minus earliest arrival over the same pins | at most 80 ps | 72.5 ps (SS), 60.3 ps (FF) | `scripts/clock_report.tcl`, run 16 |
+| `clk_core` mean arrival from the port over the register clock pins at SS, TT and FF | | 264.4, 197.4, 159.6 ps | sign-off `clock_arrival_clk_core_func_*`, run 16 |
+| `clk_core` skew over the register clock pins (sign-off `clock_skew_ns`, SS) | | 66.7 ps | sign-off, run 16 |
+| `pclk` mean arrival from the port at SS, TT and FF | | 104.3, 76.5, 60.3 ps | sign-off `clock_arrival_pclk_func_*`, run 16 |
+| Clock-pin slew at TT | at most 60 ps | 54.2 ps | sign-off, run 16 |
+| Skew of the port registers against the mean arrival, `clk_core` at SS | at most 62.5 ps | 26.8 ps | sign-off `port_skew`, run 16 |
+| Signal slew, capacitance and fanout | Liberty's limits | met | sign-off `electrical`, run 16 |
+| Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns) | met at every corner | met | sign-off `slack` and `clocks`, run 16 |
 | Lookup throughput without a split | one a cycle | 100% | bench, workload run |
 | Lookup throughput during splits and doublings | at least 75% | 87.8% | bench, workload run |
 | Lookup latency without hazard | at most 8 cycles | 8 cycles | bench, workload run |
-| Placed standard cells | about 50,000 | 35,890 (28,496 before the tree) | run 12 (run 6) |
-| SLVT share of cells | at most 35% | 1.8% | own script, run 12 |
-| Outline | 1.6:1 at 53% starting utilisation | 114.7 x 183.6 um die (1.60), 53.6% at the floorplan | own script, run 12 |
-| Static IR drop, 3 mW for each SRAM | at most 3% per rail | 2.65% VDD, 1.95% VSS | sign-off, run 12 |
-| M7 tracks taken by power straps | at most 25% | 3.3% | own script, run 12 |
-| Layers in the GDS | M1 to M7 only | no shape on M8, M9 or V7 to V9 | own script, run 12 |
-| DRC and routing | no violation | 0 | sign-off, run 12 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | sign-off, run 12 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run 12 |
-| Power, workload at TT | | 56.7 mW, of which 47.6 mW in the SRAMs | sign-off, run 12 |
+| Placed standard cells | about 50,000 | 36,439 (28,504 before the tree) | sign-off, run 16 |
+| SLVT share of cells | at most 35% | 1.8% | own script, run 16 |
+| Outline | 1.6:1 at 53% starting utilisation, die at most 21,300 um2 | 114.7 x 183.6 um die (1.60, 21,058 um2), 53.6% at the floorplan | sign-off `goals`, run 16 |
+| Static IR drop, 3 mW for each SRAM | at most 3% per rail | 2.66% VDD, 2.00% VSS | sign-off, run 16 |
+| M7 tracks taken by power straps | at most 25% | 3.3% (57 of 1,725) | own script, run 16 |
+| Layers in the GDS | M1 to M7 only | no shape on M8, M9 or V7 to V9 | own script, run 16 |
+| DRC and routing | no violation | 0 | sign-off, run 16 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | sign-off, run 16 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run 16 |
+| Power, workload at TT | | 57.1 mW, of which 47.6 mW in the SRAMs | sign-off, run 16 |
 
-The planned size of 50,000 cells is not reached. `REPLAY_DEPTH` is at 24, the top of its allowed range, and the block places 28,496 cells before the clock tree (run 6). Nothing was added to make up the difference.
+The planned size of 50,000 cells is not reached. `REPLAY_DEPTH` is at 24, the top of its allowed range, and the block places 28,504 cells before the clock tree. Nothing was added to make up the difference.
+
+The clock report of the flow read 248.9 ps of insertion for run 12 because it timed the routed clock without its wires. With the wires read back, run 12 had 375.4 ps, over the limit, and the gated trees were rebuilt (runs 15 and 16, `runs/15-clock-tree.rst`).
 
 ## Status
 
-The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func` and `shift` modes, the flow from synthesis through scan stitching, clock tree, routing, incremental repair on the routed database, fill and GDS, the hand-off views, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in both modes.
+The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func` and `shift` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in both modes.
 
 Known weaknesses, none of which fails a check:
 
 | Item | What stands |
 |---|---|
-| Cell count | 35,890 placed cells against the planned 50,000, with `REPLAY_DEPTH` at its maximum (run 6) |
+| Cell count | 36,439 placed cells against the planned 50,000, with `REPLAY_DEPTH` at its maximum |
 | Mutant in the initialization sweep | survives: it writes wrong words only at or above 2^G0, and every doubling rewrites them before a lookup can read them |
 | Mutant on bit 13 of an engine read's hash | survives: nothing reads that bit for an engine read |
 | RTL comparison | 6,147 of 6,814 register next states proved; the rest rest on 64 random runs of 20,000 cycles |
-| Repair on the routed database | only the changed nets are routed again, but a stop of the router on DRT-1231 starts the stage again, and the nets that the repair makes are timed without parasitics until the next round extracts them |
+| Clock skew | 72.5 ps at SS and 60.3 ps at FF after the gated trees were rebuilt, against 61.3 and 38.8 ps before, within the flow's 80 ps; hold at FF is +6.3 ps |
+| Repair on the routed database | routes only the nets that it changes, but its hold repair times the nets that `repair_design` has just made without parasitics until the next round extracts them; on the signed-off database it found nothing to repair, and a second routing round has not been needed in any run |
+| Timing models | nominal delays without the 5% OCV derate: the slow model is optimistic by up to 35 ps on input setup and 34 ps on hold, and the typical and fast models were not compared with flat timing (`views/README.rst`) |
+| Test mode capture | no sign-off mode times a capture cycle with `test_mode` high, and the flow gives the reset bypass paths no hold repair |
+| Own timing scripts in `shift` | with `scan_en` held high the timer passes no rising edge through the `ICGx1` gates, so the worst-path list and the exception counts of `shift` leave out the gated registers, which sign-off times |
 | SRAM timing and power | estimates, from the typical-only `fakeram_256x64` view with a 10% derate |
 | LVS | the kit has no LVS deck: sign-off traces metal and vias to the cells' pins, and the SRAMs are black boxes |
 
@@ -58,7 +69,8 @@ Known weaknesses, none of which fails a check:
 |---|---|
 | `doc/spec.rst` | the specification: design, clocking, directory, lookup and split rules, log, drain, registers, figures, timing constraints and their exceptions |
 | `doc/interface.rst` | ports and registers as seen from outside, and the outcome wherever requests meet |
-| `doc/floorplan.rst` | floorplan, pins and power grid, with their sizes derived |
+| `doc/floorplan.rst` | floorplan, pins, power grid and clock tree, with their sizes derived |
+| `doc/integration.rst` | the integration notes for the chip team: footprint, pins, clocks, port timing, resets, power, test, the stack script and the views |
 | `doc/design_review.rst` | the review findings, their fixes and covers, and the model checking |
 | `views/README.rst` | the hand-off views, their corners, and the accuracy of the timing models |
 | `runs/` | a record of each run that decided something, and `runs/runs.csv` |
