@@ -217,6 +217,10 @@ while 1 {
         set touched 1
       }
     }
+    # a net that reached the stage without a wire is routed too
+    if {[$net getGlobalWire] eq "NULL" && [llength $now] > 1} {
+      set touched 1
+    }
     if {$touched} {
       dict set changed $name 1
     }

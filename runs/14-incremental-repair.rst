@@ -122,3 +122,28 @@ The other sign-off checks, GDS and views were not run. The hold repair of a roun
 ``repair_design`` has just made without parasitics, and only the extraction of the next round checks them. The
 routed database has no hold miss, so the hold repair ran only on the planted case, and no run needed a second
 routing round. SRAM timing rests on the typical-only ``fakeram_256x64`` view, so these figures are estimates.
+
+Planted case on the database of run 16
+--------------------------------------
+
+On the routed database of run 16 the plant removed ``hold4485`` on the path from ``scan_in[10]`` to
+``u_dir.g_bank[4].data_in[3]_reg/SI`` (-49.6 ps). The plant of commit 05e3466 gave the port's net the wire of
+the removed buffer's output as well, which leaves a gap where the buffer stood. The repair put its hold buffer
+elsewhere on the path, so the stage did not route that net again, and the router stopped at its closing check::
+
+  Error: scan_in[10] 1 pin not visited #guides = 3
+  Error: checkConnectivity break, net scan_in[10]
+  Segmentation fault
+
+The plant now leaves that net without a wire, and the stage routes every net that reaches it with pins but no
+wire (no net of the signed-off database is such a net, so the stage's output on run 16 is unchanged, byte for
+byte). ``make eco-planted`` then passed::
+
+  eco: round 1 drv 0 setup_ps 124.5 hold_ps -50.5
+  eco: round 1, 1 cells placed anew, 3 nets to route: {scan_in[10]} net9539 {divert_tag\[7\]}
+  eco: round 1 cells 1 nets 3 access 1 drc 0 route_s 326
+  eco: round 2 drv 0 setup_ps 124.5 hold_ps 5.2
+  check_eco: PASS build/eco-planted
+
+and ``make test-eco-planted`` failed as it must (``check_eco: FAIL hold after: -50.5 ps``). The stage took
+399 s in its second start, after the first stopped on DRT-1231 at ``u_replay.entries[74]_reg/D`` as before.

@@ -1,5 +1,5 @@
 # a hold miss planted on a copy of the routed database: the hold buffer on the worst hold path at FF that has
-# one is removed, its loads go to the net that drove it, and that net takes over the wire of the removed one
+# one is removed, its loads go to the net that drove it, and that net is left without a wire
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(PLANT_FROM)
 set ::clock_tree_built 1
@@ -59,12 +59,11 @@ foreach iterm [$lost getITerms] {
     lappend loads $iterm
   }
 }
+# the net that takes the loads loses its wire, which would otherwise have a gap where the buffer stood
 if {[$kept getWire] eq "NULL"} {
   error "plant: [$kept getName] has no wire"
 }
-if {[$lost getWire] ne "NULL"} {
-  [$kept getWire] append [$lost getWire]
-}
+odb::dbWire_destroy [$kept getWire]
 foreach iterm $loads {
   $iterm disconnect
   $iterm connect $kept
