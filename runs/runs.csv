@@ -25,3 +25,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 14,0471f8e,eco,103.4,0.0,6.2,,0,5682.0,35954,"incremental repair on a routed database with the figures of run 9: 6 nets routed again, 0 violations, 11 min with one restart on DRT-1231; planted hold miss of -28.0 ps met at +6.2 ps; sign-off timing +106.5 / +4.7 ps, clocks fail as in run 9"
 15,82d34e8,signoff,111.7,0.0,9.7,0,0,5707.4,36456,"clock gates' trees cut to one level above their leaves, builder's delay buffers removed, input buffer at clk_core; insertion from the port at SS 375.4 to 330.5 ps; the repair stage's full reroute put 26 pins over slew; SIGNOFF FAIL on electrical"
 16,05e3466,signoff,111.5,0.0,6.3,0,0,5705.6,36439,"incremental repair stage finds nothing and keeps the routed database in 30 s; insertion 328.3 ps and skew 72.5 ps at SS from the port; SIGNOFF PASS with --record after the views of run 16 were committed"
+17,b577562,release,111.5,0.0,6.3,0,0,5705.6,36439,"release 1.0: make signoff from a clean clone in 3430 s, databases byte for byte those of run 16; SIGNOFF PASS, own checks pass; --release SIGNOFF PASS (lock not applicable in the clone)"

@@ -4,44 +4,73 @@ hde is the extendible-hash directory engine of a key-value SSD controller. It ha
 
 ![Routed layout of hde](runs/hde_routed.png)
 
-The block is a single level, so its sign-off timing is already flat. `signoff run signoff/hde.toml` gives SIGNOFF PASS on the routed database of run 16 (commit 05e3466, views of commit bc85b5c), with nothing in `signoff/pending` and the outline goal met, and every own check of `make signoff` passes.
+The block is a single level, so its sign-off timing is already flat. Release 1.0 is commit b577562: from a clean checkout of it, `make signoff` (run 17) rebuilt the routed database of run 16 byte for byte and gave SIGNOFF PASS with every own check passing, and `signoff run signoff/hde.toml --release` on the same build gave SIGNOFF PASS with nothing open.
 
-## Targets and results
+## Release 1.0
 
-Figures come from `signoff run signoff/hde.toml --record` on the routed database of run 16 unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the `clk_core` or `pclk` port at time 0, with the port driven by a BUFx2 as the constraints state.
+Release 1.0 is commit b577562, built and judged by run 17 (record in `runs/17-release.rst`). The limits are the locked `signoff/hde.limits.toml`, with the outline goal, and `signoff/pending` is empty.
+
+    make signoff:      SIGNOFF PASS hde: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    signoff --release: SIGNOFF PASS hde: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The clean clone had no copy of the locked limits beside it, so `lock` was not applicable there. In the working checkout `signoff lock` passes, and the `--release` run on the identical build of run 16 passed 30 checks with `lock` among them. `make signoff` took 57 minutes, and CI passed on a clean clone of the release commit in 6 minutes.
+
+### Targets and results
+
+Figures come from run 17 at commit b577562 (`make signoff` from a clean checkout, then `signoff run signoff/hde.toml --release` on the same build), whose routed database is byte for byte that of run 16, unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the `clk_core` or `pclk` port at time 0, with the port driven by a BUFx2 as the constraints state.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 1.25 ns | +111.5 ps slack | sign-off, run 16 |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps slack | +6.3 ps (FF) | sign-off, run 16 |
-| Shift mode, both clocks at 10 ns, ports at 40% | met | +554 ps setup (SS), +6.3 ps hold (FF) | sign-off, run 16 |
-| `clk_core` insertion delay at SS, latest arrival from the `clk_core` port over the 6,744 register and SRAM clock pins | at most 350 ps | 328.3 ps (`u_replay.entries[157]_reg/CLK`) | `scripts/clock_report.tcl`, extracted, run 16 |
-| `clk_core` insertion delay at FF, the same measure | | 210.9 ps | `scripts/clock_report.tcl`, run 16 |
-| `clk_core` skew at SS and FF, latest minus earliest arrival over the same pins | at most 80 ps | 72.5 ps (SS), 60.3 ps (FF) | `scripts/clock_report.tcl`, run 16 |
-| `clk_core` mean arrival from the port over the register clock pins at SS, TT and FF | | 264.4, 197.4, 159.6 ps | sign-off `clock_arrival_clk_core_func_*`, run 16 |
-| `clk_core` skew over the register clock pins (sign-off `clock_skew_ns`, SS) | | 66.7 ps | sign-off, run 16 |
-| `pclk` mean arrival from the port at SS, TT and FF | | 104.3, 76.5, 60.3 ps | sign-off `clock_arrival_pclk_func_*`, run 16 |
-| Clock-pin slew at TT | at most 60 ps | 54.2 ps | sign-off, run 16 |
-| Skew of the port registers against the mean arrival, `clk_core` at SS | at most 62.5 ps | 26.8 ps | sign-off `port_skew`, run 16 |
-| Signal slew, capacitance and fanout | Liberty's limits | met | sign-off `electrical`, run 16 |
-| Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns) | met at every corner | met | sign-off `slack` and `clocks`, run 16 |
+| `clk_core` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 1.25 ns | +111.5 ps slack | sign-off, run 17 |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps slack | +6.3 ps (FF) | sign-off, run 17 |
+| Shift mode, both clocks at 10 ns, ports at 40% | met | +554 ps setup (SS), +6.3 ps hold (FF) | sign-off, run 17 |
+| `clk_core` insertion delay at SS, latest arrival from the `clk_core` port over the 6,744 register and SRAM clock pins | at most 350 ps | 328.3 ps (`u_replay.entries[157]_reg/CLK`) | `scripts/clock_report.tcl`, extracted, run 17 |
+| `clk_core` insertion delay at FF, the same measure | | 210.9 ps | `scripts/clock_report.tcl`, run 17 |
+| `clk_core` skew at SS and FF, latest minus earliest arrival over the same pins | at most 80 ps | 72.5 ps (SS), 60.3 ps (FF) | `scripts/clock_report.tcl`, run 17 |
+| `clk_core` mean arrival from the port over the register clock pins at SS, TT and FF | | 264.4, 197.4, 159.6 ps | sign-off `clock_arrival_clk_core_func_*`, run 17 |
+| `clk_core` skew over the register clock pins (sign-off `clock_skew_ns`, SS) | | 66.7 ps | sign-off, run 17 |
+| `pclk` mean arrival from the port at SS, TT and FF | | 104.3, 76.5, 60.3 ps | sign-off `clock_arrival_pclk_func_*`, run 17 |
+| Clock-pin slew at TT | at most 60 ps | 54.2 ps | sign-off, run 17 |
+| Skew of the port registers against the mean arrival, `clk_core` at SS | at most 62.5 ps | 26.8 ps | sign-off `port_skew`, run 17 |
+| Signal slew, capacitance and fanout | Liberty's limits | met | sign-off `electrical`, run 17 |
+| Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns) | met at every corner | met | sign-off `slack` and `clocks`, run 17 |
 | Lookup throughput without a split | one a cycle | 100% | bench, workload run |
 | Lookup throughput during splits and doublings | at least 75% | 87.8% | bench, workload run |
 | Lookup latency without hazard | at most 8 cycles | 8 cycles | bench, workload run |
-| Placed standard cells | about 50,000 | 36,439 (28,504 before the tree) | sign-off, run 16 |
-| SLVT share of cells | at most 35% | 1.8% | own script, run 16 |
-| Outline | 1.6:1 at 53% starting utilisation, die at most 21,300 um2 | 114.7 x 183.6 um die (1.60, 21,058 um2), 53.6% at the floorplan | sign-off `goals`, run 16 |
-| Static IR drop, 3 mW for each SRAM | at most 3% per rail | 2.66% VDD, 2.00% VSS | sign-off, run 16 |
-| M7 tracks taken by power straps | at most 25% | 3.3% (57 of 1,725) | own script, run 16 |
-| Layers in the GDS | M1 to M7 only | no shape on M8, M9 or V7 to V9 | own script, run 16 |
-| DRC and routing | no violation | 0 | sign-off, run 16 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | sign-off, run 16 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run 16 |
-| Power, workload at TT | | 57.1 mW, of which 47.6 mW in the SRAMs | sign-off, run 16 |
+| Placed standard cells | about 50,000 | 36,439 (28,504 before the tree) | sign-off, run 17 |
+| SLVT share of cells | at most 35% | 1.8% | own script, run 17 |
+| Outline | 1.6:1 at 53% starting utilisation, die at most 21,300 um2 | 114.7 x 183.6 um die (1.60, 21,058 um2), 53.6% at the floorplan | sign-off `goals`, run 17 |
+| Static IR drop, 3 mW for each SRAM | at most 3% per rail | 2.66% VDD, 2.00% VSS | sign-off, run 17 |
+| M7 tracks taken by power straps | at most 25% | 3.3% (57 of 1,725) | own script, run 17 |
+| Layers in the GDS | M1 to M7 only | no shape on M8, M9 or V7 to V9 | own script, run 17 |
+| DRC and routing | no violation | 0 | sign-off, run 17 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | sign-off, run 17 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run 17 |
+| Power, workload at TT | | 57.1 mW, of which 47.6 mW in the SRAMs | sign-off, run 17 |
 
 The planned size of 50,000 cells is not reached. `REPLAY_DEPTH` is at 24, the top of its allowed range, and the block places 28,504 cells before the clock tree. Nothing was added to make up the difference.
 
-The clock report of the flow read 248.9 ps of insertion for run 12 because it timed the routed clock without its wires. With the wires read back, run 12 had 375.4 ps, over the limit, and the gated trees were rebuilt (runs 15 and 16, `runs/15-clock-tree.rst`).
+The clock report of the flow read 248.9 ps of insertion for run 12 (commit c660929) because it timed the routed clock without its wires. With the wires read back, run 12 had 375.4 ps, over the limit, and the gated trees were rebuilt (runs 15 and 16, `runs/15-clock-tree.rst`).
+
+### Hand-off
+
+| Item | Where | Built by |
+|---|---|---|
+| GDS, M1 to M7, SRAMs as black boxes | `build/hde/views/hde.gds` | `make views` |
+| LEF abstract, 114.696 x 183.6 um, 749 signal pins on M4, M5 and M6, VDD and VSS on M7 | `views/hde.lef`, committed | `make views views-commit` |
+| Liberty timing models at SS, TT and FF (nominal delays, see `views/README.rst`) | `views/hde_slow.lib`, `hde_typical.lib`, `hde_fast.lib`, committed | `make views views-commit` |
+| Netlist without fill, SPEF, SDC | `build/hde/views/hde.v`, `hde.spef`, `hde.sdc` | `make views` |
+| Constraints by mode | `constraints/hde_func.sdc` (operation), `constraints/hde_shift.sdc` (scan shift) | |
+| Stack script that cuts the kit's technology data to M7 | `scripts/stack.py` | `make kit` |
+| Power feed points on M7, 40 um grid | `build/hde/feed_points.txt`, `signoff/hde_power.toml` | `make pdn` |
+| M7 tracks taken by the power straps | 3.3% (57 of 1,725) | `scripts/m7_share.py`, run 17 |
+| Integration notes | `doc/integration.rst` | |
+
+### Closed and open
+
+Closed in this release: every target of the table above and every sign-off check, the outline goal, the clock tree measured from the port with its wires, the incremental repair on the routed database with its planted case, the table of timing exceptions, the views with their own checks, and the integration notes.
+
+Open, and listed under Status with their reasons: the cell count of 36,439 against the planned 50,000, the two surviving mutants, the partial RTL comparison, the clock skew after the tree rebuild, the repair stage's hold timing of new nets, the timing models' nominal delays, test-mode capture, the gated registers in the own scripts' `shift` sessions, and the SRAM estimates.
 
 ## Status
 
