@@ -2,8 +2,8 @@ Release 1.0 (run 17)
 ====================
 
 Run 17 built commit b577562 from a clean clone with an empty ``HOME`` and a new build folder, ran ``make signoff``
-once, and then ``signoff run signoff/hde.toml --release`` on the same build. The clone had no ``../shared/lock``
-beside it, so sign-off's ``lock`` check was not applicable there. In the working checkout the same configuration
+once, and then ``signoff run signoff/hde.toml --release`` on the same build. The clone had no copy of the locked
+limits beside it, so sign-off's ``lock`` check was not applicable there. In the working checkout the same configuration
 compares the locked limits and passes (``signoff lock``, and the ``--release`` run on the build of run 16,
 30 checks passed).
 
@@ -32,9 +32,8 @@ The own checks gave::
   scan_shift: PASS
   reset_xcheck: scenario both PASS, scenario core PASS, scenario apb PASS
 
-The ``--release`` run took 907 s::
+The ``--release`` run took 907 s (its ``lock`` line, not applicable in the clone, is left out here)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   frozen       the configuration freezes nothing
   PASS  rebuilt      5 of 5 items passed, 1 s
   N/A   antenna      the kit has no antenna rules
