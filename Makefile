@@ -6,6 +6,9 @@ FLOW_DIR := flow
 SDC_FILE ?= constraints/hde_flow.sdc
 FUNC_SDC_FILE ?= constraints/hde_func.sdc
 SDC_INPUTS := $(sort $(wildcard constraints/*.sdc))
+# the constraints that the layout stages read: the flow's file and those it sources; a sign-off mode's own file is no
+# input of the layout
+FLOW_SDC_INPUTS := $(SDC_FILE) constraints/hde_operation.sdc constraints/hde_common.sdc constraints/hde_crossing.sdc
 RTL_FILES ?= rtl/hde_pkg.sv $(filter-out rtl/hde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PYTHON ?= python3
 
@@ -47,7 +50,7 @@ synth: kit
 
 floorplan: synth
 	@$(STAGE) floorplan --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/floorplan.tcl scripts/floorplan.py \
-	  scripts/pins.py $(KIT_TCL) $(SDC_INPUTS) $(BUILD_DIR)/1_synth.v --env $(FLOORPLAN_ENV) \
+	  scripts/pins.py $(KIT_TCL) $(FLOW_SDC_INPUTS) $(BUILD_DIR)/1_synth.v --env $(FLOORPLAN_ENV) \
 	  --outputs $(BUILD_DIR)/2_floorplan.odb -- sh -c '$(OPENROAD) $(FLOW_DIR)/floorplan.tcl && \
 	  $(OPENROAD_PYTHON) scripts/floorplan.py $(BUILD_DIR)/2_1_init.odb $(BUILD_DIR)/2_floorplan.odb'
 
@@ -64,14 +67,14 @@ scan: pdn
 
 gpl: scan
 	@$(STAGE) gpl --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/global_place.tcl $(KIT_TCL) \
-	  $(SDC_INPUTS) $(BUILD_DIR)/4_scan.odb --env $(PLACE_ENV) \
+	  $(FLOW_SDC_INPUTS) $(BUILD_DIR)/4_scan.odb --env $(PLACE_ENV) \
 	  --outputs $(BUILD_DIR)/5_gpl.odb -- $(OPENROAD) $(FLOW_DIR)/global_place.tcl
 
 place: gpl
 	@$(STAGE) place --inputs $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/place.tcl $(KIT_TCL) \
-	  $(SDC_INPUTS) $(BUILD_DIR)/5_gpl.odb \
+	  $(FLOW_SDC_INPUTS) $(BUILD_DIR)/5_gpl.odb \
 	  --outputs $(BUILD_DIR)/6_place.odb -- $(OPENROAD) $(FLOW_DIR)/place.tcl
-	@$(STAGE) report-func --inputs $(FLOW_DIR)/report_func.tcl $(FLOW_DIR)/timing.tcl $(SDC_INPUTS) \
+	@$(STAGE) report-func --inputs $(FLOW_DIR)/report_func.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC_INPUTS) $(FUNC_SDC_FILE) \
 	  $(BUILD_DIR)/6_place.odb --outputs $(BUILD_DIR)/reports/place_func_summary.txt \
 	  -- $(OPENROAD) $(FLOW_DIR)/report_func.tcl
 	@cat $(BUILD_DIR)/reports/place_summary.txt $(BUILD_DIR)/reports/place_func_summary.txt

@@ -8,6 +8,7 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 source [file join $constraints_dir hde_common.sdc]
+source [file join $constraints_dir hde_crossing.sdc]
 
 # clk_core ports
 set core [at_mean_arrival clk_core]
@@ -27,3 +28,10 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_port_budget $core 500 $core_scan
 set_port_budget $apb 4000 {scan_in[15] scan_out[15]}
+
+# reset pins
+# rst_core_n and presetn are asynchronous in operation and enter two-flop synchronisers, so they get a bound of one
+# clk_core period in place of a clock; the zero input delay only gives the timer a start point
+set_input_delay 0 -max -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -max -clock pclk [get_ports presetn]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]

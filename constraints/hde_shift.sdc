@@ -3,7 +3,7 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode bypasses the reset synchronisers, so scan patterns drive the resets from the pins
 set_case_analysis 1 [get_ports test_mode]
 # the tester holds both resets released while it shifts; their paths end at D and enable inputs, which scan_en
-# deselects at every scan flop and clock gate, so without this the reset bound would cover 687 shift endpoints
+# deselects at every scan flop and clock gate
 set_case_analysis 1 [get_ports {rst_core_n presetn}]
 
 source /opt/signoff/sdc.tcl
@@ -16,6 +16,7 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 source [file join $constraints_dir hde_common.sdc]
+source [file join $constraints_dir hde_crossing.sdc]
 
 # clk_core ports
 set core [at_mean_arrival clk_core]

@@ -59,14 +59,14 @@ CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_
   CTS_WIDE_BUFFER CTS_WIDE_FANOUT CTS_BUFFER_SLEW_PS CTS_BUFFER_LADDER CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
   HOLD_BUFFER_PCT PORT_HOLD_CELL DONT_USE_CELLS
 GRT_ENV := GRT_ADJUSTMENT GRT_SLEW_MARGIN_PCT SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT PORT_HOLD_CELL DONT_USE_CELLS
-BACKEND_SDC := $(sort $(wildcard constraints/*.sdc))
+BACKEND_SDC := $(FLOW_SDC_INPUTS)
 BACKEND_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/summary.tcl $(KIT_TCL) $(BACKEND_SDC)
 CLOCK_REPORT := env CLOCK_NAME=clk_core CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
   $(OPENROAD) scripts/clock_report.tcl
 
 .PHONY: eco-planted test-eco-planted cts grt route eco final gds views views-commit route-picture clock-report test-clock-report gds-layers test-gds-layers \
   slvt-share test-slvt-share final-m7-share abstract-check test-abstract-check timing-model-check test-timing-model-check \
-  interface-timing worst-paths exception-endpoints test-exception-endpoints integration-tables backend-checks backend-tests \
+  views-layout interface-timing worst-paths exception-endpoints test-exception-endpoints integration-tables backend-checks backend-tests \
   signoff
 
 cts: stitch
@@ -90,10 +90,11 @@ rm -f $(1)/reports/eco_access.txt; for attempt in 1 2 3; do BUILD_DIR=$(1) $(2) 
 endef
 
 eco: route
-	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(BUILD_DIR)/10_route.odb --env RCX_RULES DONT_USE_CELLS HOLD_CELLS \
+	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_cells.tcl $(BUILD_DIR)/10_route.odb --env RCX_RULES DONT_USE_CELLS HOLD_CELLS \
 	  ECO_HOLD_MARGIN_PS ECO_ROUNDS HOLD_BUFFER_PCT \
 	  --outputs $(BUILD_DIR)/11_eco.odb -- sh -c '$(call eco_attempts,$(BUILD_DIR))'
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
+	@grep -v _names $(BUILD_DIR)/reports/eco_hold_cells.txt
 
 final: eco
 	@$(STAGE) final --inputs $(BACKEND_TCL) $(FLOW_DIR)/final.tcl $(BUILD_DIR)/11_eco.odb --env FILL_CELLS RCX_RULES \
@@ -107,19 +108,59 @@ gds: final
 	  --def $(BUILD_DIR)/final.def --top $(DESIGN) --gds $(GDS_FILES) --black-box '$(GDS_BLACK_BOX)' \
 	  --out $(BUILD_DIR)/final.gds
 
-views: gds
-	@$(STAGE) views --inputs $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(BACKEND_SDC) $(BUILD_DIR)/final.v \
-	  $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds --env RCX_RULES \
-	  --outputs $(addprefix $(BUILD_DIR)/views/hde,.gds .lef .v .spef .sdc _slow.lib _typical.lib _fast.lib) \
-	  -- sh -c 'for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
+# layout views and the nominal timing models, one corner a session
+views-layout: gds
+	@$(STAGE) views --inputs $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/corner_libs.tcl $(KIT_TCL) \
+	  $(BACKEND_SDC) $(BUILD_DIR)/final.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds --env RCX_RULES \
+	  --outputs $(addprefix $(BUILD_DIR)/views/hde,.gds .lef .v .spef .sdc) \
+	  $(foreach corner,$(MODEL_CORNERS),$(BUILD_DIR)/views/nominal/hde_$(corner).lib) \
+	  -- sh -c 'for corner in $(MODEL_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
 	  done && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hde.gds && cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/hde.v'
+
+# flat timing of every port at each corner, with the operation constraints and their derates: the reference of the
+# timing models
+MODEL_CORNERS = slow typical fast
+interface-timing: views-layout
+	@$(STAGE) interface-timing --inputs $(FLOW_DIR)/interface_timing.tcl $(FLOW_DIR)/read_final.tcl \
+	  $(FLOW_DIR)/corner_libs.tcl $(FLOW_DIR)/port_slack.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(BACKEND_SDC) \
+	  $(FUNC_SDC_FILE) $(BUILD_DIR)/final.odb $(BUILD_DIR)/views/hde.spef \
+	  --outputs $(foreach corner,$(MODEL_CORNERS),$(BUILD_DIR)/reports/interface_timing_$(corner).txt) \
+	  -- sh -c 'for corner in $(MODEL_CORNERS); do TIMING_CORNER=$$corner SDC_FILE=$(FUNC_SDC_FILE) \
+	  INTERFACE_TABLE=$(BUILD_DIR)/reports/interface_timing_$$corner.txt $(OPENROAD) $(FLOW_DIR)/interface_timing.tcl \
+	  || exit 1; done'
+
+# hand-off timing models: a late model for setup and an early one for hold at each corner, fitted from the nominal
+# model to flat timing (scripts/fit_timing_model.py); at the constraints' load of 4 fF each check of a model is the
+# flat slack less MODEL_MARGIN_PS, and away from it the load-dependent part of each clock-to-output carries the derate
+MODEL_MARGIN_PS = 0.5
+MODEL_LOAD_FF = 4
+MODEL_DERATE = 0.05
+MODEL_TIMING = env KIT_TCL=$(KIT_TCL) FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) NETLIST=$(BUILD_DIR)/views/hde.v \
+  SDC_FILE=$(FUNC_SDC_FILE) sta -no_splash -exit scripts/model_timing.tcl
+MODEL_LIBS := $(foreach corner,$(MODEL_CORNERS),hde_$(corner)_late.lib hde_$(corner)_early.lib)
+
+views: interface-timing
+	@$(STAGE) models --inputs scripts/model_timing.tcl scripts/fit_timing_model.py $(FLOW_DIR)/corner_libs.tcl \
+	  $(FLOW_DIR)/port_slack.tcl $(KIT_TCL) $(FUNC_SDC_FILE) $(BACKEND_SDC) $(BUILD_DIR)/views/hde.v \
+	  $(foreach corner,$(MODEL_CORNERS),$(BUILD_DIR)/views/nominal/hde_$(corner).lib \
+	  $(BUILD_DIR)/reports/interface_timing_$(corner).txt) --env MODEL_MARGIN_PS MODEL_LOAD_FF MODEL_DERATE \
+	  --outputs $(addprefix $(BUILD_DIR)/views/,$(MODEL_LIBS)) -- sh -c 'for corner in $(MODEL_CORNERS); do \
+	  nominal=$(BUILD_DIR)/views/nominal/hde_$$corner.lib; flat=$(BUILD_DIR)/reports/interface_timing_$$corner.txt; \
+	  MODEL_CORNER=$$corner MODEL_LATE_LIB=$$nominal MODEL_EARLY_LIB=$$nominal INTERFACE_TABLE=$$flat \
+	  MODEL_CHECK_DIR=$(BUILD_DIR)/model_check/$$corner MODEL_TABLE=$(BUILD_DIR)/model_check/$$corner/nominal.txt \
+	  $(MODEL_TIMING) > $(BUILD_DIR)/logs/model_nominal_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/model_nominal_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/fit_timing_model.py --nominal $$nominal --flat $$flat \
+	  --model-timing $(BUILD_DIR)/model_check/$$corner/nominal.txt --corner $$corner \
+	  --late $(BUILD_DIR)/views/hde_$${corner}_late.lib --early $(BUILD_DIR)/views/hde_$${corner}_early.lib \
+	  --report $(BUILD_DIR)/reports/model_fit_$$corner.txt --margin-ps $(MODEL_MARGIN_PS) \
+	  --load-ff $(MODEL_LOAD_FF) --derate $(MODEL_DERATE) || exit 1; done'
 
 # pin and scan chain tables of the integration document
 integration-tables: final
 	$(OPENROAD_PYTHON) scripts/integration_tables.py $(BUILD_DIR)/final.odb doc/integration.rst
 
 # the views that the repository keeps, which sign-off holds equal to the build
-COMMITTED_VIEWS := hde.lef hde_slow.lib hde_typical.lib hde_fast.lib
+COMMITTED_VIEWS := hde.lef $(MODEL_LIBS)
 
 views-commit: views
 	@mkdir -p views
@@ -194,7 +235,7 @@ final-m7-share: final
 	@$(OPENROAD_PYTHON) scripts/m7_share.py $(BUILD_DIR)/final.odb
 
 # endpoints under each timing exception, one mode a session, on the routed database
-EXCEPTION_MODES = func shift flow
+EXCEPTION_MODES = func shift capture flow
 EXCEPTION_ENDPOINTS := EXCEPTION_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/exception_endpoints.tcl
 
 exception-endpoints:
@@ -229,41 +270,41 @@ test-abstract-check: views
 	@grep "FAIL: shapes on M8" build/f3/abstract_on_m8.txt
 	@echo "test-abstract-check: failed as it must on the moved pin and on the M8 shape"
 
-# the slow model against flat timing of the database, func mode, setup only
-# the model carries nominal delays, and the integrator's derate reaches its clock-to-output arcs but not its setup
-# arcs, so an input is allowed the share that the 5% derate of the constraints adds to its worst flat path, on the
-# block's own logic and on the capture clock, on top of the tolerance
-MODEL_INPUT_TOLERANCE_PS = 10
-MODEL_OUTPUT_TOLERANCE_PS = 10
-MODEL_DERATE = 0.05
-INTERFACE_TABLE := $(BUILD_DIR)/reports/interface_timing_slow.txt
-CHECK_TIMING_MODEL := env MODEL_INPUT_TOLERANCE_PS=$(MODEL_INPUT_TOLERANCE_PS) \
-  MODEL_OUTPUT_TOLERANCE_PS=$(MODEL_OUTPUT_TOLERANCE_PS) INTERFACE_TABLE=$(INTERFACE_TABLE) \
-  NETLIST=$(BUILD_DIR)/views/hde.v SDC_FILE=$(FUNC_SDC_FILE) sta -no_splash -exit scripts/check_timing_model.tcl
+# the models against flat timing at each corner, used as the integration notes say; a port fails where its model
+# is optimistic by more than MODEL_OPTIMISM_PS or pessimistic by more than MODEL_PESSIMISM_PS (derived in
+# views/README.rst)
+MODEL_OPTIMISM_PS = 1
+MODEL_PESSIMISM_PS = 2
+# $(1): folder, $(2): late and early model of each corner, in the order of MODEL_CORNERS, as corner=late,early
+define model_check
+for pair in $(2); do corner=$${pair%%=*}; libs=$${pair#*=}; \
+  MODEL_CORNER=$$corner MODEL_LATE_LIB=$${libs%%,*} MODEL_EARLY_LIB=$${libs#*,} \
+  INTERFACE_TABLE=$(BUILD_DIR)/reports/interface_timing_$$corner.txt MODEL_CHECK_DIR=$(1)/$$corner \
+  MODEL_TABLE=$(1)/$$corner/fitted.txt $(MODEL_TIMING) > $(1)/model_timing_$$corner.log 2>&1 \
+  || { tail -5 $(1)/model_timing_$$corner.log; exit 2; }; done; \
+  $(PYTHON) scripts/check_timing_model.py --optimism-ps $(MODEL_OPTIMISM_PS) --pessimism-ps $(MODEL_PESSIMISM_PS) \
+  --report $(1)/timing_model_check.txt \
+  $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(BUILD_DIR)/reports/interface_timing_$(corner).txt \
+  $(1)/$(corner)/fitted.txt)
+endef
+MODEL_PAIRS = $(foreach corner,$(MODEL_CORNERS),$(corner)=$(BUILD_DIR)/views/hde_$(corner)_late.lib,$(BUILD_DIR)/views/hde_$(corner)_early.lib)
 
-interface-timing: views
-	@$(STAGE) interface-timing --inputs $(FLOW_DIR)/interface_timing.tcl $(FLOW_DIR)/read_final.tcl \
-	  $(FLOW_DIR)/port_slack.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(BACKEND_SDC) $(BUILD_DIR)/final.odb \
-	  $(BUILD_DIR)/views/hde.spef --env MODEL_DERATE --outputs $(INTERFACE_TABLE) -- env TIMING_CORNER=slow SDC_FILE=$(FUNC_SDC_FILE) \
-	  INTERFACE_TABLE=$(INTERFACE_TABLE) MODEL_DERATE=$(MODEL_DERATE) $(OPENROAD) $(FLOW_DIR)/interface_timing.tcl
+timing-model-check: views
+	@mkdir -p $(BUILD_DIR)/model_check $(BUILD_DIR)/reports
+	@$(call model_check,$(BUILD_DIR)/model_check,$(MODEL_PAIRS)) > $(BUILD_DIR)/logs/timing_model_check.log 2>&1; \
+	  status=$$?; cp $(BUILD_DIR)/model_check/timing_model_check.txt $(BUILD_DIR)/reports/ 2>/dev/null; \
+	  cat $(BUILD_DIR)/logs/timing_model_check.log; exit $$status
 
-timing-model-check: interface-timing
-	@rm -f $(BUILD_DIR)/reports/timing_model_check.txt
-	@MODEL_LIB=$(BUILD_DIR)/views/hde_slow.lib MODEL_CHECK_DIR=$(BUILD_DIR)/model_check \
-	  MODEL_REPORT=$(BUILD_DIR)/reports/timing_model_check.txt $(CHECK_TIMING_MODEL) \
-	  > $(BUILD_DIR)/logs/timing_model_check.log 2>&1; status=$$?; \
-	  cat $(BUILD_DIR)/reports/timing_model_check.txt 2>/dev/null || tail -5 $(BUILD_DIR)/logs/timing_model_check.log; \
-	  exit $$status
-
-# must fail: the clock-to-output delay of rsp_valid scaled by 1.25
-test-timing-model-check: interface-timing
-	@mkdir -p build/f3
-	@rm -f build/f3/timing_model_scaled.txt
-	@$(PYTHON_EXE) tests/cases/scale_model_arc.py $(BUILD_DIR)/views/hde_slow.lib build/f3/hde_slow_scaled.lib
-	@! MODEL_LIB=build/f3/hde_slow_scaled.lib MODEL_CHECK_DIR=build/f3/model_check \
-	  MODEL_REPORT=build/f3/timing_model_scaled.txt $(CHECK_TIMING_MODEL) > build/f3/timing_model_scaled.log
-	@grep "rsp .*output  setup.*FAIL" build/f3/timing_model_scaled.txt
-	@echo "test-timing-model-check: failed as it must on the scaled rsp_valid arc"
+# must fail: the setup arc of axi_awready in the slow late model made 5 ps optimistic
+test-timing-model-check: views
+	@mkdir -p build/f3/model_check
+	@$(PYTHON_EXE) tests/cases/optimistic_model_arc.py $(BUILD_DIR)/views/hde_slow_late.lib \
+	  build/f3/hde_slow_late_optimistic.lib axi_awready setup_rising rise_constraint -5
+	@status=0; $(call model_check,build/f3/model_check,$(subst $(BUILD_DIR)/views/hde_slow_late.lib,build/f3/hde_slow_late_optimistic.lib,$(MODEL_PAIRS))) \
+	  > build/f3/timing_model_optimistic.log 2>&1 || status=$$?; test $$status = 1 || { \
+	  echo "test-timing-model-check: the check exited $$status on the optimistic arc"; exit 1; }
+	@grep "FAIL: slow: axi_awready setup_rise optimistic by" build/f3/timing_model_optimistic.log
+	@echo "test-timing-model-check: failed as it must on the optimistic axi_awready arc"
 
 # five worst setup paths at SS and hold paths at FF in each mode, one corner a session
 WORST_PATHS := $(BUILD_DIR)/reports/worst_paths.txt
@@ -271,12 +312,12 @@ WORST_PATHS := $(BUILD_DIR)/reports/worst_paths.txt
 worst-paths: views
 	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
 	@rm -f $(BUILD_DIR)/reports/worst_*.txt
-	@for mode in func shift; do for corner in slow fast; do \
+	@for mode in func shift capture; do for corner in slow fast; do \
 	  TIMING_CORNER=$$corner WORST_MODE=$$mode SDC_FILE=constraints/hde_$$mode.sdc \
 	  WORST_PATHS_OUT=$(BUILD_DIR)/reports/worst_$${mode}_$$corner.txt $(OPENROAD) $(FLOW_DIR)/worst_paths.tcl \
 	  > $(BUILD_DIR)/logs/worst_$${mode}_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/worst_$${mode}_$$corner.log; exit 1; }; \
 	  done; done
-	@for mode in func shift; do for corner in slow fast; do cat $(BUILD_DIR)/reports/worst_$${mode}_$$corner.txt; echo; \
+	@for mode in func shift capture; do for corner in slow fast; do cat $(BUILD_DIR)/reports/worst_$${mode}_$$corner.txt; echo; \
 	  done; done > $(WORST_PATHS)
 	@cat $(WORST_PATHS)
 

@@ -272,3 +272,7 @@ close $routed_nets
 
 write_db $::env(BUILD_DIR)/11_eco.odb
 report_stage eco
+
+# hold cells, and those whose worst hold path starts at a reset pin, which only capture mode times in sign-off
+source $::env(FLOW_DIR)/hold_cells.tcl
+report_hold_cells $reports/eco_hold_cells.txt

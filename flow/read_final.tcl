@@ -3,17 +3,8 @@ set_thread_count 4
 suppress_message STA 1212
 
 # one corner a session, as the views are written
-switch $::env(TIMING_CORNER) {
-  slow {
-    set libs $ss_libs
-  }
-  fast {
-    set libs $ff_libs
-  }
-  default {
-    error "read_final: no corner $::env(TIMING_CORNER)"
-  }
-}
+source $::env(FLOW_DIR)/corner_libs.tcl
+set libs [corner_libs $::env(TIMING_CORNER)]
 foreach lib $libs {
   read_liberty $lib
 }

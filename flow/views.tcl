@@ -4,25 +4,9 @@ suppress_message STA 1212
 
 # one corner a session: with several loaded, every view gets the slow clock-to-output
 set corner $::env(VIEW_CORNER)
-set platform_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-switch $corner {
-  slow {
-    set libs $ss_libs
-    set condition "SS, 0.63 V, 100 C"
-  }
-  fast {
-    set libs $ff_libs
-    set condition "FF, 0.77 V, 0 C"
-  }
-  typical {
-    set libs {}
-    foreach vt {LVT SLVT} {
-      lappend libs {*}[glob $platform_libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_TT_nldm_*.lib.gz] \
-        $platform_libs/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-    }
-    set condition "TT, 0.70 V, 25 C"
-  }
-}
+source $::env(FLOW_DIR)/corner_libs.tcl
+set libs [corner_libs $corner]
+set condition [corner_condition $corner]
 foreach lib $libs {
   read_liberty $lib
 }
@@ -57,13 +41,15 @@ if {$corner eq "slow"} {
 report_worst_slack -max
 report_worst_slack -min
 
-# write_timing_model leaves the library comment empty, so the header is given the generator and the corner
-set model $views/hde_$corner.lib
+# the nominal model: write_timing_model sets the derates of the constraints aside and writes each output's slowest
+# clock-to-output only, so the hand-off models are fitted from it to flat timing (scripts/fit_timing_model.py)
+file mkdir $views/nominal
+set model $views/nominal/hde_$corner.lib
 write_timing_model -library_name hde_$corner $model
 set handle [open $model]
 set text [read $handle]
 close $handle
-set comment "hde timing model, $corner corner ($condition, fakeram_256x64 from its typical view),\
+set comment "hde nominal timing model, $corner corner ($condition, fakeram_256x64 from its typical view),\
   written by write_timing_model of OpenROAD [ord::openroad_version] from final.odb with [file tail $::env(SDC_FILE)]\
   without set_driving_cell; nominal delays, without the OCV derate of the constraints"
 if {![regsub {comment\s*: "";} $text "comment : \"$comment\";" text]} {

@@ -89,11 +89,13 @@ set report [open [file join $::env(BUILD_DIR) reports exception_endpoints_$mode.
 set listing [open [file join $::env(BUILD_DIR) reports exception_endpoints_$mode.tsv] w]
 puts $report "mode $mode, $::env(EXCEPTION_SDC) on $database"
 set index 0
+set cases 0
 set every {}
 foreach command [split $text \n] {
   set command [string trim $command]
   if {[regexp {^set_case_analysis} $command]} {
     puts $report "case $command"
+    incr cases
     continue
   }
   if {![regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\s} $command]} {
@@ -131,11 +133,11 @@ foreach command [split $text \n] {
   puts $report "$line: [regsub -all {\s+} $command { }]"
   puts $report "  [join $breakdown {, }]"
 }
-if {$index == 0} {
-  puts "exception_endpoints: no exception found in $::env(EXCEPTION_SDC)"
+if {$index == 0 && $cases == 0} {
+  puts "exception_endpoints: no exception or case analysis found in $::env(EXCEPTION_SDC)"
   exit 1
 }
-puts $report "mode $mode: $index exceptions, [dict size $every] endpoints under at least one"
+puts $report "mode $mode: $index path exceptions and $cases case analyses, [dict size $every] endpoints under at least one"
 close $report
 close $listing
 puts [exec cat [file join $::env(BUILD_DIR) reports exception_endpoints_$mode.txt]]

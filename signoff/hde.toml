@@ -18,6 +18,10 @@ sdc = ["constraints/hde_func.sdc"]
 name = "shift"
 sdc = ["constraints/hde_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/hde_capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 
@@ -45,22 +49,40 @@ committed = "views/hde.lef"
 built = "$build/views/hde.lef"
 
 [[rebuilt]]
-committed = "views/hde_slow.lib"
-built = "$build/views/hde_slow.lib"
+committed = "views/hde_slow_late.lib"
+built = "$build/views/hde_slow_late.lib"
 
 [[rebuilt]]
-committed = "views/hde_typical.lib"
-built = "$build/views/hde_typical.lib"
+committed = "views/hde_slow_early.lib"
+built = "$build/views/hde_slow_early.lib"
 
 [[rebuilt]]
-committed = "views/hde_fast.lib"
-built = "$build/views/hde_fast.lib"
+committed = "views/hde_typical_late.lib"
+built = "$build/views/hde_typical_late.lib"
+
+[[rebuilt]]
+committed = "views/hde_typical_early.lib"
+built = "$build/views/hde_typical_early.lib"
+
+[[rebuilt]]
+committed = "views/hde_fast_late.lib"
+built = "$build/views/hde_fast_late.lib"
+
+[[rebuilt]]
+committed = "views/hde_fast_early.lib"
+built = "$build/views/hde_fast_early.lib"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
 modes = ["func"]
 reason = "each reset pin enters a two-flop reset synchroniser in each clock domain and is applied synchronously after it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "presetn"]
+modes = ["capture"]
+reason = "in the capture cycle test_mode passes each reset pin past its synchronisers as data, which the tester drives against the pulse of one clock; the other clock pulses 5 ns apart, and capture mode times these paths between the two clocks for setup and hold"
 
 [[crossing]]
 scheme = "synchroniser"
