@@ -433,7 +433,14 @@ The testbench prints three figures from its workload run.
 Timing constraints
 ------------------
 
-Sign-off times the block in two modes at the SS, TT and FF corners. In operation (``func``) ``scan_en`` and ``test_mode`` are held low, ``clk_core`` has a period of 1.25 ns and ``pclk`` of 10 ns. In shift mode (``shift``) both pins are held high and both clocks have a period of 10 ns. The flow builds the placement, the clock tree and the repairs against constraints of its own, which are those of operation without the two held pins and with one bound on the test pins.
+Sign-off times the block in three modes at the SS, TT and FF corners. In operation (``func``) ``scan_en`` and ``test_mode`` are held low, ``clk_core`` has a period of 1.25 ns and ``pclk`` of 10 ns. In shift mode (``shift``) both pins are held high, both resets are held released and both clocks have a period of 10 ns. In capture mode (``capture``) ``test_mode`` is held high and ``scan_en`` low, so that every register takes its functional input once, with the resets coming from the pins past their synchronizers. The flow builds the placement, the clock tree and the repairs against constraints of its own, which are those of operation without the two held pins, with one bound on the test pins, and with the hold of the reset pins timed as capture mode times it.
+
+Capture cycle
+~~~~~~~~~~~~~
+
+A scan pattern shifts with ``scan_en`` high, drops ``scan_en``, pulses the clocks once for capture, and raises ``scan_en`` again to shift out. ``test_mode`` stays high through every pattern. In the capture cycle of 10 ns the tester pulses both clocks once: ``pclk`` rises at the start of the cycle and ``clk_core`` 5 ns later, each high for half the period. It drives ``presetn`` and the ``apb_*`` and ``scan_in[15]`` inputs within 4 ns after the ``pclk`` edge and every other input, ``rst_core_n`` among them, within 4 ns after the ``clk_core`` edge, and strobes each output 6 ns after the edge of its clock, so that the tester keeps 40% of the period on every port, as in shift mode.
+
+It follows for the paths between the two clocks that each launches on the pulse of one clock and is captured on the pulse of the other, 5 ns later: from ``pclk`` to ``clk_core`` within the capture cycle, and from ``clk_core`` to the ``pclk`` edge that starts the next cycle. ``capture`` therefore times them as paths of two synchronous clocks 5 ns apart, for setup and for hold, and needs none of the crossing exceptions of ``func``. Hold on these paths has 5 ns of margin by construction, and setup has 5 ns less the path. A path from ``rst_core_n`` to a ``pclk`` register, or from ``presetn`` to a ``clk_core`` register, is timed the same way from the edge that the tester drives the pin against. The paths that only ``capture`` times with hold are those from the reset pins through the ``test_mode`` bypass of the synchronizers to the reset logic of the registers (681 endpoints in the flow's count of run 16) and to the first stage of each synchronizer.
 
 .. list-table:: Timing exceptions and the endpoints they cover
    :header-rows: 1
@@ -442,58 +449,68 @@ Sign-off times the block in two modes at the SS, TT and FF corners. In operation
      - Modes
      - ``func``
      - ``shift``
+     - ``capture``
      - Flow
      - Reason
    * - ``set_max_delay 1250 -ignore_clock_latency`` from ``rst_core_n`` and ``presetn``
-     - ``func``, ``shift``, flow
+     - ``func``, flow
      - 6
-     - 0
+     -
+     -
      - 687
-     - The reset pins are asynchronous and enter two-flop synchronizers, so they are bounded by one ``clk_core`` period in place of a clock. In ``func`` the six endpoints are the first stages of the four synchronizers and two inputs of the ``test_mode`` bypass, where the path from the pin ends at a gate whose output ``test_mode`` holds constant. In ``shift`` both pins are held released, so the bound covers nothing. The flow leaves ``test_mode`` free, so there the bypass passes the pins to the reset logic of 638 registers and to the enables of 49 clock gates, and the bound is tighter than the 10 ns shift period would need.
+     - The reset pins are asynchronous in operation and enter two-flop synchronizers, so they are bounded by one ``clk_core`` period in place of a clock. In ``func`` the endpoints are the first stages of the four synchronizers and two inputs of the ``test_mode`` bypass, where the path from the pin ends at a gate whose output ``test_mode`` holds constant. The flow leaves ``test_mode`` free, so there the bypass passes the pins to the reset logic of the registers and to the enables of clock gates as well, and the bound is tighter than the 10 ns of capture would need. ``shift`` holds both pins released, and ``capture`` times them as data inputs.
    * - ``set_false_path -hold`` from ``rst_core_n`` and ``presetn``
-     - ``func``, ``shift``, flow
+     - ``func``
      - 6
-     - 0
-     - 687
-     - The first synchronizer stage takes either value of the pin, so hold does not apply. In the flow the 681 bypass endpoints get no hold repair. They would be timed only in a capture cycle with ``test_mode`` high and a reset pin switching, which no sign-off mode covers.
+     -
+     -
+     -
+     - In operation the first synchronizer stage takes either value of the pin, so hold does not apply. ``capture`` times the hold of the reset pins as data inputs, and the flow times it as ``capture`` does, so that every hold repair of the flow covers the reset paths through the ``test_mode`` bypass.
    * - ``set_max_delay 1250 -ignore_clock_latency`` from ``pclk`` to ``clk_core``
      - ``func``, ``shift``, flow
      - 240 (239)
      - 92 (92)
+     -
      - 240 (239)
-     - Address, write data and direction are held before the request toggles, and ``clk_core`` reads them only after the toggle has passed its synchronizer, so one ``clk_core`` period bounds the whole transfer. The endpoints are the configuration registers, the held read data and error flag, the error counters, the request synchronizer and the enables of six clock gates on the configuration registers. One endpoint in each count, the ``clk_core`` synchronizer of ``presetn``, is reached only from that pin, and the reset bound governs it because an exception from a port takes precedence over one from a clock. The count in ``shift`` is explained below the table.
+     - Address, write data and direction are held before the request toggles, and ``clk_core`` reads them only after the toggle has passed its synchronizer, so one ``clk_core`` period bounds the whole transfer. The endpoints are the configuration registers, the held read data and error flag, the error counters, the request synchronizer and the enables of six clock gates on the configuration registers. In ``shift`` ``scan_en`` selects the scan input of every register at the end of these paths, so the paths carry no value there and the bound is kept as the bound of operation. ``capture`` times the two clocks together (see Capture cycle). The count in ``shift`` is explained below the table.
    * - ``set_false_path -hold`` from ``pclk`` to ``clk_core``
      - ``func``, ``shift``, flow
      - 240 (239)
      - 92 (92)
+     -
      - 240 (239)
      - The held values change only after the acknowledge has come back, so hold does not apply.
    * - ``set_max_delay 1250 -ignore_clock_latency`` from ``clk_core`` to ``pclk``
      - ``func``, ``shift``, flow
      - 35 (34)
      - 34 (34)
+     -
      - 166 (34)
-     - Read data and error flag are held before the acknowledge toggles, and ``pclk`` reads them only after the toggle has passed its synchronizer, so the same bound applies. The 34 endpoints reached from ``clk_core`` registers are ``apb_prdata`` (32), ``apb_pslverr`` and the acknowledge synchronizer in every mode. The others are reached only from ports whose input delay refers to ``clk_core``, and another exception governs them: ``rst_core_n`` under the reset bound (in ``func`` the ``pclk`` synchronizer of the core reset, in the flow 47 ``pclk`` registers that the pin reaches through the bypass, its synchronizer among them), and in the flow ``scan_en`` under the bound on the test pins (``SE`` of the 85 ``pclk`` flip-flops).
+     - Read data and error flag are held before the acknowledge toggles, and ``pclk`` reads them only after the toggle has passed its synchronizer, so the same bound applies. The 34 endpoints reached from ``clk_core`` registers are ``apb_prdata`` (32), ``apb_pslverr`` and the acknowledge synchronizer in every mode. The others are reached only from ports whose input delay refers to ``clk_core``, and another exception governs them: ``rst_core_n`` under the reset bound (in ``func`` the ``pclk`` synchronizer of the core reset, in the flow the ``pclk`` registers that the pin reaches through the bypass, its synchronizer among them), and in the flow ``scan_en`` under the bound on the test pins (``SE`` of the 85 ``pclk`` flip-flops).
    * - ``set_false_path -hold`` from ``clk_core`` to ``pclk``
      - ``func``, ``shift``, flow
      - 35 (34)
      - 34 (34)
+     -
      - 166 (34)
      - The held values change only after the next request has arrived, so hold does not apply.
    * - ``set_max_delay 6000`` from ``scan_en`` and ``test_mode``
      - flow only
      -
      -
+     -
      - 7,547
      - Sign-off holds both pins in every mode, so the flow needs them only as start points for buffering and hold repair. They switch only with the clocks at the 10 ns shift period, 40% of which the tester takes, so their trees get the remaining 6 ns. The endpoints are ``SE`` of 6,811 flip-flops and 53 clock gates and, through the ``test_mode`` bypass, the reset logic of 634 registers and 49 gate enables.
    * - ``set_case_analysis 0`` on ``scan_en``
-     - ``func``
+     - ``func``, ``capture``
      -
      -
      -
-     - ``scan_en`` is tied low in operation, so every scan flip-flop takes its functional input and the clock gates follow their enables.
+     -
+     - ``scan_en`` is tied low in operation and low in the capture cycle, so every scan flip-flop takes its functional input and the clock gates follow their enables.
    * - ``set_case_analysis 0`` on ``test_mode``
      - ``func``
+     -
      -
      -
      -
@@ -503,22 +520,25 @@ Sign-off times the block in two modes at the SS, TT and FF corners. In operation
      -
      -
      -
+     -
      - Shift mode holds ``scan_en`` high, so every scan flip-flop takes its scan input and every clock gate is open.
    * - ``set_case_analysis 1`` on ``test_mode``
-     - ``shift``
+     - ``shift``, ``capture``
      -
      -
      -
-     - ``test_mode`` bypasses the reset synchronizers, so scan patterns drive the resets from the pins.
+     -
+     - ``test_mode`` stays high through every scan pattern and bypasses the reset synchronizers, so the patterns drive the resets from the pins.
    * - ``set_case_analysis 1`` on ``rst_core_n`` and ``presetn``
      - ``shift``
      -
      -
      -
+     -
      - The tester holds both resets released while it shifts. Their paths end at ``D`` and enable inputs, which ``scan_en`` deselects at every scan flip-flop and clock gate.
 
-The counts are made by ``make exception-endpoints`` (``scripts/exception_endpoints.tcl``) with OpenSTA on the routed database of run 16 at SS, one session for each set of constraints. The script takes the exceptions as the timer holds them and counts, for each one, the distinct endpoints of the setup paths that the timer finds between the exception's own start and end points. Unconstrained paths are included, so that a hold-only false path is counted on the same paths as the bound beside it. A ``-from`` clock also matches every port whose input delay refers to that clock, so for the crossing bounds the count is repeated with the start points limited to that clock's registers, which is the figure in parentheses.
+The counts are made by ``make exception-endpoints`` (``scripts/exception_endpoints.tcl``) with OpenSTA on the final database of run 18 at SS, one session for each set of constraints, and equal those of run 16. ``capture`` has no path exception, so its column is empty. The script takes the exceptions as the timer holds them and counts, for each one, the distinct endpoints of the setup paths that the timer finds between the exception's own start and end points. Unconstrained paths are included, so that a hold-only false path is counted on the same paths as the bound beside it. A ``-from`` clock also matches every port whose input delay refers to that clock, so for the crossing bounds the count is repeated with the start points limited to that clock's registers, which is the figure in parentheses.
 
-Sign-off counts 11 exceptions, the six path exceptions and the five case analyses, and 1,108 excepted endpoints (run 16), the sum over both modes and the six path exceptions, so an endpoint under two exceptions or in both modes is counted each time. The script's ``func`` counts give 562 of them (2 x (6 + 240 + 35)). The other 546 are in ``shift``, which fits 239 endpoints for each exception of the ``pclk`` to ``clk_core`` pair and 34 for each of the other pair, where the script finds 92 and 34. Counted once, 279 endpoints are under at least one exception in ``func`` and 126 in ``shift`` by the script.
+Sign-off counts 13 exceptions, the six path exceptions and the seven case analyses of the three modes, and 1,108 excepted endpoints (run 18, as in run 16, since ``capture`` adds none), the sum over the modes and the path exceptions, so an endpoint under two exceptions or in both modes is counted each time. The script's ``func`` counts give 562 of them (2 x (6 + 240 + 35)). The other 546 are in ``shift``, which fits 239 endpoints for each exception of the ``pclk`` to ``clk_core`` pair and 34 for each of the other pair, where the script finds 92 and 34. Counted once, 279 endpoints are under at least one exception in ``func`` and 126 in ``shift`` by the script.
 
 The endpoints missing from the script's ``shift`` count for the ``pclk`` to ``clk_core`` pair are the configuration registers behind clock gates (``init_base``, ``ring_base``, ``ring_consumed`` and ``inject_mask``). In the script's session the case analysis ``scan_en = 1`` stops the rising clock edge at every ``ICGx1``, because the Liberty model gives its conditional ``CLK`` to ``GCLK`` arc (``ENA + SE``) for the falling edge only and the timer disables the unconditional arc whenever that condition holds. Those registers then have no ``clk_core`` edge and no path to ``clk_core``, and in that session 4,791 of the 6,820 register and SRAM clock pins have no clock in ``shift``. The sign-off reports for ``shift`` show the gated registers clocked through their gates, so the script's ``shift`` count for this pair is a lower bound.
