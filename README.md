@@ -4,13 +4,16 @@ hde is the extendible-hash directory engine of a key-value SSD controller. It ha
 
 ![Routed layout of hde](runs/hde_routed.png)
 
-The block is a single level, so its sign-off timing is already flat. Release 1.1 adds the scan capture cycle as the sign-off mode `capture` and replaces the nominal timing models by late and early models fitted to flat timing. Release 1.0 is commit b577562 (run 17).
+The block is a single level, so its sign-off timing is already flat. Release 1.1 adds the scan capture cycle as the sign-off mode `capture` and replaces the nominal timing models by late and early models fitted to flat timing. Release 1.1 is commit 1b4d5cb (run 19): from a clean checkout of it, `make signoff` and `signoff run signoff/hde.toml --release` on the same build both gave SIGNOFF PASS with nothing open. Release 1.0 is commit b577562 (run 17).
 
 ## Release 1.1
 
-Release 1.1 is judged by a `make signoff` from a clean checkout of its commit, with the locked limits beside it, and `signoff run signoff/hde.toml --release` on the same build; its record is added when that run is done. Run 18 (commit de15c52, `runs/18-capture-and-models.rst`) is the build that the release run repeats, and gave SIGNOFF PASS with `--record`:
+Release 1.1 is commit 1b4d5cb, built and judged by run 19 (record in `runs/19-release-1.1.rst`) in a clean clone with the locked limits beside it, so that `lock` was checked. `signoff/pending` is empty.
 
-    SIGNOFF PASS hde: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    make signoff:      SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check of `make signoff` passed. The databases and the six timing models of run 19 equal those of run 18 (commit de15c52, `runs/18-capture-and-models.rst`) byte for byte, and so do all sign-off figures but the RTL simulation time. The clone was made at de15c52 and fast-forwarded to 1b4d5cb while it routed; the commits between change only documents and records. The `--release` run started while the sign-off step of `make signoff` was in its last checks, on the same build. CI passed on a clean clone of 1b4d5cb in 822 s.
 
 What changed from 1.0 (commit b577562, run 17):
 
@@ -20,39 +23,39 @@ What changed from 1.0 (commit b577562, run 17):
 
 ### Targets and results
 
-Figures come from run 18 at commit de15c52 (`signoff run signoff/hde.toml --record`, and the own checks on the same build) unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the `clk_core` or `pclk` port at time 0, with the port driven by a BUFx2 as the constraints state.
+Figures come from run 19 at commit 1b4d5cb (`make signoff` from a clean clone, then `signoff run signoff/hde.toml --release` on the same build), whose figures equal run 18's, unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the `clk_core` or `pclk` port at time 0, with the port driven by a BUFx2 as the constraints state.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 1.25 ns | +115.3 ps slack | sign-off, run 18 |
-| Hold at SS, TT and FF, 8 ps uncertainty, `func` | 0 ps slack | +5.4 ps (FF) | sign-off, run 18 |
-| Shift mode, both clocks at 10 ns, ports at 40% | met | +555.5 ps setup (SS), +5.4 ps hold (FF) | sign-off, run 18 |
-| Capture mode, `pclk` at 0 and `clk_core` at 5 ns of 10 ns, ports and reset pins at 40% | met | +247.6 ps setup (SS), +5.4 ps hold (FF) | sign-off, run 18 |
+| `clk_core` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 1.25 ns | +115.3 ps slack | sign-off, run 19 |
+| Hold at SS, TT and FF, 8 ps uncertainty, `func` | 0 ps slack | +5.4 ps (FF) | sign-off, run 19 |
+| Shift mode, both clocks at 10 ns, ports at 40% | met | +555.5 ps setup (SS), +5.4 ps hold (FF) | sign-off, run 19 |
+| Capture mode, `pclk` at 0 and `clk_core` at 5 ns of 10 ns, ports and reset pins at 40% | met | +247.6 ps setup (SS), +5.4 ps hold (FF) | sign-off, run 19 |
 | Capture hold at FF from the reset pins | 0 ps slack | +44.2 ps (`rst_core_n`), +14.5 ps (`presetn`) | OpenSTA with `hde_capture.sdc`, run 18 |
-| `clk_core` insertion delay at SS, latest arrival from the `clk_core` port over the 6,744 register and SRAM clock pins | at most 350 ps | 327.9 ps (`u_replay.entries[157]_reg/CLK`) | `scripts/clock_report.tcl`, extracted, run 18 |
-| `clk_core` insertion delay at FF, the same measure | | 210.8 ps | `scripts/clock_report.tcl`, run 18 |
-| `clk_core` skew at SS and FF, latest minus earliest arrival over the same pins | at most 80 ps | 72.4 ps (SS), 60.3 ps (FF) | `scripts/clock_report.tcl`, run 18 |
-| `clk_core` mean arrival from the port over the register clock pins at SS, TT and FF | | 264.2, 197.3, 159.5 ps | sign-off `clock_arrival_clk_core_func_*`, run 18 |
-| `clk_core` skew over the register clock pins (sign-off `clock_skew_ns`, SS) | | 66.6 ps | sign-off, run 18 |
-| `pclk` mean arrival from the port at SS, TT and FF | | 104.2, 76.4, 60.3 ps | sign-off `clock_arrival_pclk_func_*`, run 18 |
-| Clock-pin slew at TT | at most 60 ps | 55.3 ps | sign-off, run 18 |
-| Skew of the port registers against the mean arrival, `clk_core` at SS | at most 62.5 ps | 26.9 ps | sign-off `port_skew`, run 18 |
-| Signal slew, capacitance and fanout | Liberty's limits | met | sign-off `electrical`, run 18 |
-| Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns) | met at every corner | met | sign-off `slack` and `clocks`, run 18 |
-| Timing models against flat timing with the derate, every port at SS, TT and FF | at most 1 ps optimistic, 2 ps pessimistic | 0.50 to 0.85 ps pessimistic | `make timing-model-check`, run 18 |
+| `clk_core` insertion delay at SS, latest arrival from the `clk_core` port over the 6,744 register and SRAM clock pins | at most 350 ps | 327.9 ps (`u_replay.entries[157]_reg/CLK`) | `scripts/clock_report.tcl`, extracted, run 19 |
+| `clk_core` insertion delay at FF, the same measure | | 210.8 ps | `scripts/clock_report.tcl`, run 19 |
+| `clk_core` skew at SS and FF, latest minus earliest arrival over the same pins | at most 80 ps | 72.4 ps (SS), 60.3 ps (FF) | `scripts/clock_report.tcl`, run 19 |
+| `clk_core` mean arrival from the port over the register clock pins at SS, TT and FF | | 264.2, 197.3, 159.5 ps | sign-off `clock_arrival_clk_core_func_*`, run 19 |
+| `clk_core` skew over the register clock pins (sign-off `clock_skew_ns`, SS) | | 66.6 ps | sign-off, run 19 |
+| `pclk` mean arrival from the port at SS, TT and FF | | 104.2, 76.4, 60.3 ps | sign-off `clock_arrival_pclk_func_*`, run 19 |
+| Clock-pin slew at TT | at most 60 ps | 55.3 ps | sign-off, run 19 |
+| Skew of the port registers against the mean arrival, `clk_core` at SS | at most 62.5 ps | 26.9 ps | sign-off `port_skew`, run 19 |
+| Signal slew, capacitance and fanout | Liberty's limits | met | sign-off `electrical`, run 19 |
+| Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns) | met at every corner | met | sign-off `slack` and `clocks`, run 19 |
+| Timing models against flat timing with the derate, every port at SS, TT and FF | at most 1 ps optimistic, 2 ps pessimistic | 0.50 to 0.85 ps pessimistic | `make timing-model-check`, run 19 |
 | Lookup throughput without a split | one a cycle | 100% | bench, workload run |
 | Lookup throughput during splits and doublings | at least 75% | 87.8% | bench, workload run |
 | Lookup latency without hazard | at most 8 cycles | 8 cycles | bench, workload run |
-| Placed standard cells | about 50,000 | 36,441 (28,504 before the tree), 6,408 of them hold cells | sign-off and repair stage, run 18 |
-| SLVT share of cells | at most 35% | 1.8% | own script, run 18 |
-| Outline | 1.6:1 at 53% starting utilisation, die at most 21,300 um2 | 114.7 x 183.6 um die (1.60, 21,058 um2), 53.6% at the floorplan | sign-off `goals`, run 18 |
-| Static IR drop, 3 mW for each SRAM | at most 3% per rail | 2.66% VDD, 1.99% VSS | sign-off, run 18 |
-| M7 tracks taken by power straps | at most 25% | 3.3% (57 of 1,725) | own script, run 18 |
-| Layers in the GDS | M1 to M7 only | no shape on M8, M9 or V7 to V9 | own script, run 18 |
-| DRC and routing | no violation | 0 | sign-off, run 18 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | sign-off, run 18 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run 18 |
-| Power, workload at TT | | 57.1 mW, of which 47.6 mW in the SRAMs | sign-off, run 18 |
+| Placed standard cells | about 50,000 | 36,441 (28,504 before the tree), 6,408 of them hold cells | sign-off and repair stage, run 19 |
+| SLVT share of cells | at most 35% | 1.8% | own script, run 19 |
+| Outline | 1.6:1 at 53% starting utilisation, die at most 21,300 um2 | 114.7 x 183.6 um die (1.60, 21,058 um2), 53.6% at the floorplan | sign-off `goals`, run 19 |
+| Static IR drop, 3 mW for each SRAM | at most 3% per rail | 2.66% VDD, 1.99% VSS | sign-off, run 19 |
+| M7 tracks taken by power straps | at most 25% | 3.3% (57 of 1,725) | own script, run 19 |
+| Layers in the GDS | M1 to M7 only | no shape on M8, M9 or V7 to V9 | own script, run 19 |
+| DRC and routing | no violation | 0 | sign-off, run 19 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | sign-off, run 19 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run 19 |
+| Power, workload at TT | | 57.1 mW, of which 47.6 mW in the SRAMs | sign-off, run 19 |
 
 The planned size of 50,000 cells is not reached. `REPLAY_DEPTH` is at 24, the top of its allowed range, and the block places 28,504 cells before the clock tree. Nothing was added to make up the difference.
 
