@@ -306,6 +306,49 @@ test-timing-model-check: views
 	@grep "FAIL: slow: axi_awready setup_rise optimistic by" build/f3/timing_model_optimistic.log
 	@echo "test-timing-model-check: failed as it must on the optimistic axi_awready arc"
 
+# must hold: from a nominal model with every pin's timing groups reversed the fitter gives the committed models
+# byte for byte, and a copy of it that keeps the nominal order must not
+MODEL_ORDER_DIR = build/f3/model_order
+FIT_TIMING_MODEL_ARGS = --margin-ps $(MODEL_MARGIN_PS) --load-ff $(MODEL_LOAD_FF) --derate $(MODEL_DERATE)
+# $(1): fitter, $(2): nominal model, $(3): corner, $(4): folder of the models
+define fit_model
+$(PYTHON_EXE) $(1) --nominal $(2) --flat $(BUILD_DIR)/reports/interface_timing_$(3).txt \
+  --model-timing $(BUILD_DIR)/model_check/$(3)/nominal.txt --corner $(3) --late $(4)/hde_$(3)_late.lib \
+  --early $(4)/hde_$(3)_early.lib --report $(4)/model_fit_$(3).txt $(FIT_TIMING_MODEL_ARGS) > /dev/null
+endef
+
+test-model-order: views
+	@mkdir -p $(MODEL_ORDER_DIR)/ordered $(MODEL_ORDER_DIR)/unordered
+	@$(PYTHON_EXE) tests/cases/unordered_fitter.py scripts/fit_timing_model.py $(MODEL_ORDER_DIR)/unordered_fitter.py
+	@for corner in $(MODEL_CORNERS); do nominal=$(MODEL_ORDER_DIR)/nominal_$$corner.lib; \
+	  $(PYTHON_EXE) tests/cases/reversed_timing_groups.py $(BUILD_DIR)/views/nominal/hde_$$corner.lib $$nominal || exit 1; \
+	  $(call fit_model,scripts/fit_timing_model.py,$$nominal,$$corner,$(MODEL_ORDER_DIR)/ordered) || exit 1; \
+	  $(call fit_model,$(MODEL_ORDER_DIR)/unordered_fitter.py,$$nominal,$$corner,$(MODEL_ORDER_DIR)/unordered) || exit 1; \
+	  for side in late early; do model=hde_$${corner}_$$side.lib; \
+	  cmp views/$$model $(MODEL_ORDER_DIR)/ordered/$$model || { \
+	  echo "FAIL: the reversed nominal model gave another views/$$model"; exit 1; }; \
+	  ! cmp -s views/$$model $(MODEL_ORDER_DIR)/unordered/$$model || { \
+	  echo "FAIL: without the sort the reversed nominal model still gave views/$$model"; exit 1; }; \
+	  echo "$$model: equal from the reversed nominal model, and different without the sort"; done; done
+	@echo "test-model-order: the models follow no order of the nominal model, and fail without the sort"
+
+# the views written twice more from final.odb, each corner in a process of its own, and fitted: the models must
+# equal the build's, whatever order each nominal model came in
+VIEWS_REPEAT_DIR = build/f3/views_repeat
+
+views-repeat: views
+	@for run in 1 2; do dir=$(VIEWS_REPEAT_DIR)/$$run; mkdir -p $$dir/fitted; ln -sf $(abspath $(BUILD_DIR))/final.odb $$dir/; \
+	  for corner in $(MODEL_CORNERS); do BUILD_DIR=$$dir VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl \
+	  > $$dir/views_$$corner.log 2>&1 || { tail -5 $$dir/views_$$corner.log; exit 1; }; \
+	  $(call fit_model,scripts/fit_timing_model.py,$$dir/views/nominal/hde_$$corner.lib,$$corner,$$dir/fitted) || exit 1; \
+	  if cmp -s $$dir/views/nominal/hde_$$corner.lib $(BUILD_DIR)/views/nominal/hde_$$corner.lib; then \
+	  echo "run $$run $$corner: nominal model equal to the build's"; else \
+	  echo "run $$run $$corner: nominal model differs from the build's in $$(diff $$dir/views/nominal/hde_$$corner.lib \
+	  $(BUILD_DIR)/views/nominal/hde_$$corner.lib | grep -c '^<') lines"; fi; \
+	  for side in late early; do cmp $$dir/fitted/hde_$${corner}_$$side.lib $(BUILD_DIR)/views/hde_$${corner}_$$side.lib \
+	  || exit 1; done; done; cmp $$dir/views/hde.lef $(BUILD_DIR)/views/hde.lef || exit 1; done
+	@echo "views-repeat: models and LEF of two more runs equal to the build's"
+
 # five worst setup paths at SS and hold paths at FF in each mode, one corner a session
 WORST_PATHS := $(BUILD_DIR)/reports/worst_paths.txt
 
