@@ -108,6 +108,20 @@ test-checks: gpl
 	else grep "names objects" $(BUILD_DIR)/tests/missing_port.log; \
 	  echo "test-checks: the flow stopped on the missing port, as it must"; fi
 
+# the chains of a stitched database, each on one clock; must fail on a pclk flop clocked from clk_core's tree
+SCAN_CHECK_DB ?= $(BUILD_DIR)/7_scan.odb
+
+check-scan-chains: stitch
+	$(CHECK_FLOORPLAN) --placed $(SCAN_CHECK_DB) --legal
+
+test-scan-chains: stitch
+	@mkdir -p $(BUILD_DIR)/tests
+	$(OPENROAD_PYTHON) tests/cases/chain_two_clocks.py $(BUILD_DIR)/7_scan.odb $(BUILD_DIR)/tests/chain_two_clocks.odb
+	@if $(CHECK_FLOORPLAN) --placed $(BUILD_DIR)/tests/chain_two_clocks.odb --legal > $(BUILD_DIR)/tests/chain_two_clocks.log; then \
+	  echo "test-scan-chains: check_floorplan passed a chain with two clocks"; exit 1; \
+	else grep "FAIL: every scan chain" $(BUILD_DIR)/tests/chain_two_clocks.log; \
+	  echo "test-scan-chains: check_floorplan failed on the chain with two clocks, as it must"; fi
+
 PICTURE ?= runs/hde_layout.png
 export PICTURE
 

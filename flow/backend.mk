@@ -364,10 +364,15 @@ worst-paths: views
 	  done; done > $(WORST_PATHS)
 	@cat $(WORST_PATHS)
 
-backend-checks: clock-report gds-layers slvt-share check-floorplan final-m7-share abstract-check timing-model-check
+# the floorplan and scan check on the final database, where the chains are stitched and the tree is built
+final-scan-chains: final
+	@$(CHECK_FLOORPLAN) --placed $(BUILD_DIR)/final.odb --legal
+
+backend-checks: clock-report gds-layers slvt-share check-floorplan final-scan-chains final-m7-share abstract-check \
+  timing-model-check
 
 backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-endpoints test-checks test-abstract-check \
-  test-timing-model-check test-eco-planted
+  test-timing-model-check test-eco-planted test-scan-chains test-model-order
 
 # sign-off from a clean checkout: the chain to GDS and views, signoff's checks, then the project's own
 signoff: views
@@ -376,7 +381,7 @@ signoff: views
 	@start=$$(date +%s); signoff run signoff/hde.toml --out $(SIGNOFF_OUT) -j 4; status=$$?; \
 	  echo "signoff: exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/signoff_time.txt; \
 	  echo $$status > $(BUILD_DIR)/reports/signoff_status.txt
-	@$(MAKE) --no-print-directory -k backend-checks scan-sim reset-sim SIM_NETLIST=final; \
+	@$(MAKE) --no-print-directory -k backend-checks scan-sim reset-sim test-model-order views-repeat SIM_NETLIST=final; \
 	  echo $$? > $(BUILD_DIR)/reports/own_checks_status.txt
 	@echo "summary: signoff exit $$(cat $(BUILD_DIR)/reports/signoff_status.txt), own checks exit \
 	  $$(cat $(BUILD_DIR)/reports/own_checks_status.txt)"; cat $(BUILD_DIR)/reports/clock_report.txt \

@@ -279,6 +279,81 @@ def check_scan(block):
         print("note: scan chains are not stitched yet, so the chain count is not checked")
         return
     check(chains == 16, f"16 scan chains start at scan_in ({chains} found)")
+    check_chain_clocks(block)
+
+
+def clock_root(net, roots):
+    # back from a clock pin through tree buffers and clock gates to the clock port
+    seen = []
+    while net is not None and net.getName() not in roots:
+        bterms = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if bterms:
+            roots[net.getName()] = bterms[0].getName()
+            break
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            roots[net.getName()] = None
+            break
+        seen.append(net.getName())
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms()
+                  if iterm.getMTerm().getName() in ("A", "CLK") and iterm.getNet() is not None]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    root = roots.get(net.getName()) if net is not None else None
+    for name in seen:
+        roots[name] = root
+    return root
+
+
+def scan_loads(net, depth=0):
+    # the scan inputs and scan outputs that a net reaches through buffers and hold cells
+    found = []
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            found.append(bterm.getName())
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        if iterm.getMTerm().getName() == "SI":
+            found.append(iterm.getInst())
+        master = iterm.getInst().getMaster().getName()
+        if depth < 8 and master.startswith(("BUF", "HB", "INV")):
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found.extend(scan_loads(output.getNet(), depth + 1))
+    return found
+
+
+def check_chain_clocks(block):
+    roots = {}
+    mixed = []
+    lengths = []
+    for index in range(16):
+        net = block.findBTerm(f"scan_in[{index}]").getNet()
+        clocks = {}
+        length = 0
+        while True:
+            loads = [load for load in scan_loads(net) if not isinstance(load, str) or load.startswith("scan_out")]
+            if len(loads) != 1:
+                check(False, f"chain {index} continues to exactly one scan input or scan output after {length} flops "
+                             f"({len(loads)} found)")
+                break
+            if isinstance(loads[0], str):
+                break
+            flop = loads[0]
+            length += 1
+            clock_pin = flop.findITerm("CLK")
+            root = clock_root(clock_pin.getNet(), roots) if clock_pin.getNet() is not None else None
+            clocks[root] = clocks.get(root, 0) + 1
+            output = flop.findITerm("QN")
+            net = output.getNet() if output is not None else None
+            if net is None or length > 100000:
+                check(False, f"chain {index} ends at {flop.getName()} without an output net")
+                break
+        lengths.append(length)
+        if len(clocks) != 1 or None in clocks:
+            mixed.append(f"chain {index}: " + ", ".join(f"{count} on {root}" for root, count in clocks.items()))
+    check(not mixed, "every scan chain has the flops of one clock only" + (f" ({'; '.join(mixed)})" if mixed else ""))
+    print(f"note: chain lengths {', '.join(str(length) for length in lengths)}")
 
 
 def main():
