@@ -322,8 +322,8 @@ test-model-order: views
 	@$(PYTHON_EXE) tests/cases/unordered_fitter.py scripts/fit_timing_model.py $(MODEL_ORDER_DIR)/unordered_fitter.py
 	@for corner in $(MODEL_CORNERS); do nominal=$(MODEL_ORDER_DIR)/nominal_$$corner.lib; \
 	  $(PYTHON_EXE) tests/cases/reversed_timing_groups.py $(BUILD_DIR)/views/nominal/hde_$$corner.lib $$nominal || exit 1; \
-	  $(call fit_model,scripts/fit_timing_model.py,$$nominal,$$corner,$(MODEL_ORDER_DIR)/ordered) || exit 1; \
-	  $(call fit_model,$(MODEL_ORDER_DIR)/unordered_fitter.py,$$nominal,$$corner,$(MODEL_ORDER_DIR)/unordered) || exit 1; \
+	  $(call fit_model,scripts/fit_timing_model.py,$$nominal,$${corner},$(MODEL_ORDER_DIR)/ordered) || exit 1; \
+	  $(call fit_model,$(MODEL_ORDER_DIR)/unordered_fitter.py,$$nominal,$${corner},$(MODEL_ORDER_DIR)/unordered) || exit 1; \
 	  for side in late early; do model=hde_$${corner}_$$side.lib; \
 	  cmp views/$$model $(MODEL_ORDER_DIR)/ordered/$$model || { \
 	  echo "FAIL: the reversed nominal model gave another views/$$model"; exit 1; }; \
@@ -340,7 +340,7 @@ views-repeat: views
 	@for run in 1 2; do dir=$(VIEWS_REPEAT_DIR)/$$run; mkdir -p $$dir/fitted; ln -sf $(abspath $(BUILD_DIR))/final.odb $$dir/; \
 	  for corner in $(MODEL_CORNERS); do BUILD_DIR=$$dir VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl \
 	  > $$dir/views_$$corner.log 2>&1 || { tail -5 $$dir/views_$$corner.log; exit 1; }; \
-	  $(call fit_model,scripts/fit_timing_model.py,$$dir/views/nominal/hde_$$corner.lib,$$corner,$$dir/fitted) || exit 1; \
+	  $(call fit_model,scripts/fit_timing_model.py,$$dir/views/nominal/hde_$$corner.lib,$${corner},$$dir/fitted) || exit 1; \
 	  if cmp -s $$dir/views/nominal/hde_$$corner.lib $(BUILD_DIR)/views/nominal/hde_$$corner.lib; then \
 	  echo "run $$run $$corner: nominal model equal to the build's"; else \
 	  echo "run $$run $$corner: nominal model differs from the build's in $$(diff $$dir/views/nominal/hde_$$corner.lib \
