@@ -4,9 +4,18 @@ hde is the extendible-hash directory engine of a key-value SSD controller. It ha
 
 ![Routed layout of hde](runs/hde_routed.png)
 
-The block is a single level, so its sign-off timing is already flat. Release 1.1 adds the scan capture cycle as the sign-off mode `capture` and replaces the nominal timing models by late and early models fitted to flat timing. Release 1.1 is commit 1b4d5cb (run 19): from a clean checkout of it, `make signoff` and `signoff run signoff/hde.toml --release` on the same build both gave SIGNOFF PASS with nothing open. Release 1.0 is commit b577562 (run 17).
+The block is a single level, so its sign-off timing is already flat. Release 1.1.1 is the release to use: it is release 1.1 with the timing models written in a fixed order, commit ad70d16 (run 20), and from a clean checkout of it `make signoff` and `signoff run signoff/hde.toml --release` on the same build both gave SIGNOFF PASS with nothing open. Release 1.1 added the scan capture cycle as the sign-off mode `capture` and replaced the nominal timing models by late and early models fitted to flat timing. Release 1.0 is commit b577562 (run 17).
 
-## Release 1.1
+## Release 1.1.1
+
+Release 1.1.1 is commit ad70d16, built and judged by run 20 (record in `runs/20-release-1.1.1.rst`) in a clean clone with the locked limits beside it. `signoff/pending` is empty.
+
+    make signoff:      SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 as committed (1b4d5cb) fails sign-off's `rebuilt` check on a clean build wherever `write_timing_model` writes the timing groups of an input in another order. That writer orders the setup and hold groups of an input by the memory address of each clock edge, so `presetn`, `rst_core_n`, `scan_en` and `test_mode`, which are checked against both clocks, can get their `clk_core` and `pclk` groups swapped from one process to the next with the same values, and `scripts/fit_timing_model.py` copied that order into the committed models. A clean build of 1.1 on another machine of the same kind rebuilt the same databases and failed `rebuilt` on both slow models. Release 1.1.1 sorts each pin's timing groups by related pin, timing type and sense, and commits the six models again with the same values (`views/README.rst`, section Order of the timing groups). `make test-model-order` fits models from nominal models with every pin's groups reversed and holds them to the committed files, and fails with the sort removed. `make views-repeat` writes the views twice more in separate processes and compares. Nothing else of the design changed: the databases of run 20 equal those of runs 18 and 19 byte for byte, and every figure below stands as measured for 1.1. The scan chain check now also follows each chain and requires one clock in each.
+
+### Release 1.1
 
 Release 1.1 is commit 1b4d5cb, built and judged by run 19 (record in `runs/19-release-1.1.rst`) in a clean clone with the locked limits beside it, so that `lock` was checked. `signoff/pending` is empty.
 
@@ -23,7 +32,7 @@ What changed from 1.0 (commit b577562, run 17):
 
 ### Targets and results
 
-Figures come from run 19 at commit 1b4d5cb (`make signoff` from a clean clone, then `signoff run signoff/hde.toml --release` on the same build), whose figures equal run 18's, unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the `clk_core` or `pclk` port at time 0, with the port driven by a BUFx2 as the constraints state.
+Figures come from run 19 at commit 1b4d5cb (`make signoff` from a clean clone, then `signoff run signoff/hde.toml --release` on the same build), whose figures equal those of run 18 and of run 20 (release 1.1.1), unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the `clk_core` or `pclk` port at time 0, with the port driven by a BUFx2 as the constraints state.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -133,4 +142,4 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks that `design.json` lists every RTL file, runs `signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement with its own checks, and runs `signoff run signoff/hde.toml --early` on the placed database.
 
-The project's own checks cover what sign-off does not: the floorplan and scan targets (`scripts/check_floorplan.py`), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (`scripts/check_abstract.py`), the six timing models against flat timing of the database at each corner (`scripts/check_timing_model.py`), a scan shift simulation through all 16 chains, and a four-state reset simulation. Each has a make target that shows it failing on a bad input (`make test-checks backend-tests scan-checks`). `make eco-planted` plants a hold miss on a copy of the routed database and checks that the repair stage finds it, routes the changed nets clean, and meets hold and slew. `make test-eco-planted`, part of `backend-tests`, runs the same plant with no round allowed and must fail.
+The project's own checks cover what sign-off does not: the floorplan and scan targets (`scripts/check_floorplan.py`), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (`scripts/check_abstract.py`), the six timing models against flat timing of the database at each corner (`scripts/check_timing_model.py`), the timing models' independence of the order in which `write_timing_model` lists a pin's groups (`make test-model-order`) and their equality over repeated writes (`make views-repeat`), one clock in every scan chain of the final database (`make final-scan-chains`), a scan shift simulation through all 16 chains, and a four-state reset simulation. Each has a make target that shows it failing on a bad input (`make test-checks backend-tests scan-checks`; `test-model-order` fails a copy of the fitter without its sort). `make eco-planted` plants a hold miss on a copy of the routed database and checks that the repair stage finds it, routes the changed nets clean, and meets hold and slew. `make test-eco-planted`, part of `backend-tests`, runs the same plant with no round allowed and must fail.
