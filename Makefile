@@ -136,3 +136,4 @@ times:
 clean:
 	rm -rf $(BUILD_DIR)
 include flow/backend.mk
+include flow/eco1.mk

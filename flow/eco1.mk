@@ -1,0 +1,114 @@
+# ECO 1 on the routed database of release 1.1: the patched sources are synthesised by the frozen synthesis script,
+# and the new logic is copied into build/hde/final.odb, repaired, routed incrementally and finished in ECO_DIR
+ECO_DIR ?= build/eco1
+ECO_PATCH ?= eco/eco1.patch
+ECO_CHANGED ?= eco/eco1_changed.txt
+ECO_STAGE := $(PYTHON) scripts/stage.py --build $(ECO_DIR)
+ECO_SOURCES := $(sort $(shell find rtl tb model -type f -not -name '*.pyc' -not -path '*/__pycache__/*' 2>/dev/null))
+# evaluated when used, since the patched copy may not exist when the makefile is read
+ECO_RTL_FILES = $(ECO_DIR)/src/rtl/hde_pkg.sv \
+  $(filter-out %/hde_pkg.sv,$(sort $(shell ls $(ECO_DIR)/src/rtl/*.sv 2>/dev/null)))
+
+# the release database and the files that the stages read from it
+ECO_START := $(BUILD_DIR)/final.odb
+ECO_START_FILES := $(ECO_START) $(BUILD_DIR)/final.spef $(BUILD_DIR)/scan_chains.json
+
+# new clock sinks on one leaf, and the SS clock-pin slew that a leaf may reach with them on placement parasitics,
+# 3 ps under the flow's CTS_LEAF_SLEW_PS for the difference that routing makes
+ECO_LEAF_SINKS = 2
+ECO_LEAF_SLEW_PS = 52
+ECO_HOLD_CELL = $(PORT_HOLD_CELL)
+# a release net that feeds more new pins than this feeds them through one new buffer
+ECO_TAP_LOADS = 2
+ECO_TAP_CELL = BUFx2_ASAP7_75t_L
+export ECO_LEAF_SINKS ECO_LEAF_SLEW_PS ECO_HOLD_CELL ECO_TAP_LOADS ECO_TAP_CELL
+ECO_ENV := env BUILD_DIR=$(ECO_DIR)
+ECO_TCL := $(BACKEND_TCL) $(FLOW_DIR)/eco1_common.tcl
+
+.PHONY: eco1-source eco1-synth eco1-edit eco1-repair eco1-route eco1-eco eco1-final eco1-gds eco1-scan-sim \
+  eco1-clock-report eco1-checks
+
+eco1-source:
+	@mkdir -p $(ECO_DIR)
+	@$(ECO_STAGE) eco1-source --inputs $(ECO_PATCH) $(ECO_SOURCES) --outputs $(ECO_DIR)/src/rtl/hde.sv \
+	  -- sh -c 'rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src && cp -r rtl tb model $(ECO_DIR)/src/ && \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR)/src -i $(abspath $(ECO_PATCH))'
+
+eco1-synth: kit eco1-source
+	@mkdir -p $(ECO_DIR)/reports
+	@$(ECO_STAGE) eco1-synth --inputs $(FLOW_DIR)/synth.tcl $(KIT_TCL) $(ECO_RTL_FILES) \
+	  --env $(filter-out RTL_FILES,$(SYNTH_ENV)) --outputs $(ECO_DIR)/1_synth.v \
+	  -- env BUILD_DIR=$(ECO_DIR) RTL_FILES='$(ECO_RTL_FILES)' yosys -c $(FLOW_DIR)/synth.tcl
+	@cp $(ECO_DIR)/1_synth.v $(ECO_DIR)/synth.v
+	@grep -A3 "Number of cells" $(ECO_DIR)/reports/synth_stat.txt | head -4
+
+eco1-edit: eco1-synth
+	@$(ECO_STAGE) eco1-edit --inputs scripts/eco1_edit.py $(FLOW_DIR)/eco1_leaves.tcl $(FLOW_DIR)/eco1_slews.tcl \
+	  $(FLOW_DIR)/timing.tcl $(KIT_TCL) \
+	  $(FLOW_SDC_INPUTS) $(ECO_CHANGED) $(ECO_START_FILES) $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v \
+	  --env ECO_LEAF_SINKS ECO_LEAF_SLEW_PS ECO_HOLD_CELL ECO_TAP_LOADS ECO_TAP_CELL \
+	  --outputs $(ECO_DIR)/eco1_edit.odb $(ECO_DIR)/scan_chains.json $(ECO_DIR)/reports/eco1_edit.txt \
+	  $(ECO_DIR)/reports/eco1_removed.txt $(ECO_DIR)/reports/eco1_nets.txt \
+	  -- sh -c 'ECO_START=$(ECO_START) ECO_START_SPEF=$(BUILD_DIR)/final.spef ECO_LEAVES=$(ECO_DIR)/reports/eco1_leaves.txt \
+	  $(OPENROAD) $(FLOW_DIR)/eco1_leaves.tcl && \
+	  $(OPENROAD_PYTHON) scripts/eco1_edit.py $(ECO_START) $(ECO_DIR)/eco1_edit.odb --netlist $(ECO_DIR)/1_synth.v \
+	  --reference $(BUILD_DIR)/1_synth.v --changed $(ECO_CHANGED) --chains $(BUILD_DIR)/scan_chains.json \
+	  --new-chains $(ECO_DIR)/scan_chains.json --leaves $(ECO_DIR)/reports/eco1_leaves.txt \
+	  --leaf-sinks $(ECO_LEAF_SINKS) --leaf-slew-ps $(ECO_LEAF_SLEW_PS) --hold-cell $(ECO_HOLD_CELL) \
+	  --tap-cell $(ECO_TAP_CELL) --tap-loads $(ECO_TAP_LOADS) --slews $(FLOW_DIR)/eco1_slews.tcl \
+	  --report $(ECO_DIR)/reports/eco1_edit.txt --removed $(ECO_DIR)/reports/eco1_removed.txt \
+	  --nets $(ECO_DIR)/reports/eco1_nets.txt'
+	@sed -n '/^flop chain/q;p' $(ECO_DIR)/reports/eco1_edit.txt
+
+eco1-repair: eco1-edit
+	@$(ECO_STAGE) eco1-repair --inputs $(ECO_TCL) $(FLOW_DIR)/eco1_repair.tcl $(ECO_DIR)/eco1_edit.odb \
+	  --env $(GRT_ENV) CTS_LEAF_SLEW_PS --outputs $(ECO_DIR)/eco1_repair.odb $(ECO_DIR)/reports/eco1_repair.txt \
+	  -- $(ECO_ENV) $(OPENROAD) $(FLOW_DIR)/eco1_repair.tcl
+	@cat $(ECO_DIR)/reports/eco1_repair.txt
+
+# the router starts again when it stops on DRT-1231, with the wires of the nets of the pins it named removed
+ECO1_ROUTE_ATTEMPTS := rm -f $(ECO_DIR)/reports/eco1_access.txt; for attempt in 1 2 3; do \
+  $(ECO_ENV) $(OPENROAD) $(FLOW_DIR)/eco1_route.tcl && exit 0; test -s $(ECO_DIR)/reports/eco1_access.txt || exit 1; \
+  done; exit 1
+
+eco1-route: eco1-repair
+	@$(ECO_STAGE) eco1-route --inputs $(ECO_TCL) $(FLOW_DIR)/eco1_route.tcl $(ECO_DIR)/eco1_repair.odb \
+	  --env MIN_BUF_CELL_AND_PORTS --outputs $(ECO_DIR)/eco1_route.odb $(ECO_DIR)/reports/eco1_route.txt \
+	  -- sh -c '$(ECO1_ROUTE_ATTEMPTS)'
+	@cat $(ECO_DIR)/reports/eco1_route.txt
+
+# the repair on the routed database, as the release's repair stage runs it, with the release cells untouched
+ECO1_ECO_ATTEMPTS := rm -f $(ECO_DIR)/reports/eco_access.txt; for attempt in 1 2 3; do \
+  $(ECO_ENV) $(OPENROAD) $(FLOW_DIR)/eco1_eco.tcl && exit 0; test -s $(ECO_DIR)/reports/eco_access.txt || exit 1; \
+  done; exit 1
+
+eco1-eco: eco1-route
+	@$(ECO_STAGE) eco1-eco --inputs $(ECO_TCL) $(FLOW_DIR)/eco1_eco.tcl $(FLOW_DIR)/hold_cells.tcl $(ECO_DIR)/eco1_route.odb \
+	  --env RCX_RULES DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_ROUNDS HOLD_BUFFER_PCT \
+	  --outputs $(ECO_DIR)/11_eco.odb $(ECO_DIR)/reports/eco1_eco.txt -- sh -c '$(ECO1_ECO_ATTEMPTS)'
+	@cat $(ECO_DIR)/reports/eco_summary.txt $(ECO_DIR)/reports/eco1_eco.txt
+	@grep -v _names $(ECO_DIR)/reports/eco_hold_cells.txt
+
+eco1-final: eco1-eco
+	@$(ECO_STAGE) eco1-final --inputs $(BACKEND_TCL) $(FLOW_DIR)/final.tcl $(ECO_DIR)/11_eco.odb --env FILL_CELLS RCX_RULES \
+	  --outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef \
+	  -- $(ECO_ENV) $(OPENROAD) $(FLOW_DIR)/final.tcl
+	@cat $(ECO_DIR)/reports/final_summary.txt
+
+# the layout against release 1.1: cells added, removed, resized and moved, and the nets whose wires changed
+eco1-gds: eco1-final
+	@$(ECO_STAGE) eco1-gds --inputs scripts/stream_gds.py scripts/eco1_compare.py $(KIT_DIR)/asap7_m7.lyt \
+	  $(ECO_DIR)/final.def $(ECO_DIR)/final.odb $(ECO_START) $(GDS_FILES) \
+	  --outputs $(ECO_DIR)/final.gds $(ECO_DIR)/reports/eco1_layout.txt \
+	  -- sh -c '$(PYTHON_EXE) scripts/stream_gds.py --tech $(KIT_DIR)/asap7_m7.lyt --def $(ECO_DIR)/final.def \
+	  --top $(DESIGN) --gds $(GDS_FILES) --black-box "$(GDS_BLACK_BOX)" --out $(ECO_DIR)/final.gds && \
+	  $(OPENROAD_PYTHON) scripts/eco1_compare.py $(ECO_START) $(ECO_DIR)/final.odb \
+	  --report $(ECO_DIR)/reports/eco1_layout.txt --nets $(ECO_DIR)/reports/eco1_rerouted.txt'
+	@cat $(ECO_DIR)/reports/eco1_layout.txt
+
+# own checks on the ECO database
+eco1-scan-sim: eco1-final
+	@$(MAKE) --no-print-directory scan-sim SIM_NETLIST=final BUILD_DIR=$(ECO_DIR)
+
+eco1-clock-report: eco1-final
+	@$(MAKE) --no-print-directory clock-report BUILD_DIR=$(ECO_DIR)
