@@ -25,8 +25,7 @@ export ECO_LEAF_SINKS ECO_LEAF_SLEW_PS ECO_HOLD_CELL ECO_TAP_LOADS ECO_TAP_CELL
 ECO_ENV := env BUILD_DIR=$(ECO_DIR)
 ECO_TCL := $(BACKEND_TCL) $(FLOW_DIR)/eco1_common.tcl
 
-.PHONY: eco1-source eco1-synth eco1-edit eco1-repair eco1-route eco1-eco eco1-final eco1-gds eco1-scan-sim \
-  eco1-clock-report eco1-checks
+.PHONY: eco1-source eco1-synth eco1-edit eco1-repair eco1-route eco1-eco eco1-final eco1-gds eco1-checks
 
 eco1-source:
 	@mkdir -p $(ECO_DIR)
@@ -73,7 +72,7 @@ ECO1_ROUTE_ATTEMPTS := rm -f $(ECO_DIR)/reports/eco1_access.txt; for attempt in 
 
 eco1-route: eco1-repair
 	@$(ECO_STAGE) eco1-route --inputs $(ECO_TCL) $(FLOW_DIR)/eco1_route.tcl $(ECO_DIR)/eco1_repair.odb \
-	  --env MIN_BUF_CELL_AND_PORTS --outputs $(ECO_DIR)/eco1_route.odb $(ECO_DIR)/reports/eco1_route.txt \
+	  --env GRT_ADJUSTMENT --outputs $(ECO_DIR)/eco1_route.odb $(ECO_DIR)/reports/eco1_route.txt \
 	  -- sh -c '$(ECO1_ROUTE_ATTEMPTS)'
 	@cat $(ECO_DIR)/reports/eco1_route.txt
 
@@ -106,9 +105,25 @@ eco1-gds: eco1-final
 	  --report $(ECO_DIR)/reports/eco1_layout.txt --nets $(ECO_DIR)/reports/eco1_rerouted.txt'
 	@cat $(ECO_DIR)/reports/eco1_layout.txt
 
-# own checks on the ECO database
-eco1-scan-sim: eco1-final
-	@$(MAKE) --no-print-directory scan-sim SIM_NETLIST=final BUILD_DIR=$(ECO_DIR)
+# own checks on the ECO database, run straight on its files: the release's targets would rebuild the release flow
+# in ECO_DIR
+ECO_SCAN_WORK = build/scan/$(notdir $(ECO_DIR))
 
-eco1-clock-report: eco1-final
-	@$(MAKE) --no-print-directory clock-report BUILD_DIR=$(ECO_DIR)
+eco1-checks:
+	@test -f $(ECO_DIR)/final.gds
+	@status=0; \
+	  $(SIM) --work $(ECO_SCAN_WORK)/shift --netlist $(ECO_DIR)/final.v shift --chains $(ECO_DIR)/scan_chains.json \
+	  || status=1; \
+	  $(SIM) --work $(ECO_SCAN_WORK)/reset --netlist $(ECO_DIR)/final.v reset || status=1; \
+	  for corner in SS FF; do CLOCK_CORNER=$$corner CLOCK_DB=$(ECO_DIR)/final.odb \
+	  CLOCK_REPORT=$(ECO_DIR)/reports/clock_report_$$corner.txt CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	  $(CLOCK_REPORT) > $(ECO_DIR)/reports/clock_report_$$corner.log || status=1; \
+	  cat $(ECO_DIR)/reports/clock_report_$$corner.txt; grep "clock_report: FAIL" $(ECO_DIR)/reports/clock_report_$$corner.log; \
+	  done; \
+	  $(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(ECO_DIR)/final.odb \
+	  --legal > $(ECO_DIR)/reports/check_floorplan.txt || status=1; grep -c "^pass" $(ECO_DIR)/reports/check_floorplan.txt; \
+	  grep "^FAIL" $(ECO_DIR)/reports/check_floorplan.txt; \
+	  $(PYTHON_EXE) scripts/check_gds_layers.py $(ECO_DIR)/final.gds --report $(ECO_DIR)/reports/gds_layers.txt || status=1; \
+	  $(OPENROAD_PYTHON) scripts/slvt_share.py $(ECO_DIR)/final.odb || status=1; \
+	  $(OPENROAD_PYTHON) scripts/m7_share.py $(ECO_DIR)/final.odb || status=1; \
+	  echo "eco1-checks: exit $$status"; exit $$status

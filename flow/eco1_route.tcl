@@ -37,17 +37,43 @@ foreach net [$block getNets] {
 }
 puts "eco1_route: [llength $nets] nets to route"
 
-# the incremental router routes the nets whose pins change while it listens: a pin of a spare cell joins each net
-# to route and leaves it again
-global_route -start_incremental
-set spare [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]] eco1_route_spare]
-set pin [$spare findITerm A]
-foreach net $nets {
-  $pin connect $net
-  $pin disconnect
+# global routing: in a session of its own, global_route -start_incremental and -end_incremental take none of these
+# nets as changed (GRT-0009 reroutes 0 nets, however their pins are moved or rejoined), so global_route is run
+# instead, which routes the nets without a wire alone; every net that keeps its wire gets its release guides back,
+# whatever the router writes for it
+set kept {}
+foreach net [$block getNets] {
+  if {![signal_net $net] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set kept [$net getName] $guides
 }
-odb::dbInst_destroy $spare
-global_route -end_incremental -congestion_report_file $reports/eco1_route_congestion.rpt
+set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco1_route_congestion.rpt -verbose
+dict for {name guides} $kept {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach item $guides {
+    lassign $item layer via_layer x0 y0 x1 y1 congested on_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $on_term
+    $guide setIsJumper $jumper
+  }
+}
+foreach net $nets {
+  if {![llength [$net getGuides]]} {
+    error "eco1_route: [$net getName] has no guide"
+  }
+}
 
 set log $reports/eco1_route_detail.log
 set drc $reports/eco1_route_drc.rpt

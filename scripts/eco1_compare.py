@@ -2,25 +2,25 @@ import argparse
 import re
 import sys
 
-from openroad import Design, Tech
+import odb
 
 FILL = re.compile(r"^(FILLER|DECAP)")
 
 
 def load(path):
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(path)
-    return design.getBlock()
+    # a database of its own for each, since a second Design replaces the first one's
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
 
 
 def cells(block):
-    return {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
+    return {inst.getName(): (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient())
             for inst in block.getInsts() if not FILL.match(inst.getMaster().getName())}
 
 
 def fill(block):
-    return {(inst.getName(), inst.getMaster().getName(), inst.getLocation()) for inst in block.getInsts()
+    return {(inst.getName(), inst.getMaster().getName(), tuple(inst.getLocation())) for inst in block.getInsts()
             if FILL.match(inst.getMaster().getName())}
 
 

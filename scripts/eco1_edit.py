@@ -319,18 +319,14 @@ def read_changed(path):
 
 
 class Editor:
-    def __init__(self, design, block, netlist, new_keys, db_keys, db_index, db_flops):
-        self.design = design
+    def __init__(self, block, netlist, new_keys, db_index):
         self.block = block
         self.db = block.getDataBase()
         self.netlist = netlist
         self.new_keys = new_keys
-        self.db_keys = db_keys
         self.db_index = db_index
-        self.db_flops = db_flops
         self.mapping = {}
         self.added = []
-        self.new_nets = []
         self.reused = set()
         self.count = 0
         self.hint = None
@@ -341,7 +337,6 @@ class Editor:
 
     def make_net(self):
         net = odb.dbNet_create(self.block, self.name("net"))
-        self.new_nets.append(net)
         return net
 
     def make_cell(self, master_name, name=None):
@@ -366,7 +361,7 @@ class Editor:
             return (clock, hold, distance(point, self.hint) if self.hint else 0, net.getName())
         return min(self.db_index[key], key=cost)
 
-    def copy(self, net_name, load_master=None):
+    def copy(self, net_name):
         """a net of the release or a new one that carries the function of the new netlist's net"""
         if net_name in self.mapping:
             return self.mapping[net_name]
@@ -538,8 +533,8 @@ def main():
     say(f"registers whose D logic differs in structure between the release netlist and the new one: "
         f"{len(differs_synthesis)}")
     say(f"registers whose D logic differs in structure from the database: {len(differs_database)}, "
-        f"of them not listed {len([name for name in differs_database if name not in changed])} "
-        f"(repaired in the release; equivalence proves them)")
+        f"of them not listed {len([name for name in differs_database if name not in changed])}, which keep their "
+        f"release logic for equivalence to prove")
 
     # estimate from the netlists: cone cells that have no counterpart in the database
     def cone(net, seen):
@@ -595,7 +590,7 @@ def main():
         inst.setPlacementStatus("LOCKED")
 
     # new registers, then the D logic of every target
-    editor = Editor(design, block, netlist, new_keys, db_keys, db_index, db_flops)
+    editor = Editor(block, netlist, new_keys, db_index)
     flops = {}
     for name in added_registers:
         inst = editor.make_cell(SCAN_FLOP, escaped(name))
