@@ -15,4 +15,3 @@ u_apb.held_rdata[11]_reg read mux: word 0x11 (ECC_ERROR) returns INDEX[11]
 u_apb.held_rdata[30]_reg read mux: word 0x11 (ECC_ERROR) returns SOURCE
 u_apb.held_rdata[31]_reg read mux: word 0x11 (ECC_ERROR) returns VALID
 u_apb.held_error_reg read mux: word 0x11 (ECC_ERROR) answers without an access error
-u_dir.write_data[62]_reg proof only, the next state is unchanged: against the release logic sign-off's equivalence leaves it undecided at its conflict limit of 50,000 (ABC &sat proves the point after 464,642 conflicts)
