@@ -304,7 +304,7 @@ Split command and acknowledge
 
 A command is taken when ``split_valid`` and ``split_ready`` are high at one edge. Exactly one acknowledge follows each command, and ``split_ready`` stays low until that acknowledge has transferred. ``split_ack_status`` uses the codes of the specification's Acknowledge section. The new directory contents and the log records of a done command are given in the specification's Split and Log sections and are computed by the reference model.
 
-A command with ``d`` above ``G``, with ``d`` equal to 12, or whose entry ``p`` has another local depth, is acknowledged without any directory write or record. A command that finds an uncorrectable word in its check read or in a doubling read is acknowledged with the uncorrectable status, leaves ``G`` unchanged and writes no record.
+A command with ``d`` above ``G``, with ``d`` equal to 12, or whose entry ``p`` has another local depth, is acknowledged without any directory write or record. A command that finds an uncorrectable word in its check read or in a doubling read is acknowledged with the uncorrectable status, leaves ``G`` unchanged and writes no record. The word address of that read is recorded in ``ECC_ERROR`` with source 1 if the register was clear.
 
 AXI4 write manager
 ------------------
@@ -337,6 +337,9 @@ The register map, with offsets, reset values and fields, is the table in the spe
    * - ``ECC_COUNT``
      - any write clears both counters
      - no effect
+   * - ``ECC_ERROR``
+     - any write clears index, source and valid
+     - no effect
    * - ``INJECT_CTRL``
      - 1 arms, 0 disarms
      - 1 while armed
@@ -352,7 +355,7 @@ The register map, with offsets, reset values and fields, is the table in the spe
 Resets
 ------
 
-The lengths and effects of both resets, and the APB behaviour around them, are given in the specification's Clocks and resets section. At the ports this means: while ``rst_core_n`` is asserted every ``clk_core`` valid and ready output is low, no transfer takes place on any ``clk_core`` port, and lookups, the split and AXI bursts in flight are dropped without a response. The NoC must be reset with ``rst_core_n``, so that no AXI response for a dropped burst arrives afterwards. ``presetn`` alone leaves every ``clk_core`` port untouched.
+The lengths and effects of both resets, and the APB behaviour around them, are given in the specification's Clocks and resets section. At the ports this means: while ``rst_core_n`` is asserted every ``clk_core`` valid and ready output is low, no transfer takes place on any ``clk_core`` port, and lookups, the split and AXI bursts in flight are dropped without a response. The NoC must be reset with ``rst_core_n``, so that no AXI response for a dropped burst arrives afterwards. ``presetn`` alone leaves every ``clk_core`` port and every register of the map untouched, ``ECC_ERROR`` included.
 
 Requests that meet
 ------------------
@@ -392,6 +395,24 @@ Requests that meet
      - the APB write wins and the arm stays as written; the consumed write is injected only if the arm was set before that edge
    * - ``ECC_COUNT`` written at the edge of a counted event
      - the clear wins and the event is not counted
+   * - ``ECC_ERROR`` written at the edge at which it would capture an uncorrectable read
+     - the clear wins and that read is not recorded; the next uncorrectable read is recorded
+   * - Two uncorrectable reads in consecutive cycles
+     - the earlier one is recorded and the later one leaves ``ECC_ERROR`` unchanged; ``ECC_COUNT`` counts both if they are lookups
+   * - Uncorrectable lookup followed by clean lookups at one a cycle
+     - ``ECC_ERROR`` holds the index of the failing lookup, not that of the lookup behind it
+   * - Doubling that raises ``G`` between the E3 of an uncorrectable lookup and its capture
+     - the index is the hash masked by the ``G`` in effect at E3, not by the raised ``G``
+   * - Uncorrectable engine read and uncorrectable lookup in neighbouring cycles
+     - the one that passed E3 first is recorded with its source; they share the E3 slot, so they never fail at the same edge
+   * - ``rst_core_n`` alone
+     - ``ECC_ERROR`` is cleared; the first access that completes without ``apb_pslverr`` after the reset reads 0
+   * - ``presetn`` alone
+     - ``ECC_ERROR`` keeps its value, and the first access after the reset reads it
+   * - APB access to ``ECC_ERROR`` while ``rst_core_n`` is asserted
+     - refused with ``apb_pslverr`` and read data 0 as for every register (one wait state once the reset has lasted two ``pclk`` cycles); the reset holds the register at 0
+   * - Access to 0x44 on release 1.1
+     - unmapped, completes with ``apb_pslverr``; ``ECC_ERROR`` exists from ECO 1 on
    * - Start bit while initialization runs or after it
      - ignored
    * - Restart bit while the drain is not stopped

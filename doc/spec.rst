@@ -399,8 +399,26 @@ The registers are in the ``clk_core`` domain and are reached from the APB port t
      - RO, write clears
      - 0
      - [15:0] lookups with a corrected word; [31:16] lookups with an uncorrectable word; both saturate; any write clears both
+   * - 0x44
+     - ``ECC_ERROR``
+     - RO, write clears
+     - 0
+     - [11:0] directory index of the first uncorrectable read since the last reset or clear; [30] source, 0 for a lookup and 1 for an engine read; [31] valid; bits 29:12 read 0
 
 The drain error bit is set by the first error response and cleared by a restart. The drain stopped bit is set once every burst issued before the error has completed.
+
+ECC_ERROR
+~~~~~~~~~
+
+``ECC_ERROR`` locates the first directory read that the SEC-DED decoder finds uncorrectable. It records every kind of read that passes the decoder: lookups from the front, reissues from the replay queue, and the split engine's check reads and doubling copy reads. ``ECC_COUNT`` still counts lookups only. The source bit is 0 for a lookup or a reissue and 1 for an engine read.
+
+The recorded index is the one that the read used at E3, which for a lookup is its hash masked by the ``G`` in effect at E3 and for an engine read is the word address that it reads. A doubling can raise ``G`` between E3 and the capture, so the E3 index travels with the read through R3, R4 and R5 instead of being computed again from the returned hash. With edges numbered from the read's E3 as in the Pipeline table, the decoder's flags are registered at E6 together with a copy of the R5 index, and ``ECC_ERROR`` captures from these registers at E7, the edge at which ``ECC_COUNT`` counts the same lookup. At E7 R5 already holds a later read, which is why the index is taken from the registered copy.
+
+While the valid bit is 1, later uncorrectable reads leave the register unchanged, although ``ECC_COUNT`` still counts the lookups among them. A write of any value clears the register. A write at the capture edge wins, and the read that would have been captured at that edge is not recorded, as for ``ECC_COUNT``. Lookups and engine reads share the E3 slot, so two reads never fail at the same edge, and of two that fail in neighbouring cycles the earlier one is recorded.
+
+``rst_core_n`` clears the register. ``presetn`` alone leaves it as it is, as it leaves every ``clk_core`` register. An access during a core reset is refused with ``apb_pslverr`` like an access to any register (see Clocks and resets). After a core reset the first access that completes without ``apb_pslverr`` reads 0, because no read passes the decoder until the directory has been initialized again. After an APB reset alone the first access reads the value held through it.
+
+``ECC_ERROR`` is added by ECO 1. Release 1.1 has no register at 0x44 and answers an access there with ``apb_pslverr``, as it does for every offset above 0x40. From ECO 1 on, 0x44 answers without ``apb_pslverr`` and every offset above 0x44 is unmapped.
 
 Scan and clock gating
 ---------------------
