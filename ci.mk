@@ -3,9 +3,9 @@ SIGNOFF_CONFIG := signoff/hde.toml
 SIGNOFF_CORES := 4
 PLACED_DB = $(BUILD_DIR)/5_gpl.odb
 
-.PHONY: ci ci-design-files ci-function ci-early power-sources
+.PHONY: ci ci-design-files ci-function ci-eco1-function ci-early power-sources
 
-ci: ci-design-files ci-function ci-flow ci-early
+ci: ci-design-files ci-function ci-eco1-function ci-flow ci-early
 
 # design.json lists every RTL file, the package first
 ci-design-files:
@@ -20,6 +20,11 @@ ci-design-files:
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/hde.function -j $(SIGNOFF_CORES)
+
+# ECO 1's sources: the patch applied to a copy, then the same function checks on the patched design
+ci-eco1-function: eco1-source
+	$(SIGNOFF) run signoff/hde_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/hde_eco1.function \
+	  -j $(SIGNOFF_CORES)
 
 ci-early: gpl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_CORES)

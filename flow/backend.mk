@@ -374,16 +374,29 @@ backend-checks: clock-report gds-layers slvt-share check-floorplan final-scan-ch
 backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-endpoints test-checks test-abstract-check \
   test-timing-model-check test-eco-planted test-scan-chains test-model-order
 
-# sign-off from a clean checkout: the chain to GDS and views, signoff's checks, then the project's own
-signoff: views
-	@mkdir -p $(dir $(SIGNOFF_OUT))
+# sign-off from a clean checkout: the chain to GDS and views, ECO 1 on its final database, signoff's checks of both
+# configurations side by side, then the project's own checks on both databases
+SIGNOFF_ECO_OUT ?= build/signoff/hde_eco1
+
+signoff: views eco1-views eco1-frozen
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(ECO_DIR)/reports
 	@$(MAKE) --no-print-directory -f Makefile -f ci.mk $(BUILD_DIR)/hde_power.toml
-	@start=$$(date +%s); signoff run signoff/hde.toml --out $(SIGNOFF_OUT) -j 4; status=$$?; \
-	  echo "signoff: exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/signoff_time.txt; \
-	  echo $$status > $(BUILD_DIR)/reports/signoff_status.txt
+	@start=$$(date +%s); \
+	  signoff run signoff/hde.toml --out $(SIGNOFF_OUT) -j 4 > $(BUILD_DIR)/reports/signoff.log 2>&1 & release=$$!; \
+	  signoff run signoff/hde_eco1.toml --out $(SIGNOFF_ECO_OUT) -j 4 > $(ECO_DIR)/reports/signoff.log 2>&1 & eco=$$!; \
+	  wait $$release; echo $$? > $(BUILD_DIR)/reports/signoff_status.txt; \
+	  wait $$eco; echo $$? > $(ECO_DIR)/reports/signoff_status.txt; \
+	  echo "signoff: both done after $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/signoff_time.txt; \
+	  tail -1 $(BUILD_DIR)/reports/signoff.log; tail -1 $(ECO_DIR)/reports/signoff.log
 	@$(MAKE) --no-print-directory -k backend-checks scan-sim reset-sim test-model-order views-repeat SIM_NETLIST=final; \
 	  echo $$? > $(BUILD_DIR)/reports/own_checks_status.txt
-	@echo "summary: signoff exit $$(cat $(BUILD_DIR)/reports/signoff_status.txt), own checks exit \
-	  $$(cat $(BUILD_DIR)/reports/own_checks_status.txt)"; cat $(BUILD_DIR)/reports/clock_report.txt \
-	  $(BUILD_DIR)/reports/gds_layers.txt $(BUILD_DIR)/reports/final_summary.txt 2>/dev/null | grep -v "shapes$$"
-	@test "$$(cat $(BUILD_DIR)/reports/signoff_status.txt)$$(cat $(BUILD_DIR)/reports/own_checks_status.txt)" = 00
+	@$(MAKE) --no-print-directory -k eco1-checks eco1-equiv-rest; status=$$?; \
+	  $(MAKE) --no-print-directory -k BUILD_DIR=$(ECO_DIR) -o views abstract-check timing-model-check || status=1; \
+	  echo $$status > $(ECO_DIR)/reports/own_checks_status.txt
+	@echo "summary: signoff exit $$(cat $(BUILD_DIR)/reports/signoff_status.txt) (hde), \
+	  $$(cat $(ECO_DIR)/reports/signoff_status.txt) (hde_eco1); own checks exit \
+	  $$(cat $(BUILD_DIR)/reports/own_checks_status.txt) (release), $$(cat $(ECO_DIR)/reports/own_checks_status.txt) (ECO)"; \
+	  cat $(BUILD_DIR)/reports/clock_report.txt $(BUILD_DIR)/reports/gds_layers.txt $(BUILD_DIR)/reports/final_summary.txt \
+	  $(ECO_DIR)/reports/final_summary.txt 2>/dev/null | grep -v "shapes$$"
+	@test "$$(cat $(BUILD_DIR)/reports/signoff_status.txt $(ECO_DIR)/reports/signoff_status.txt \
+	  $(BUILD_DIR)/reports/own_checks_status.txt $(ECO_DIR)/reports/own_checks_status.txt | tr -d '\n ')" = 0000

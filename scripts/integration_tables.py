@@ -250,14 +250,25 @@ def replace_block(text, name, lines):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: integration_tables.py DATABASE DOCUMENT")
+    # with a block name, only the scan chain table is written, into that block
+    if len(sys.argv) not in (3, 4):
+        fail("usage: integration_tables.py DATABASE DOCUMENT [CHAIN_BLOCK]")
     source, document = sys.argv[1], sys.argv[2]
+    chains_only = sys.argv[3] if len(sys.argv) == 4 else None
     tech = Tech()
     design = Design(tech)
     design.readDb(source)
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
+    if chains_only:
+        chains = chain_rows(block)
+        text = replace_block(open(document).read(), chains_only, list_table(
+            f"Scan chains with ECO 1 ({sum(row[2] for row in chains)} flops)", ["Chain", "Clock", "Flops"],
+            [[str(index), f"``{clock}``", str(length)] for index, clock, length in chains]))
+        with open(document, "w") as handle:
+            handle.write(text)
+        print(f"integration_tables: {len(chains)} scan chains written to {document}")
+        return
     pins = signal_pins(block, dbu)
     if not pins:
         fail(f"no signal pins in {source}")
