@@ -119,6 +119,52 @@ Findings
      - pipeline property "lookup latency above 8 cycles"; ``lookup_latency_cycles`` in workload and opening
      - model passes, bench passes
 
+Review of ECO 1
+---------------
+
+The plan of ECO 1, which adds ``ECC_ERROR`` at 0x44 as a functional change on the routed database of release 1.1, had a review of its own by a reviewer who had no part in it. The five findings and their fixes are below. The bench runs named are those of the patched testbench, in which the ECO's tests run within the runs ``ecc`` (``+test=ecc,ecc_error,ecc_error_engine``) and ``reset_core`` (``+test=reset_core,ecc_error_reset``), and the faults are the ``[[fault]]`` entries of ``signoff/hde_eco1.toml``, each a mutant of the new logic that the bench must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 27 28 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Status
+   * - E1
+     - At one lookup a cycle, lookup A (index 0x025, uncorrectable) enters the response queue at edge n and clean lookup B (0x1A3) at n+1. ``ECC_COUNT`` counts A from a registered flag at n+1, when the pipeline holds B's index, so a register that captures the pipeline's index records 0x1A3.
+     - serious
+     - The E3 index travels with the read through R3, R4 and R5 and is registered beside the flags, and ``ECC_ERROR`` captures from those registers.
+     - ``ecc`` (an uncorrectable lookup among clean ones at full rate, and a doubling that raises ``G`` between E3 and the capture); faults ``eco1_index_late`` and ``eco1_index_current_g``
+     - bench passes, faults fail as they must
+   * - E2
+     - Each new flip-flop splits a scan link that needs a hold buffer at FF, and a repair that legalizes after the ECO can move release 1.1 cells, which breaks the frozen placement and leaves their wires off their pins.
+     - serious
+     - Every release 1.1 cell is locked and marked dont_touch before the new cells are placed and through every repair. Hold and slew repair of the new paths runs before routing, and the new and changed nets are routed together incrementally.
+     - ``frozen`` in ``hde_eco1`` with the goal ``cells_moved`` 0, and ``routing`` with no open
+     - passes (run 21)
+   * - E3
+     - The register block stands near the APB crossing, whose ``pclk`` flip-flops form the last chain. A ``clk_core`` flip-flop inserted there misses hold in shift by the difference of the two trees, or is excepted as a crossing and fails only on the tester.
+     - serious
+     - New flip-flops go only into the 15 ``clk_core`` chains.
+     - ``make final-scan-chains`` on the ECO database (one clock per chain; ``make test-scan-chains`` fails on a chain with two clocks), and the scan shift simulation through every chain at its new length
+     - passes (run 21)
+   * - E4
+     - At ``G`` 9 a split at d 9 starts a doubling and the copy read of word 0x1F3 is uncorrectable. The doubling ends early, the split is acknowledged uncorrectable and ``G`` stays, and no lookup-only register names the word.
+     - serious
+     - Engine reads are recorded too, with the source in bit 30. ``ECC_COUNT`` is unchanged.
+     - ``ecc`` (uncorrectable words under a check read and under a doubling copy read); fault ``eco1_engine_ignored`` and ``eco1_source_stuck0``
+     - bench passes, faults fail as they must
+   * - E5
+     - The leaf nearest the new flip-flops can be a gated branch of the configuration registers, which opens only on configuration writes, so a failing read in another cycle would not be captured.
+     - minor
+     - The new flip-flops hang on ungated ``clk_core`` leaves, at most two on a leaf, and no leaf passes the flow's clock-pin slew limit.
+     - ``equiv`` in ``hde_eco1`` against the resynthesized RTL, and the clock-pin slew in ``electrical``
+     - clock-pin slew passes; equiv open (run 21)
+
 Model checking
 --------------
 

@@ -15,3 +15,19 @@ hde,setup_slack_ns,0.115256
 hde,synth_cells,28247
 hde,timed_endpoints,44055
 hde,wire_length_um,274055
+hde_eco1,bench_lookup_latency_cycles,8
+hde_eco1,bench_lookup_rate_pct,100
+hde_eco1,bench_split_lookup_rate_pct,87.83
+hde_eco1,cell_area_um2,5767.29
+hde_eco1,core_area_um2,19788.2
+hde_eco1,die_area_um2,21058.2
+hde_eco1,excepted_endpoints,1164
+hde_eco1,exceptions,13
+hde_eco1,hold_slack_ns,0.005471
+hde_eco1,max_delays_ns,1.25
+hde_eco1,period_ns,1.25
+hde_eco1,power_mw,57.1853
+hde_eco1,setup_slack_ns,0.111262
+hde_eco1,synth_cells,28321
+hde_eco1,timed_endpoints,44415
+hde_eco1,wire_length_um,279718

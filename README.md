@@ -15,6 +15,12 @@ Release 1.1.1 is commit ad70d16, built and judged by run 20 (record in `runs/20-
 
 Release 1.1 as committed (1b4d5cb) fails sign-off's `rebuilt` check on a clean build wherever `write_timing_model` writes the timing groups of an input in another order. That writer orders the setup and hold groups of an input by the memory address of each clock edge, so `presetn`, `rst_core_n`, `scan_en` and `test_mode`, which are checked against both clocks, can get their `clk_core` and `pclk` groups swapped from one process to the next with the same values, and `scripts/fit_timing_model.py` copied that order into the committed models. A clean build of 1.1 on another machine of the same kind rebuilt the same databases and failed `rebuilt` on both slow models. Release 1.1.1 sorts each pin's timing groups by related pin, timing type and sense, and commits the six models again with the same values (`views/README.rst`, section Order of the timing groups). `make test-model-order` fits models from nominal models with every pin's groups reversed and holds them to the committed files, and fails with the sort removed. `make views-repeat` writes the views twice more in separate processes and compares. Nothing else of the design changed: the databases of run 20 equal those of runs 18 and 19 byte for byte, and every figure below stands as measured for 1.1. The scan chain check now also follows each chain and requires one clock in each.
 
+## ECO 1, not yet released
+
+ECO 1 adds `ECC_ERROR` at 0x44, which holds the directory index, source and valid bit of the first uncorrectable read, lookups and engine reads alike (the hde specification, section Registers, subsection ECC_ERROR; the interface document for its outcome where requests meet). It is a functional ECO on the final database of release 1.1: `rtl/` and every script and setting that builds release 1.1 stay as they are, the RTL, testbench and model change is `eco/eco1.patch`, applied by make to a copy in `build/eco1/src`, and `make eco1-gds` edits, repairs, routes and finishes the database in `build/eco1` with every release cell kept in place. `signoff/hde_eco1.toml` includes the same locked limits, with a `[frozen]` table (`signoff/hde_eco1_frozen.toml`, written by `make eco1-frozen`), the goals `cells_moved` 0, `cells_added` at most 600 and `nets_rerouted` at most 1,500, and eight mutants of the new logic as faults. The record is `runs/21-eco1.rst`.
+
+Run 21 on the ECO database: sign-off gave SIGNOFF OPEN with 30 checks passed and `equiv` open, among them `frozen` (544 cells added, 135 removed, 0 moved or resized, 1,279 nets rerouted), `slack` in `func`, `shift` and `capture` (+111.3 ps setup at SS, +5.5 ps hold at FF), `goals` and `faults` (8 of 8); the own checks passed on it (scan shift through the 16 chains at their new lengths of up to 473 flops, four-state reset, insertion 328.0 ps and skew 72.1 ps at SS, one clock in every chain, SLVT 1.9%, the abstract, and the six models of the ECO database, committed in `views/eco1/`, within 0.5 to 0.6 ps of flat timing). ECO 1 is not signed off: sign-off's equivalence leaves one register of the unchanged logic, `u_dir.write_data[62]_reg`, undecided at its conflict limit, so `equiv` stands open in `signoff/pending` as a `tool:` row, and `make eco1-equiv-rest`, which proves the remaining miter with ABC at a higher limit, stands in. The release of ECO 1 as 1.2 from a clean checkout has not been run.
+
 ### Release 1.1
 
 Release 1.1 is commit 1b4d5cb, built and judged by run 19 (record in `runs/19-release-1.1.rst`) in a clean clone with the locked limits beside it, so that `lock` was checked. `signoff/pending` is empty.
@@ -89,7 +95,7 @@ Open, and listed under Status with their reasons: the cell count of 36,441 again
 
 ## Status
 
-The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func`, `shift` and `capture` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
+The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. ECO 1 changes the RTL only through `eco/eco1.patch`, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func`, `shift` and `capture` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
 
 Known weaknesses, none of which fails a check:
 
@@ -107,6 +113,10 @@ Known weaknesses, none of which fails a check:
 | Own timing scripts in `shift` | with `scan_en` held high the timer passes no rising edge through the `ICGx1` gates, so the worst-path list and the exception counts of `shift` leave out the gated registers, which sign-off times |
 | SRAM timing and power | estimates, from the typical-only `fakeram_256x64` view with a 10% derate |
 | LVS | the kit has no LVS deck: sign-off traces metal and vias to the cells' pins, and the SRAMs are black boxes |
+| ECO 1 equivalence | sign-off leaves `u_dir.write_data[62]_reg` undecided at its 50,000-conflict limit; ABC proves the remaining miter with a higher limit (`make eco1-equiv-rest`), and the item is a `tool:` row in `signoff/pending` |
+| ECO 1 scan chains | the 60 new flops join chains 9 to 13 next to their neighbours, so the longest chain grows from 449 to 473 flops and a load takes 5% longer |
+| ECO 1 repair | the repair before routing keeps every net with a pin on a release cell fixed, so hold on new links that end at release pins is mended only after routing (worst new-path hold +6.5 ps at FF); the final stage removes and places the fill again, which `frozen` does not count |
+| ECO 1 release | `make signoff` now builds release 1.1, applies ECO 1 and signs off both configurations, but it has not been run from a clean checkout, and `--release` has not been run on `hde_eco1` |
 
 ## Documents
 
@@ -132,7 +142,10 @@ Sign-off uses the `signoff` command installed on the machine (version 1.6d), con
 | `make exception-endpoints` | on the routed database, the endpoints under each timing exception in `func`, `shift`, `capture` and the flow's constraints (fails when the database is missing or an exception cannot be read) |
 | `make views-commit` | copies the LEF abstract and the six Liberty models into `views/`, which sign-off holds equal to the build |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF in each mode, in `build/hde/reports/worst_paths.txt` |
-| `make signoff` | the whole chain from a clean checkout, `signoff run signoff/hde.toml` and the project's own checks |
+| `make signoff` | the whole chain from a clean checkout, ECO 1 on its final database, `signoff run` on `signoff/hde.toml` and `signoff/hde_eco1.toml` side by side, and the project's own checks on both databases |
+| `make eco1-gds` | ECO 1: the patched copy, its synthesis, the edit of the final database, repair, incremental routing, the repair after routing, fill and GDS in `build/eco1` |
+| `make eco1-views eco1-views-commit eco1-frozen-commit` | the views of the ECO database into `views/eco1/`, and its `[frozen]` table into `signoff/hde_eco1_frozen.toml` |
+| `make eco1-checks eco1-new-paths eco1-equiv-rest` | the own checks on the ECO database, the worst paths of the new registers in each mode, and the stand-in proof of what equivalence leaves undecided |
 
 Each stage keeps a hash of its inputs and runs again only when their content changes. The build folder is `build/`.
 
@@ -140,6 +153,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make -f Makefile -f ci.mk ci
 
-It checks that `design.json` lists every RTL file, runs `signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement with its own checks, and runs `signoff run signoff/hde.toml --early` on the placed database.
+It checks that `design.json` lists every RTL file, runs `signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants`, applies ECO 1's patch to a copy and runs the same checks with `signoff/hde_eco1.toml`, runs the flow through global placement with its own checks, and runs `signoff run signoff/hde.toml --early` on the placed database.
 
 The project's own checks cover what sign-off does not: the floorplan and scan targets (`scripts/check_floorplan.py`), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (`scripts/check_abstract.py`), the six timing models against flat timing of the database at each corner (`scripts/check_timing_model.py`), the timing models' independence of the order in which `write_timing_model` lists a pin's groups (`make test-model-order`) and their equality over repeated writes (`make views-repeat`), one clock in every scan chain of the final database (`make final-scan-chains`), a scan shift simulation through all 16 chains, and a four-state reset simulation. Each has a make target that shows it failing on a bad input (`make test-checks backend-tests scan-checks`; `test-model-order` fails a copy of the fitter without its sort). `make eco-planted` plants a hold miss on a copy of the routed database and checks that the repair stage finds it, routes the changed nets clean, and meets hold and slew. `make test-eco-planted`, part of `backend-tests`, runs the same plant with no round allowed and must fail.
