@@ -560,3 +560,5 @@ The counts are made by ``make exception-endpoints`` (``scripts/exception_endpoin
 Sign-off counts 13 exceptions, the six path exceptions and the seven case analyses of the three modes, and 1,108 excepted endpoints (run 18, as in run 16, since ``capture`` adds none), the sum over the modes and the path exceptions, so an endpoint under two exceptions or in both modes is counted each time. The script's ``func`` counts give 562 of them (2 x (6 + 240 + 35)). The other 546 are in ``shift``, which fits 239 endpoints for each exception of the ``pclk`` to ``clk_core`` pair and 34 for each of the other pair, where the script finds 92 and 34. Counted once, 279 endpoints are under at least one exception in ``func`` and 126 in ``shift`` by the script.
 
 The endpoints missing from the script's ``shift`` count for the ``pclk`` to ``clk_core`` pair are the configuration registers behind clock gates (``init_base``, ``ring_base``, ``ring_consumed`` and ``inject_mask``). In the script's session the case analysis ``scan_en = 1`` stops the rising clock edge at every ``ICGx1``, because the Liberty model gives its conditional ``CLK`` to ``GCLK`` arc (``ENA + SE``) for the falling edge only and the timer disables the unconditional arc whenever that condition holds. Those registers then have no ``clk_core`` edge and no path to ``clk_core``, and in that session 4,791 of the 6,820 register and SRAM clock pins have no clock in ``shift``. The sign-off reports for ``shift`` show the gated registers clocked through their gates, so the script's ``shift`` count for this pair is a lower bound.
+
+ECO 1 adds no exception and changes none. It adds 14 endpoints to each ``pclk`` to ``clk_core`` exception in ``func`` and ``shift``: the 12 index bits, the source bit and the valid bit of ``ECC_ERROR``, which an APB write clears, so that they end transfers from ``pclk``. ``make BUILD_DIR=build/eco1 exception-endpoints`` on the ECO database of run 21 counts 254 (253) for both exceptions of that pair in ``func`` and 106 (106) in ``shift``, against 240 (239) and 92 (92) above. In the flow's constraints the same pair counts 254 (253), the reset bound 702 against 687 (the 15 new registers with a reset: the index, source and valid bits of ``ECC_ERROR`` and the engine flag beside the flags) and the bound on the test pins 7,622 against 7,547 (``SE`` of the 60 new flip-flops and the reset logic of the same 15 registers through the ``test_mode`` bypass). Every other count of the table is unchanged. Sign-off counts the same 13 exceptions and 1,164 excepted endpoints on that database (run 21), 56 more than on release 1.1: 14 for each of the two exceptions of the pair in each of the two modes.
