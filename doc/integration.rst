@@ -5,6 +5,19 @@ hde is the extendible-hash directory engine of the key-value SSD controller, del
 
 The figures are from run 16 (commit bc85b5c), the routed database of the rebuilt clock tree, which passed sign-off, except where a section names run 18 (commit de15c52, release 1.1). Run 18 differs from run 16 by one hold cell on ``rst_core_n`` and one repair cell, and its sign-off figures lie within 4 ps of run 16's except the setup of ``capture``, a mode that run 16 did not have (``runs/18-capture-and-models.rst``). Sign-off figures come from the report of ``signoff run signoff/hde.toml --record`` on that run (``report.json`` in its output folder), quoted by figure name or check item. An earlier sign-off of the same database gave the same figures and failed only its ``rebuilt`` and ``record`` checks, because the Liberty views under ``views/`` were not yet those of the build and the figures of run 12 were still recorded. Other figures name the script and the database they were taken from, which is the routed database of run 16 unless stated. A later run replaces these figures, and each table names its source so that it can be brought up to date. Every figure that depends on the ``fakeram_256x64`` model is an estimate, because the kit has a typical view of that SRAM only, and is marked so.
 
+Release 1.2
+-----------
+
+Release 1.2 (commit 6a175ba, run 22, ``runs/22-release-1.2.rst``) is release 1.1 with ECO 1, which adds the register ``ECC_ERROR`` at 0x44 (the hde specification, section Registers). For the chip it changes only the following; every other figure of this manual stands for both releases.
+
+- The abstract of the ECO database equals release 1.1's byte for byte: the same outline, pins, straps and obstructions.
+- The timing models of the ECO database are ``views/eco1/hde_CORNER_late.lib`` and ``views/eco1/hde_CORNER_early.lib``, read in place of those in ``views/`` as the section Timing models below says. Run 22's ``make timing-model-check`` holds them 0.5 to 0.6 ps below flat timing of the ECO database at the worst port of each interface at every corner.
+- The GDS, netlist, SPEF and SDC are built by ``make eco1-views`` into ``build/eco1/views``.
+- Sixty flip-flops join ``clk_core`` chains 9 to 13, so a scan load takes 473 shift cycles in place of 449 (section Test). The ``pclk`` chain is unchanged.
+- ``clk_core`` insertion at SS is 328.0 ps over 6,804 clock pins, against 327.9 ps over 6,744 (``scripts/clock_report.tcl``, run 22).
+
+Release 1.2 is not signed off in full: sign-off's equivalence leaves one register of the unchanged logic undecided at its conflict limit, and the item is open in ``signoff/pending`` with a stand-in proof (README, Status).
+
 Footprint
 ---------
 

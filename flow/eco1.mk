@@ -204,3 +204,9 @@ eco1-new-paths:
 	  > $(ECO_DIR)/logs/new_paths_$${mode}_$$corner.log 2>&1 || { tail -5 $(ECO_DIR)/logs/new_paths_$${mode}_$$corner.log; exit 1; }; \
 	  cat $(ECO_DIR)/reports/new_paths_$${mode}_$$corner.txt >> $(ECO_DIR)/reports/eco1_new_paths.txt; done; done
 	@cat $(ECO_DIR)/reports/eco1_new_paths.txt
+
+# the layout picture of the ECO database, with the cells that ECO 1 added highlighted
+ECO_PICTURE ?= runs/hde_eco1_routed.png
+eco1-picture: eco1-gds
+	BUILD_DIR=$(BUILD_DIR) ECO_DIR=$(ECO_DIR) PICTURE=$(abspath $(ECO_PICTURE)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui \
+	  $(FLOW_DIR)/eco1_picture.tcl

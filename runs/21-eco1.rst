@@ -101,8 +101,9 @@ Sign-off's equivalence proves 6,870 of the 6,871 register next states of the ECO
 RTL and leaves ``u_dir.write_data[62]_reg``, the parity bit of the split engine's write word, undecided at its limit
 of 50,000 conflicts. That register is outside the change and keeps its release logic; synthesis of the patched
 copy restructured the XOR trees of 1,869 register cones against the release netlist. ABC solves the miter that
-sign-off leaves (``build/signoff/hde_eco1/equiv/abc.rest.aig``) as unsatisfiable with a higher limit, in 41,086
-conflicts, and ``make eco1-equiv-rest`` does so as the stand-in check (``make test-eco1-equiv-rest`` fails it at 100
+sign-off leaves (``build/signoff/hde_eco1/equiv/abc.rest.aig``) as unsatisfiable with a higher limit, in 464,642
+conflicts (``build/eco1/reports/equiv_rest.txt``; this record first said 41,086, which no run of the check
+reproduced, see ``runs/22-release-1.2.rst``), and ``make eco1-equiv-rest`` does so as the stand-in check (``make test-eco1-equiv-rest`` fails it at 100
 conflicts and on a satisfiable miter). Raising ``patience`` to 10 did not raise the limit. A trial that also took
 the write word's seven check bits (``u_dir.write_data[56..62]``) from the new netlist added 915 cells and removed 278,
 and left ``u_front.r1_partial[124]_reg`` undecided instead, which ABC again proved; that trial was dropped for the

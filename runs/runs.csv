@@ -30,3 +30,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 19,1b4d5cb,release,115.3,0.0,5.4,0,0,5706.2,36441,"release 1.1: clean clone with the locked limits beside it, databases byte for byte those of run 18; make signoff SIGNOFF PASS (30 passed, lock among them), own checks pass; --release SIGNOFF PASS"
 20,ad70d16,release,115.3,0.0,5.4,0,0,5706.2,36441,"release 1.1.1: timing models with each pin's timing groups in a fixed order; clean clone with the locked limits beside it, databases byte for byte those of runs 18 and 19; make signoff SIGNOFF PASS (30 passed), own checks pass with test-model-order and views-repeat; --release SIGNOFF PASS"
 21,d659c12,eco,111.3,0.0,5.5,0,0,5767.3,36850,"ECO 1 (ECC_ERROR at 0x44) on the final database of release 1.1: 544 cells added, 135 removed, none moved or resized, 1,279 nets rerouted, routed clean; hde_eco1 SIGNOFF OPEN, 30 passed, equiv open on one register of unchanged logic undecided at the conflict limit (tool row, ABC proves it); own checks pass on the ECO database"
+22,6a175ba,release,111.3,0.0,5.5,0,0,5767.3,36850,"release 1.2 (1.1 with ECO 1): clean clone with the locked limits beside it; make signoff passes (hde SIGNOFF PASS 30 passed, hde_eco1 SIGNOFF OPEN 31 passed with equiv open as a tool row, own checks pass on both databases); --release: hde SIGNOFF PASS, hde_eco1 SIGNOFF FAIL on equiv alone; ECO database byte for byte run 21's"

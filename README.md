@@ -4,7 +4,87 @@ hde is the extendible-hash directory engine of a key-value SSD controller. It ha
 
 ![Routed layout of hde](runs/hde_routed.png)
 
-The block is a single level, so its sign-off timing is already flat. Release 1.1.1 is the release to use: it is release 1.1 with the timing models written in a fixed order, commit ad70d16 (run 20), and from a clean checkout of it `make signoff` and `signoff run signoff/hde.toml --release` on the same build both gave SIGNOFF PASS with nothing open. Release 1.1 added the scan capture cycle as the sign-off mode `capture` and replaced the nominal timing models by late and early models fitted to flat timing. Release 1.0 is commit b577562 (run 17).
+The block is a single level, so its sign-off timing is already flat. The delivered design is release 1.1 with ECO 1, which adds the register `ECC_ERROR`: release 1.2, commit 6a175ba, built and judged by run 22. Release 1.2 is not signed off in full. On the ECO database every sign-off check passes but equivalence, which leaves one register of the unchanged logic undecided at its conflict limit; that item stands open as a `tool:` row in `signoff/pending`, `make eco1-equiv-rest` proves the rest of the comparison in its place, and `signoff run signoff/hde_eco1.toml --release` therefore fails on that item alone. Release 1.1.1 (commit ad70d16, run 20), whose final database is the start of ECO 1, is the last release signed off with nothing open, and run 22 passed `signoff run signoff/hde.toml --release` on it again.
+
+## Release 1.2
+
+Release 1.2 is commit 6a175ba, built and judged by run 22 (record in `runs/22-release-1.2.rst`) in a clean clone with the locked limits beside it. `make signoff` built release 1.1, applied ECO 1 to its final database and signed off both configurations side by side, then ran the own checks on both databases; `--release` ran on both configurations of the same build afterwards.
+
+    make signoff:      SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                       SIGNOFF OPEN hde_eco1 (not signed off): 31 passed; open: equiv; not applicable: antenna, levels
+    signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                       SIGNOFF FAIL hde_eco1 (not signed off): 31 passed; failed: equiv; not applicable: antenna, levels
+
+ECO 1 adds `ECC_ERROR` at 0x44, which holds the directory index, source and valid bit of the first uncorrectable read, lookups and engine reads alike (the hde specification, section Registers, subsection ECC_ERROR; the interface document for its outcome where requests meet). Release 1.1 answers 0x44 with `apb_pslverr`. ECO 1 is a functional ECO on the final database of release 1.1: `rtl/` and every script and setting that builds release 1.1 stay as they are, the RTL, testbench and model change is `eco/eco1.patch`, applied by make to a copy in `build/eco1/src`, and `make eco1-gds` edits, repairs, routes and finishes the database in `build/eco1` with every release cell kept in place. `signoff/hde_eco1.toml` includes the same locked limits, with a `[frozen]` table (`signoff/hde_eco1_frozen.toml`, written by `make eco1-frozen`), the goals `cells_moved` 0, `cells_added` at most 600 and `nets_rerouted` at most 1,500 (derived in `runs/21-eco1.rst` before the ECO's first run), and eight mutants of the new logic as faults.
+
+On the ECO database of run 22, which equals that of run 21 in every figure, sign-off passed `frozen` (544 cells added, 135 removed, 0 moved or resized, 1,279 nets rerouted), `slack` in `func`, `shift` and `capture`, `goals`, `faults` (8 of 8), `rebuilt` (the ECO's views in `views/eco1/` and its frozen table) and `record`. The own checks passed on both databases: on the ECO database scan shift through the 16 chains at their new lengths of up to 473 flops, the four-state reset simulation, clock insertion and skew, one clock in every chain, the SLVT and M7 shares, the GDS layers, the abstract, and the six models of the ECO database within 0.5 to 0.6 ps of flat timing, and `make eco1-equiv-rest`.
+
+![Cells of the ECO database, with the 544 cells that ECO 1 added in green](runs/hde_eco1_routed.png)
+
+The picture shows the cells of the ECO database without wires, the 544 cells that ECO 1 added highlighted next to the logic that they join (`make eco1-picture`, on the ECO database of run 21, which equals run 22's byte for byte); the grey between the cells is fill.
+
+Sign-off's equivalence proves 6,870 of the 6,871 register next states of the ECO database against the patched RTL as the frozen synthesis script maps it, and leaves `u_dir.write_data[62]_reg`, a check bit of the split engine's write word, undecided at its limit of 50,000 conflicts. That register keeps its release logic; the resynthesis restructured the XOR trees of 1,869 register cones against the release netlist, and this one needs more conflicts than the limit. `patience` does not raise the limit. ABC proves the miter that sign-off leaves unsatisfiable at a higher limit (`make eco1-equiv-rest`, which `make test-eco1-equiv-rest` fails at 100 conflicts and on a satisfiable miter). Rebuilding the word's check bits from the new netlist, tried in run 21, moved the undecided point to another register of unchanged logic at 915 cells added, so the ECO keeps the smaller edit.
+
+### Targets and results
+
+The 1.2 column comes from run 22 at commit 6a175ba on the ECO database (`make signoff` from a clean clone, then `--release` on the same build); the 1.1 column from run 19 at commit 1b4d5cb, whose figures equal those of runs 18, 20 and, for `hde`, 22. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the `clk_core` or `pclk` port at time 0, with the port driven by a BUFx2 as the constraints state.
+
+| Target | Limit | 1.2 (ECO database) | 1.1 | Source |
+|---|---|---|---|---|
+| `clk_core` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 1.25 ns | +111.3 ps slack | +115.3 ps | sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty, `func` | 0 ps slack | +5.5 ps (FF) | +5.4 ps (FF) | sign-off |
+| Shift mode, both clocks at 10 ns, ports at 40% | met | +559.0 ps setup (SS), +5.5 ps hold (FF) | +555.5, +5.4 ps | sign-off |
+| Capture mode, `pclk` at 0 and `clk_core` at 5 ns of 10 ns, ports and reset pins at 40% | met | +243.2 ps setup (SS), +5.5 ps hold (FF) | +247.6, +5.4 ps | sign-off |
+| Capture hold at FF from the reset pins | 0 ps slack | +44.7 ps (`rst_core_n`), +14.5 ps (`presetn`) | +44.2, +14.5 ps | OpenSTA with `hde_capture.sdc` at FF (`flow/read_final.tcl`); 1.2 on the ECO database of run 22, 1.1 in run 18 |
+| New and rebuilt registers of ECO 1, worst slack into them | met | +559.0 ps setup (`func`, `shift`), +699.4 ps (`capture`) at SS; +6.5 ps hold at FF | | `make eco1-new-paths`, run 21 |
+| `clk_core` insertion delay at SS, latest arrival from the `clk_core` port over the register and SRAM clock pins | at most 350 ps | 328.0 ps (`u_replay.entries[157]_reg/CLK`), 6,804 pins | 327.9 ps (the same pin), 6,744 pins | `scripts/clock_report.tcl`, extracted |
+| `clk_core` insertion delay at FF, the same measure | | 210.8 ps | 210.8 ps | `scripts/clock_report.tcl` |
+| `clk_core` skew at SS and FF, latest minus earliest arrival over the same pins | at most 80 ps | 72.1 ps (SS), 60.2 ps (FF) | 72.4 ps (SS), 60.3 ps (FF) | `scripts/clock_report.tcl` |
+| `clk_core` mean arrival from the port over the register clock pins at SS, TT and FF | | 264.7, 197.7, 159.7 ps | 264.2, 197.3, 159.5 ps | sign-off `clock_arrival_clk_core_func_*` |
+| `clk_core` skew over the register clock pins (sign-off `clock_skew_ns`, SS) | | 66.3 ps | 66.6 ps | sign-off |
+| `pclk` mean arrival from the port at SS, TT and FF | | 104.2, 76.4, 60.2 ps | 104.2, 76.4, 60.3 ps | sign-off `clock_arrival_pclk_func_*` |
+| Clock-pin slew at TT | at most 60 ps | 55.3 ps | 55.3 ps | sign-off |
+| Skew of the port registers against the mean arrival, `clk_core` at SS | at most 62.5 ps | 27.1 ps | 26.9 ps | sign-off `port_skew` |
+| Signal slew, capacitance and fanout | Liberty's limits | met | met | sign-off `electrical` |
+| Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns) | met at every corner | met | met | sign-off `slack` and `clocks` |
+| Timing models against flat timing with the derate, every port at SS, TT and FF | at most 1 ps optimistic, 2 ps pessimistic | 0.5 to 0.6 ps pessimistic at the worst port of each interface | the same (run 22); every port and transition 0.50 to 0.85 ps pessimistic (run 18) | `make timing-model-check` |
+| Lookup throughput without a split | one a cycle | 100% | 100% | bench, workload run |
+| Lookup throughput during splits and doublings | at least 75% | 87.8% | 87.8% | bench, workload run |
+| Lookup latency without hazard | at most 8 cycles | 8 cycles | 8 cycles | bench, workload run |
+| Placed standard cells | about 50,000 | 36,850 (544 added by ECO 1, 135 removed) | 36,441 (28,504 before the tree), 6,408 of them hold cells | sign-off `placement` and `frozen` |
+| Cells moved or resized by ECO 1 | 0 | 0 | | sign-off `frozen` |
+| SLVT share of cells | at most 35% | 1.9% (699 of 36,850) | 1.8% | own script |
+| Outline | 1.6:1 at 53% starting utilisation, die at most 21,300 um2 | 114.7 x 183.6 um die (1.60, 21,058 um2) | the same, 53.6% at the floorplan | sign-off `goals` |
+| Static IR drop, 3 mW for each SRAM | at most 3% per rail | 2.66% VDD, 2.00% VSS | 2.66% VDD, 1.99% VSS | sign-off |
+| M7 tracks taken by power straps | at most 25% | 3.3% (57 of 1,725) | 3.3% (57 of 1,725) | own script |
+| Layers in the GDS | M1 to M7 only | no shape on M8, M9 or V7 to V9 | no shape on M8, M9 or V7 to V9 | own script |
+| DRC and routing | no violation | 0 | 0 | sign-off |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.5% branches (patched RTL) | 99.7% lines, 98.4% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (patched RTL); 8 of 8 faults in the new logic | 28 of 30, 20 of 20 | sign-off |
+| Power, workload at TT | | 57.2 mW, of which 47.6 mW in the SRAMs | 57.1 mW, of which 47.6 mW in the SRAMs | sign-off |
+
+The planned size of 50,000 cells is not reached. `REPLAY_DEPTH` is at 24, the top of its allowed range, and the block places 28,504 cells before the clock tree. Nothing was added to make up the difference.
+
+### Hand-off
+
+The views of release 1.2 come from the ECO database. Release 1.1's views stay in `views/` and `build/hde/views/`, and `signoff/hde.toml` holds them to its build.
+
+| Item | Where | Built by |
+|---|---|---|
+| GDS, M1 to M7, SRAMs as black boxes | `build/eco1/views/hde.gds` (1.1: `build/hde/views/hde.gds`) | `make eco1-views` (1.1: `make views`) |
+| LEF abstract, 114.696 x 183.6 um, 749 signal pins on M4, M5 and M6, VDD and VSS on M7, the same as release 1.1's | `views/eco1/hde.lef`, committed | `make eco1-views eco1-views-commit` |
+| Liberty timing models, late (setup) and early (hold) at SS, TT and FF, fitted to flat timing of the ECO database (see `views/README.rst`) | `views/eco1/hde_{slow,typical,fast}_{late,early}.lib`, committed (1.1: `views/`) | `make eco1-views eco1-views-commit` |
+| Netlist without fill, SPEF, SDC | `build/eco1/views/hde.v`, `hde.spef`, `hde.sdc` | `make eco1-views` |
+| Constraints by mode, the same for both releases | `constraints/hde_func.sdc` (operation), `constraints/hde_shift.sdc` (scan shift), `constraints/hde_capture.sdc` (scan capture) | |
+| Stack script that cuts the kit's technology data to M7 | `scripts/stack.py` | `make kit` |
+| Power feed points on M7, 40 um grid, the same for both releases | `build/hde/feed_points.txt`, `signoff/hde_power.toml` | `make pdn` |
+| Integration notes, with the scan chains of ECO 1 | `doc/integration.rst` | |
+
+### Closed and open
+
+Closed in 1.2: `ECC_ERROR` by ECO 1 on the routed database of release 1.1, with no release cell moved or resized, the review findings E1 to E5 each covered (`doc/design_review.rst`), the ECO's views and its sign-off in every check but equivalence.
+
+Open in 1.2: sign-off's equivalence on the ECO database (a `tool:` row, with `make eco1-equiv-rest` in its place), so `--release` on `hde_eco1` fails; the ECO's longer scan chains, its repair before routing that keeps release nets fixed, and its fill placed again. Open since 1.1 and listed under Status with their reasons: the cell count against the planned 50,000, the two surviving mutants, the partial RTL comparison, the clock skew after the tree rebuild, the repair stage's hold timing of new nets, the timing models' range, the scan-input hold checks that every mode times, the gated registers in the own scripts' `shift` sessions, and the SRAM estimates.
 
 ## Release 1.1.1
 
@@ -13,13 +93,7 @@ Release 1.1.1 is commit ad70d16, built and judged by run 20 (record in `runs/20-
     make signoff:      SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
     signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.1 as committed (1b4d5cb) fails sign-off's `rebuilt` check on a clean build wherever `write_timing_model` writes the timing groups of an input in another order. That writer orders the setup and hold groups of an input by the memory address of each clock edge, so `presetn`, `rst_core_n`, `scan_en` and `test_mode`, which are checked against both clocks, can get their `clk_core` and `pclk` groups swapped from one process to the next with the same values, and `scripts/fit_timing_model.py` copied that order into the committed models. A clean build of 1.1 on another machine of the same kind rebuilt the same databases and failed `rebuilt` on both slow models. Release 1.1.1 sorts each pin's timing groups by related pin, timing type and sense, and commits the six models again with the same values (`views/README.rst`, section Order of the timing groups). `make test-model-order` fits models from nominal models with every pin's groups reversed and holds them to the committed files, and fails with the sort removed. `make views-repeat` writes the views twice more in separate processes and compares. Nothing else of the design changed: the databases of run 20 equal those of runs 18 and 19 byte for byte, and every figure below stands as measured for 1.1. The scan chain check now also follows each chain and requires one clock in each.
-
-## ECO 1, not yet released
-
-ECO 1 adds `ECC_ERROR` at 0x44, which holds the directory index, source and valid bit of the first uncorrectable read, lookups and engine reads alike (the hde specification, section Registers, subsection ECC_ERROR; the interface document for its outcome where requests meet). It is a functional ECO on the final database of release 1.1: `rtl/` and every script and setting that builds release 1.1 stay as they are, the RTL, testbench and model change is `eco/eco1.patch`, applied by make to a copy in `build/eco1/src`, and `make eco1-gds` edits, repairs, routes and finishes the database in `build/eco1` with every release cell kept in place. `signoff/hde_eco1.toml` includes the same locked limits, with a `[frozen]` table (`signoff/hde_eco1_frozen.toml`, written by `make eco1-frozen`), the goals `cells_moved` 0, `cells_added` at most 600 and `nets_rerouted` at most 1,500, and eight mutants of the new logic as faults. The record is `runs/21-eco1.rst`.
-
-Run 21 on the ECO database: sign-off gave SIGNOFF OPEN with 30 checks passed and `equiv` open, among them `frozen` (544 cells added, 135 removed, 0 moved or resized, 1,279 nets rerouted), `slack` in `func`, `shift` and `capture` (+111.3 ps setup at SS, +5.5 ps hold at FF), `goals` and `faults` (8 of 8); the own checks passed on it (scan shift through the 16 chains at their new lengths of up to 473 flops, four-state reset, insertion 328.0 ps and skew 72.1 ps at SS, one clock in every chain, SLVT 1.9%, the abstract, and the six models of the ECO database, committed in `views/eco1/`, within 0.5 to 0.6 ps of flat timing). ECO 1 is not signed off: sign-off's equivalence leaves one register of the unchanged logic, `u_dir.write_data[62]_reg`, undecided at its conflict limit, so `equiv` stands open in `signoff/pending` as a `tool:` row, and `make eco1-equiv-rest`, which proves the remaining miter with ABC at a higher limit, stands in. The release of ECO 1 as 1.2 from a clean checkout has not been run.
+Release 1.1 as committed (1b4d5cb) fails sign-off's `rebuilt` check on a clean build wherever `write_timing_model` writes the timing groups of an input in another order. That writer orders the setup and hold groups of an input by the memory address of each clock edge, so `presetn`, `rst_core_n`, `scan_en` and `test_mode`, which are checked against both clocks, can get their `clk_core` and `pclk` groups swapped from one process to the next with the same values, and `scripts/fit_timing_model.py` copied that order into the committed models. A clean build of 1.1 on another machine of the same kind rebuilt the same databases and failed `rebuilt` on both slow models. Release 1.1.1 sorts each pin's timing groups by related pin, timing type and sense, and commits the six models again with the same values (`views/README.rst`, section Order of the timing groups). `make test-model-order` fits models from nominal models with every pin's groups reversed and holds them to the committed files, and fails with the sort removed. `make views-repeat` writes the views twice more in separate processes and compares. Nothing else of the design changed: the databases of run 20 equal those of runs 18 and 19 byte for byte, and every figure of the 1.1 column of the targets table stands as measured for 1.1. The scan chain check now also follows each chain and requires one clock in each.
 
 ### Release 1.1
 
@@ -36,72 +110,18 @@ What changed from 1.0 (commit b577562, run 17):
 - The timing models are a late model for setup and an early model for hold at SS, TT and FF, fitted to flat timing of the final database with the derates of the constraints. `make timing-model-check` holds every port and transition of every corner within 1 ps of optimism and 2 ps of pessimism (`views/README.rst`), and the integration notes say how the chip reads them.
 - The reset bound and its hold exception belong to operation alone, and the APB crossing exceptions to operation and shift.
 
-### Targets and results
-
-Figures come from run 19 at commit 1b4d5cb (`make signoff` from a clean clone, then `signoff run signoff/hde.toml --release` on the same build), whose figures equal those of run 18 and of run 20 (release 1.1.1), unless another source is named. Figures that involve the SRAM are estimates, because `fakeram_256x64` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the `clk_core` or `pclk` port at time 0, with the port driven by a BUFx2 as the constraints state.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| `clk_core` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 1.25 ns | +115.3 ps slack | sign-off, run 19 |
-| Hold at SS, TT and FF, 8 ps uncertainty, `func` | 0 ps slack | +5.4 ps (FF) | sign-off, run 19 |
-| Shift mode, both clocks at 10 ns, ports at 40% | met | +555.5 ps setup (SS), +5.4 ps hold (FF) | sign-off, run 19 |
-| Capture mode, `pclk` at 0 and `clk_core` at 5 ns of 10 ns, ports and reset pins at 40% | met | +247.6 ps setup (SS), +5.4 ps hold (FF) | sign-off, run 19 |
-| Capture hold at FF from the reset pins | 0 ps slack | +44.2 ps (`rst_core_n`), +14.5 ps (`presetn`) | OpenSTA with `hde_capture.sdc`, run 18 |
-| `clk_core` insertion delay at SS, latest arrival from the `clk_core` port over the 6,744 register and SRAM clock pins | at most 350 ps | 327.9 ps (`u_replay.entries[157]_reg/CLK`) | `scripts/clock_report.tcl`, extracted, run 19 |
-| `clk_core` insertion delay at FF, the same measure | | 210.8 ps | `scripts/clock_report.tcl`, run 19 |
-| `clk_core` skew at SS and FF, latest minus earliest arrival over the same pins | at most 80 ps | 72.4 ps (SS), 60.3 ps (FF) | `scripts/clock_report.tcl`, run 19 |
-| `clk_core` mean arrival from the port over the register clock pins at SS, TT and FF | | 264.2, 197.3, 159.5 ps | sign-off `clock_arrival_clk_core_func_*`, run 19 |
-| `clk_core` skew over the register clock pins (sign-off `clock_skew_ns`, SS) | | 66.6 ps | sign-off, run 19 |
-| `pclk` mean arrival from the port at SS, TT and FF | | 104.2, 76.4, 60.3 ps | sign-off `clock_arrival_pclk_func_*`, run 19 |
-| Clock-pin slew at TT | at most 60 ps | 55.3 ps | sign-off, run 19 |
-| Skew of the port registers against the mean arrival, `clk_core` at SS | at most 62.5 ps | 26.9 ps | sign-off `port_skew`, run 19 |
-| Signal slew, capacitance and fanout | Liberty's limits | met | sign-off `electrical`, run 19 |
-| Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns) | met at every corner | met | sign-off `slack` and `clocks`, run 19 |
-| Timing models against flat timing with the derate, every port at SS, TT and FF | at most 1 ps optimistic, 2 ps pessimistic | 0.50 to 0.85 ps pessimistic | `make timing-model-check`, run 19 |
-| Lookup throughput without a split | one a cycle | 100% | bench, workload run |
-| Lookup throughput during splits and doublings | at least 75% | 87.8% | bench, workload run |
-| Lookup latency without hazard | at most 8 cycles | 8 cycles | bench, workload run |
-| Placed standard cells | about 50,000 | 36,441 (28,504 before the tree), 6,408 of them hold cells | sign-off and repair stage, run 19 |
-| SLVT share of cells | at most 35% | 1.8% | own script, run 19 |
-| Outline | 1.6:1 at 53% starting utilisation, die at most 21,300 um2 | 114.7 x 183.6 um die (1.60, 21,058 um2), 53.6% at the floorplan | sign-off `goals`, run 19 |
-| Static IR drop, 3 mW for each SRAM | at most 3% per rail | 2.66% VDD, 1.99% VSS | sign-off, run 19 |
-| M7 tracks taken by power straps | at most 25% | 3.3% (57 of 1,725) | own script, run 19 |
-| Layers in the GDS | M1 to M7 only | no shape on M8, M9 or V7 to V9 | own script, run 19 |
-| DRC and routing | no violation | 0 | sign-off, run 19 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | sign-off, run 19 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run 19 |
-| Power, workload at TT | | 57.1 mW, of which 47.6 mW in the SRAMs | sign-off, run 19 |
-
-The planned size of 50,000 cells is not reached. `REPLAY_DEPTH` is at 24, the top of its allowed range, and the block places 28,504 cells before the clock tree. Nothing was added to make up the difference.
-
-### Hand-off
-
-| Item | Where | Built by |
-|---|---|---|
-| GDS, M1 to M7, SRAMs as black boxes | `build/hde/views/hde.gds` | `make views` |
-| LEF abstract, 114.696 x 183.6 um, 749 signal pins on M4, M5 and M6, VDD and VSS on M7 | `views/hde.lef`, committed | `make views views-commit` |
-| Liberty timing models, late (setup) and early (hold) at SS, TT and FF, fitted to flat timing (see `views/README.rst`) | `views/hde_{slow,typical,fast}_{late,early}.lib`, committed | `make views views-commit` |
-| Netlist without fill, SPEF, SDC | `build/hde/views/hde.v`, `hde.spef`, `hde.sdc` | `make views` |
-| Constraints by mode | `constraints/hde_func.sdc` (operation), `constraints/hde_shift.sdc` (scan shift), `constraints/hde_capture.sdc` (scan capture) | |
-| Stack script that cuts the kit's technology data to M7 | `scripts/stack.py` | `make kit` |
-| Power feed points on M7, 40 um grid | `build/hde/feed_points.txt`, `signoff/hde_power.toml` | `make pdn` |
-| Integration notes | `doc/integration.rst` | |
-
-### Closed and open
-
-Closed in 1.1: the timing models, which were nominal and optimistic by up to 35 ps on input setup and 34 ps on hold, and the capture cycle, which no sign-off mode timed and whose reset paths had no hold repair.
-
-Open, and listed under Status with their reasons: the cell count of 36,441 against the planned 50,000, the two surviving mutants, the partial RTL comparison, the clock skew after the tree rebuild, the repair stage's hold timing of new nets, the timing models' range (checked at the constraints' driver and load only), the scan-input hold checks that every mode times, the gated registers in the own scripts' `shift` sessions, and the SRAM estimates.
+Release 1.1's figures stand in the 1.1 column of the targets table above, and its views in `views/`.
 
 ## Status
 
-The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. ECO 1 changes the RTL only through `eco/eco1.patch`, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func`, `shift` and `capture` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
+The RTL is frozen at commit 257960a, and nothing under `rtl/` has changed since. ECO 1 changes the RTL only through `eco/eco1.patch`, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the `func`, `shift` and `capture` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence (on release 1.1; on the ECO database it is open, see below) and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
 
-Known weaknesses, none of which fails a check:
+Known weaknesses and open items. Only the first row fails a check, and only on the ECO database:
 
 | Item | What stands |
 |---|---|
-| Cell count | 36,441 placed cells against the planned 50,000, with `REPLAY_DEPTH` at its maximum |
+| ECO 1 equivalence | open: sign-off leaves `u_dir.write_data[62]_reg` undecided at its 50,000-conflict limit, which `patience` does not raise (runs 21 and 22); ABC proves the remaining miter at 464,642 conflicts (`make eco1-equiv-rest`); the item is a `tool:` row in `signoff/pending`, so `--release` on `hde_eco1` fails on it and release 1.2 is not signed off in full |
+| Cell count | 36,441 placed cells (36,850 with ECO 1) against the planned 50,000, with `REPLAY_DEPTH` at its maximum |
 | Mutant in the initialization sweep | survives: it writes wrong words only at or above 2^G0, and every doubling rewrites them before a lookup can read them |
 | Mutant on bit 13 of an engine read's hash | survives: nothing reads that bit for an engine read |
 | RTL comparison | 6,147 of 6,814 register next states proved; the rest rest on 64 random runs of 20,000 cycles |
@@ -113,10 +133,9 @@ Known weaknesses, none of which fails a check:
 | Own timing scripts in `shift` | with `scan_en` held high the timer passes no rising edge through the `ICGx1` gates, so the worst-path list and the exception counts of `shift` leave out the gated registers, which sign-off times |
 | SRAM timing and power | estimates, from the typical-only `fakeram_256x64` view with a 10% derate |
 | LVS | the kit has no LVS deck: sign-off traces metal and vias to the cells' pins, and the SRAMs are black boxes |
-| ECO 1 equivalence | sign-off leaves `u_dir.write_data[62]_reg` undecided at its 50,000-conflict limit; ABC proves the remaining miter with a higher limit (`make eco1-equiv-rest`), and the item is a `tool:` row in `signoff/pending` |
 | ECO 1 scan chains | the 60 new flops join chains 9 to 13 next to their neighbours, so the longest chain grows from 449 to 473 flops and a load takes 5% longer |
+| Repeatable databases | a clean build of the same commits gives the same final DEF, netlist, views and figures, but from global routing on the .odb files of run 22 differ from run 20's (they equal those of the working folder's build of run 21); the cause was not found (`runs/22-release-1.2.rst`) |
 | ECO 1 repair | the repair before routing keeps every net with a pin on a release cell fixed, so hold on new links that end at release pins is mended only after routing (worst new-path hold +6.5 ps at FF); the final stage removes and places the fill again, which `frozen` does not count |
-| ECO 1 release | `make signoff` now builds release 1.1, applies ECO 1 and signs off both configurations, but it has not been run from a clean checkout, and `--release` has not been run on `hde_eco1` |
 
 ## Documents
 
@@ -145,6 +164,7 @@ Sign-off uses the `signoff` command installed on the machine (version 1.6d), con
 | `make signoff` | the whole chain from a clean checkout, ECO 1 on its final database, `signoff run` on `signoff/hde.toml` and `signoff/hde_eco1.toml` side by side, and the project's own checks on both databases |
 | `make eco1-gds` | ECO 1: the patched copy, its synthesis, the edit of the final database, repair, incremental routing, the repair after routing, fill and GDS in `build/eco1` |
 | `make eco1-views eco1-views-commit eco1-frozen-commit` | the views of the ECO database into `views/eco1/`, and its `[frozen]` table into `signoff/hde_eco1_frozen.toml` |
+| `make eco1-picture` | the picture of the ECO database's cells with those that ECO 1 added highlighted, in `runs/hde_eco1_routed.png` |
 | `make eco1-checks eco1-new-paths eco1-equiv-rest` | the own checks on the ECO database, the worst paths of the new registers in each mode, and the stand-in proof of what equivalence leaves undecided |
 
 Each stage keeps a hash of its inputs and runs again only when their content changes. The build folder is `build/`.
