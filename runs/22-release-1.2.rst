@@ -25,7 +25,9 @@ Release 1.1's final DEF and final netlist equal those of run 20 byte for byte (`
 clock tree database too (``8_cts.odb`` ``9eaf8496``). From global routing on, the .odb files differ from run 20's
 (``9_grt.odb`` ``0fe6254b`` against ``8143b4a8``, ``final.odb`` ``6ead7a17`` against ``39cc61bc``) and equal those of
 the working folder's build that run 21 started from, so the ECO started from the same database as in run 21. The
-cause of that difference in the .odb files was not found. The ECO's final database and DEF equal run 21's byte for
+cause of that difference in the .odb files was not found. In ``9_grt.odb`` the first differing byte is 584,878 of
+39.3 MB, ahead of the block's nets and instances, and a dump through OpenDB of every net (id, name, guides, wire,
+rule, type) and every instance (id, name, master, place, orientation, status) is equal for both files. The ECO's final database and DEF equal run 21's byte for
 byte (``final.odb`` ``2ac8fadf``, ``final.def`` ``b2636f48``), and the ECO's stage lines, the frozen table's 135
 removed cells and every sign-off figure of ``hde_eco1`` equal those of run 21, so the ECO figures of
 ``runs/21-eco1.rst`` stand for release 1.2.
@@ -120,3 +122,9 @@ Release 1.1 and release 1.2
      - 44,415 / 1,164
 
 Figures through an SRAM are estimates, since ``fakeram_256x64`` has a typical view only.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of commit 2fcb1c2, the record commit of this run, in
+708 s.
