@@ -29,10 +29,11 @@ ci-eco1-function: eco1-source
 ci-early: gpl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_CORES)
 
-# the 937.5 MHz grade: its sources, the function checks that the bench allows in CI time with the grade's own drain
-# simulation, and its flow through global placement in build/hde_937
+# the 937.5 MHz grade: its sources, the same function checks with the grade's own drain simulation, and its flow
+# through global placement in build/hde_937
 ci-grade-function: grade-source
-	$(SIGNOFF) run signoff/hde_937.toml --only lock,design,bench --out build/signoff/hde_937.function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/hde_937.toml --only lock,design,bench,coverage,mutants --out build/signoff/hde_937.function \
+	  -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -f Makefile -f ci.mk GRADE=hde_937 error-window-sim test-error-window
 
 ci-grade-flow: grade-source

@@ -410,7 +410,7 @@ signoff:
 	  { $(MAKE) --no-print-directory -k GRADE=hde_937 $(GRADE_OWN_CHECKS) SIM_NETLIST=final; \
 	  echo $$? > $(GRADE_BUILD_DIR)/reports/own_checks_status.txt; } > $(GRADE_BUILD_DIR)/reports/own_checks.log 2>&1 & grade=$$!; \
 	  wait $$release; wait $$grade; cat $(BUILD_DIR)/reports/own_checks.log $(GRADE_BUILD_DIR)/reports/own_checks.log
-	@$(MAKE) --no-print-directory -k eco1-checks eco1-equiv-rest; status=$$?; \
+	@$(MAKE) --no-print-directory -k eco1-checks eco1-equiv-rest clock-ratios; status=$$?; \
 	  $(MAKE) --no-print-directory -k BUILD_DIR=$(ECO_DIR) -o views abstract-check timing-model-check || status=1; \
 	  echo $$status > $(ECO_DIR)/reports/own_checks_status.txt
 	@echo "summary: signoff exit $$(cat $(BUILD_DIR)/reports/signoff_status.txt) (hde), \

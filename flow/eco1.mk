@@ -210,3 +210,14 @@ ECO_PICTURE ?= runs/hde_eco1_routed.png
 eco1-picture: eco1-gds
 	BUILD_DIR=$(BUILD_DIR) ECO_DIR=$(ECO_DIR) PICTURE=$(abspath $(ECO_PICTURE)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui \
 	  $(FLOW_DIR)/eco1_picture.tcl
+
+# the bench's ecc run at five clk_core periods and two pclk phases, on release 1.2's and the grade's sources, each
+# also with the two faults of the ECC_ERROR clear, which must fail at every point; sign-off runs the bench at one
+# clock only
+CLOCK_RATIOS_DIR ?= build/clock_ratios
+.PHONY: clock-ratios
+clock-ratios: eco1-source grade-source
+	@$(PYTHON) scripts/clock_ratios.py --design eco/hde_eco1.json --work $(CLOCK_RATIOS_DIR) --tree release_1.2=$(ECO_DIR)/src \
+	  --tree grade=$(GRADE_BUILD)/src --fault tests/cases/eco1_capture_wins.patch \
+	  --fault tests/cases/eco1_dropped_clear.patch > $(CLOCK_RATIOS_DIR).txt 2>&1; \
+	  status=$$?; cat $(CLOCK_RATIOS_DIR).txt; exit $$status
