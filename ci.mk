@@ -34,7 +34,8 @@ ci-early: gpl
 ci-grade-function: grade-source
 	$(SIGNOFF) run signoff/hde_937.toml --only lock,design,bench,coverage,mutants --out build/signoff/hde_937.function \
 	  -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory -f Makefile -f ci.mk GRADE=hde_937 error-window-sim test-error-window
+	$(MAKE) --no-print-directory -f Makefile -f ci.mk GRADE=hde_937 error-window-sim test-error-window \
+	  response-queue-sim test-response-queue
 
 ci-grade-flow: grade-source
 	$(MAKE) --no-print-directory -f Makefile -f ci.mk GRADE=hde_937 ci-flow

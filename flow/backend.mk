@@ -384,7 +384,7 @@ backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-
 SIGNOFF_ECO_OUT ?= build/signoff/hde_eco1
 GRADE_SIGNOFF_OUT ?= build/signoff/hde_937
 GRADE_BUILD_DIR := build/hde_937
-GRADE_OWN_CHECKS := backend-checks scan-sim reset-sim test-model-order views-repeat error-window-sim test-error-window
+GRADE_OWN_CHECKS := backend-checks scan-sim reset-sim test-model-order views-repeat error-window-sim test-error-window response-queue-sim test-response-queue
 
 signoff:
 	@$(MAKE) --no-print-directory kit && $(MAKE) --no-print-directory GRADE=hde_937 kit

@@ -99,3 +99,36 @@ test-error-window:
 	  grep -q "WINDOW FAIL a burst started" $(ERROR_WINDOW_DIR)/$$fault.test.log || \
 	    { echo "test-error-window: $$fault failed for another reason"; tail -n 5 $(ERROR_WINDOW_DIR)/$$fault.test.log; exit 1; }; \
 	  echo "test-error-window: $$fault fails as it must"; done
+
+# the response queue alone; the locked testbench leaves a fault of entry 8's write at the grade's clock, because no
+# run there rests the queue with its write pointer on that entry
+QUEUE_DIR := $(GRADE_BUILD)/response_queue
+QUEUE_SOURCE ?= $(GRADE_BUILD)/src/rtl/hde_response_queue.sv
+# +verilator+noassert runs the queue without its own assertion, as the mutants are run
+QUEUE_RUN_ARGS ?=
+QUEUE_SOURCES = $(GRADE_BUILD)/src/rtl/hde_pkg.sv $(GRADE_BUILD)/src/rtl/hde_clock_gate.sv $(QUEUE_SOURCE) \
+  tb/models/ICGx1_ASAP7_75t_L.sv grade/hde_937_response_queue_tb.sv
+
+.PHONY: response-queue-sim test-response-queue
+
+response-queue-sim:
+	@for file in $(QUEUE_SOURCES); do test -f $$file || { echo "response-queue-sim: $$file is missing"; exit 1; }; done
+	@rm -rf $(QUEUE_DIR)/obj && mkdir -p $(QUEUE_DIR)/obj
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module hde_937_response_queue_tb \
+	  -Mdir $(QUEUE_DIR)/obj -o queue $(QUEUE_SOURCES) > $(QUEUE_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(QUEUE_DIR)/build.log; exit 1; }
+	@$(QUEUE_DIR)/obj/queue +verilator+seed+1 $(QUEUE_RUN_ARGS) > $(QUEUE_DIR)/run.log 2>&1; \
+	  status=$$?; grep -v "^- " $(QUEUE_DIR)/run.log | tail -n 3; \
+	  test $$status = 0 && test "$$(grep -v "^- " $(QUEUE_DIR)/run.log | tail -n 1)" = "QUEUE PASS"
+
+test-response-queue:
+	@mkdir -p $(QUEUE_DIR)/entry_write
+	@patch -s -o - $(GRADE_BUILD)/src/rtl/hde_response_queue.sv tests/cases/hde_937_response_entry_write.patch \
+	  > $(QUEUE_DIR)/entry_write/hde_response_queue.sv
+	@if $(MAKE) --no-print-directory GRADE=hde_937 response-queue-sim QUEUE_SOURCE=$(QUEUE_DIR)/entry_write/hde_response_queue.sv \
+	  QUEUE_DIR=$(QUEUE_DIR)/entry_write QUEUE_RUN_ARGS=+verilator+noassert > $(QUEUE_DIR)/entry_write.test.log 2>&1; then \
+	  echo "test-response-queue: the queue with entry 8's write fault passed"; exit 1; fi
+	@grep -q "QUEUE FAIL" $(QUEUE_DIR)/entry_write.test.log || \
+	  { echo "test-response-queue: the fault failed for another reason"; tail -n 5 $(QUEUE_DIR)/entry_write.test.log; exit 1; }
+	@grep "QUEUE FAIL" $(QUEUE_DIR)/entry_write.test.log | head -n 1
+	@echo "test-response-queue: entry 8's write fault fails as it must"

@@ -128,3 +128,10 @@ says = "WINDOW FAIL a burst started"
 patch = "tests/cases/hde_937_error_window_wide.patch"
 command = "make GRADE=hde_937 error-window-sim"
 says = "WINDOW FAIL a burst started 2 cycles after the error handshake"
+
+# the mutant of entry 8's write survives the locked bench at the grade's clock, so the queue's own simulation,
+# which rests the queue with its write pointer on every entry, stands as its test
+[[fault]]
+patch = "tests/cases/hde_937_response_entry_write.patch"
+command = "make GRADE=hde_937 response-queue-sim QUEUE_RUN_ARGS=+verilator+noassert"
+says = "QUEUE FAIL a response with tag"
