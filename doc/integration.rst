@@ -16,12 +16,12 @@ Release 1.2 (commit 6a175ba, run 22, ``runs/22-release-1.2.rst``) is release 1.1
 - Sixty flip-flops join ``clk_core`` chains 9 to 13, so a scan load takes 473 shift cycles in place of 449 (section Test). The ``pclk`` chain is unchanged.
 - ``clk_core`` insertion at SS is 328.0 ps over 6,804 clock pins, against 327.9 ps over 6,744 (``scripts/clock_report.tcl``, run 22).
 
-Release 1.2 is not signed off in full: sign-off's equivalence leaves one register of the unchanged logic undecided at its conflict limit, and the item is open in ``signoff/pending`` with a stand-in proof (README, Status).
+Release 1.2 is not signed off in full: sign-off's equivalence leaves one register of the unchanged logic undecided at its conflict limit, and the item is open in ``signoff/pending`` with a stand-in proof (``doc/releases.rst``, section Status and known weaknesses).
 
 Speed grade 937.5 MHz
 ---------------------
 
-The grade ``hde_937`` (the hde specification, section Speed grade 937.5 MHz) runs ``clk_core`` at 1.0667 ns. It has the function of release 1.2, with the B channel of the AXI port registered, so that the drain sees each write response one cycle after its handshake and one more burst can follow an error response. It is not signed off (README, section Speed grade hde_937). For the chip it differs from release 1.2 in the following, taken from run 26 (``runs/26-grade-gate-copies.rst``); every other section of this manual stands for it.
+The grade ``hde_937`` (the hde specification, section Speed grade 937.5 MHz) runs ``clk_core`` at 1.0667 ns. It has the function of release 1.2, with the B channel of the AXI port registered, so that the drain sees each write response one cycle after its handshake and one more burst can follow an error response. It is signed off in release 1.3 (``doc/releases.rst``, section Speed grade hde_937). For the chip it differs from release 1.2 in the following, taken from run 26 (``runs/26-grade-gate-copies.rst``); every other section of this manual stands for it.
 
 - The die, the pins, the supply pins on M7 and the feed points are those of release 1.1. The LEF abstract in ``views/hde_937/`` equals release 1.1's byte for byte. A regional VDD grid on M5 and M6 over and east of the log SRAM lies inside the block and adds no feed point.
 - The port budgets keep their values in ps, so each ``clk_core`` interface has 183.3 ps less of the cycle inside the block. The neighbours' budgets do not change.

@@ -1,0 +1,540 @@
+Releases
+========
+
+Each release is one commit, built by ``make signoff`` from a clean clone with the locked limits and testbench beside it and then judged by ``signoff run --release`` on the same build. Release 1.1.1 is the block as delivered without ECO 1, release 1.2 adds ECO 1 on its final database, and release 1.3 adds the 937.5 MHz speed grade ``hde_937``. Every run named here has a record in ``runs/`` and a row in ``runs/runs.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Configurations
+     - ``--release``
+   * - 1.3
+     - 07ff0f0
+     - 28
+     - ``hde``, ``hde_eco1``, ``hde_937``
+     - PASS on ``hde`` and ``hde_937``, FAIL on ``hde_eco1`` (equivalence)
+   * - 1.2
+     - 6a175ba
+     - 22
+     - ``hde``, ``hde_eco1``
+     - PASS on ``hde``, FAIL on ``hde_eco1`` (equivalence)
+   * - 1.1.1
+     - ad70d16
+     - 20
+     - ``hde``
+     - PASS
+   * - 1.1
+     - 1b4d5cb
+     - 19
+     - ``hde``
+     - PASS, but ``rebuilt`` fails on a clean build elsewhere (section Release 1.1.1)
+   * - 1.0
+     - b577562
+     - 17
+     - ``hde``
+     - PASS, before the limits were locked
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 07ff0f0, built and judged by run 28 (record in ``runs/28-release-1.3.rst``) in a clean clone with the locked limits and testbench beside it. ``make signoff`` built release 1.1.1, applied ECO 1 to its final database, built the grade beside them, signed off all three side by side and ran the own checks of each database. ``--release`` then ran on the three configurations of the same build.
+
+::
+
+  make signoff:      SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                     SIGNOFF OPEN hde_eco1 (not signed off): 31 passed; open: equiv; not applicable: antenna, levels
+                     SIGNOFF PASS hde_937: 31 passed; not applicable: frozen, antenna, levels
+  signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                     SIGNOFF FAIL hde_eco1 (not signed off): 31 passed; failed: equiv; not applicable: antenna, levels
+                     SIGNOFF PASS hde_937: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.3 changes the design of no configuration. Its databases, netlists and views equal those of release 1.2 (``hde``, ``hde_eco1``) and of run 26 (``hde_937``) byte for byte, and so do their sign-off figures. What changed from release 1.2:
+
+- The testbench's sweep of the ``ECC_ERROR`` clear starts each trial at the same phase of both clocks, so that it holds at any ratio of ``pclk`` to ``clk_core`` (section Speed grade hde_937). The change is in the bench hunk of ``eco/eco1.patch`` alone, and ``make clock-ratios`` runs the ``ecc`` run at five ratios.
+- The grade is signed off, and its simulation of the response queue stands as the test of the one mutant that the testbench leaves at the grade's clock.
+- CI runs the grade's coverage and mutants.
+
+ECO 1's equivalence stays open as before, so ``--release`` on ``hde_eco1`` fails on that item alone.
+
+Speed grade hde_937
+-------------------
+
+The grade runs ``clk_core`` at 937.5 MHz (1.0667 ns) with the function of release 1.2 and the B channel registered at the AXI port, so that the error stop no longer reaches the port in one cycle (the hde specification, section Speed grade). It keeps release 1.1's die, pins, SRAM places and supply pins: its LEF abstract in ``views/hde_937/`` equals release 1.1's byte for byte. ``make GRADE=hde_937 views`` builds it in ``build/hde_937`` from ``rtl/`` with ``eco/eco1.patch`` and then ``grade/hde_937.patch`` applied to a copy, with the constraints ``constraints/hde_937_*.sdc`` and the settings of ``flow/hde_937_config.mk``. Over release 1.1's grid it adds a regional VDD grid over and east of the log SRAM (``flow/pdn_region.tcl``). Its tree copies each clock gate whose flops span more than 120 um, widens the buffers ahead of late gated branches and splits leaves from 45 ps.
+
+The grade's database was built by run 26 (commit c96dca9 with the gate copies, record in ``runs/26-grade-gate-copies.rst``). Runs 27 and 28 rebuilt it from clean clones with the locked limits beside them, and its DEF, netlist and views came out equal to run 26's byte for byte. Release 1.3 (run 28) signed it off with ``--release``; the figures below are run 26's, which runs 27 and 28 repeat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - hde_937, run 26
+     - Source
+   * - ``clk_core`` setup at SS, 5% OCV, 40 ps uncertainty
+     - 1.0667 ns
+     - +55.1 ps (``rsp_ready``)
+     - sign-off
+   * - Hold at SS, TT and FF, every mode
+     - 0 ps slack
+     - +5.6 ps (FF)
+     - sign-off
+   * - Shift and capture modes at 10 ns
+     - met
+     - +417.7 and +277.2 ps setup (SS), +5.6 ps hold (FF)
+     - sign-off
+   * - Worst input setup of each interface at SS
+     - met
+     - request +94.6, response +55.1, split +109.7, AXI +160.6, scan +271.0 ps
+     - ``make GRADE=hde_937 timing-model-check``, flat timing
+   * - ``clk_core`` insertion delay at SS from the port
+     - at most 350 ps
+     - 333.8 ps (``u_replay.entries[1621]_reg/CLK``), 6,804 pins
+     - ``scripts/clock_report.tcl``, extracted
+   * - ``clk_core`` skew at SS and FF
+     - at most 80 ps
+     - 72.8 ps (SS), 58.1 ps (FF)
+     - ``scripts/clock_report.tcl``
+   * - ``clk_core`` mean arrival at SS, TT and FF
+     -
+     - 284.6, 211.4, 169.9 ps
+     - sign-off
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 41.0 ps
+     - sign-off
+   * - Port register skew, ``clk_core`` at SS
+     - at most 53.3 ps
+     - 23.3 ps
+     - sign-off ``port_skew``
+   * - Static IR drop, 3.52 mW for each SRAM
+     - at most 3% per rail
+     - 2.60% VDD (18.2 mV), 2.25% VSS
+     - sign-off
+   * - Placed standard cells, cell area
+     -
+     - 37,697, 5,833.5 um2
+     - sign-off
+   * - SLVT share
+     - at most 35%
+     - 3.6%
+     - own script
+   * - M7 tracks taken by power straps
+     - at most 25%
+     - 3.3% (57 of 1,725)
+     - own script
+   * - Lookup throughput, during splits, latency
+     - 100%, at least 75%, at most 8 cycles
+     - 100%, 88.4%, 8 cycles
+     - bench, workload run
+   * - Power, workload at TT
+     -
+     - 67.2 mW, of which 55.7 mW in the SRAMs (estimate)
+     - sign-off
+   * - DRC, routing, LVS, equivalence, crossings
+     - no violation
+     - pass
+     - sign-off
+
+
+.. figure:: ../runs/hde_937_routed.png
+   :width: 60%
+
+   Routed layout of the grade hde_937
+
+The picture is written by ``make GRADE=hde_937 route-picture`` from run 26's routed database. The regional VDD straps lie over and east of the log SRAM at the south-east corner.
+
+Two faults of the grade's error stop, an issue that ignores the error and a window one cycle wide, survived the locked testbench in runs 24 to 27, because its drain test never has a record ready when an error response arrives. ``make GRADE=hde_937 error-window-sim`` simulates the grade's drain alone with a model of the log and the AXI port. It releases records in the cycle of the error handshake and one and two cycles later, requires exactly one burst after the first and none after the others, and checks ``DRAIN_ERROR_SEQ`` and the stop. ``signoff/hde_937.toml`` runs it as the own test of those two faults, and ``signoff run signoff/hde_937.toml --only faults`` passed 5 of 5 on the sources of run 27. ``make GRADE=hde_937 test-error-window`` shows it failing on both faults.
+
+Until release 1.3 the grade's bench, coverage, mutants and netlist runs failed on one test. The ``ecc_error`` test sweeps the delay of the ``ECC_ERROR`` clear against two failing lookups, and its trials started at a falling ``pclk`` edge while the lookups moved by whole ``clk_core`` cycles. That holds the two clocks at one phase only when ``pclk`` is a whole number of ``clk_core`` periods (8 at 800 MHz). At 1.066 ns, as simulated, the synchronised clear landed on different core edges from trial to trial, and the sweep stepped over the one delay where the clear meets the first capture. Release 1.3's bench starts every trial of the sweep on a falling ``clk_core`` edge that follows a falling ``pclk`` edge by the same time as in the first trial, so that all trials meet the clocks at the same phase at any ratio, and keeps every check of the sweep (``runs/28-release-1.3.rst``). ``make clock-ratios`` runs the ``ecc`` run at five ``clk_core`` periods with two ``pclk`` phases on release 1.2's and the grade's sources, and each of the two faults of the clear at every point.
+
+The mutant draw of the grade's sources leaves two survivors among the 30 of all modules, the same two as release 1.2's draw (section Status and known weaknesses), and one among the 20 of control logic, all within the bars. That one writes response queue entry 8 in every cycle that the write pointer rests on it, which release 1.2's backpressure run catches at 1.25 ns, but no run of the locked testbench reaches at the grade's clock. ``make GRADE=hde_937 response-queue-sim`` simulates the queue alone with a scoreboard, filling it by random counts against a held port and resting it empty with its write pointer on every entry. ``signoff/hde_937.toml`` lists the mutant as a fault with that simulation as its test, and ``make GRADE=hde_937 test-response-queue`` shows the simulation failing on it.
+
+CI runs the grade's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks, the drain and response queue simulations with their failing tests, its flow through global placement with the floorplan and scan checks, and ``signoff run signoff/hde_937.toml --early`` on the placed database.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 6a175ba, built and judged by run 22 (record in ``runs/22-release-1.2.rst``) in a clean clone with the locked limits beside it. ``make signoff`` built release 1.1, applied ECO 1 to its final database and signed off both configurations side by side, then ran the own checks on both databases; ``--release`` ran on both configurations of the same build afterwards.
+
+::
+
+  make signoff:      SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                     SIGNOFF OPEN hde_eco1 (not signed off): 31 passed; open: equiv; not applicable: antenna, levels
+  signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                     SIGNOFF FAIL hde_eco1 (not signed off): 31 passed; failed: equiv; not applicable: antenna, levels
+
+ECO 1 adds ``ECC_ERROR`` at 0x44, which holds the directory index, source and valid bit of the first uncorrectable read, lookups and engine reads alike (the hde specification, section Registers, subsection ECC_ERROR; the interface document for its outcome where requests meet). Release 1.1 answers 0x44 with ``apb_pslverr``. ECO 1 is a functional ECO on the final database of release 1.1: ``rtl/`` and every script and setting that builds release 1.1 stay as they are, the RTL, testbench and model change is ``eco/eco1.patch``, applied by make to a copy in ``build/eco1/src``, and ``make eco1-gds`` edits, repairs, routes and finishes the database in ``build/eco1`` with every release cell kept in place. ``signoff/hde_eco1.toml`` includes the same locked limits, with a ``[frozen]`` table (``signoff/hde_eco1_frozen.toml``, written by ``make eco1-frozen``), the goals ``cells_moved`` 0, ``cells_added`` at most 600 and ``nets_rerouted`` at most 1,500 (derived in ``runs/21-eco1.rst`` before the ECO's first run), and eight mutants of the new logic as faults.
+
+On the ECO database of run 22, which equals that of run 21 in every figure, sign-off passed ``frozen`` (544 cells added, 135 removed, 0 moved or resized, 1,279 nets rerouted), ``slack`` in ``func``, ``shift`` and ``capture``, ``goals``, ``faults`` (8 of 8), ``rebuilt`` (the ECO's views in ``views/eco1/`` and its frozen table) and ``record``. The own checks passed on both databases: on the ECO database scan shift through the 16 chains at their new lengths of up to 473 flops, the four-state reset simulation, clock insertion and skew, one clock in every chain, the SLVT and M7 shares, the GDS layers, the abstract, and the six models of the ECO database within 0.5 to 0.6 ps of flat timing, and ``make eco1-equiv-rest``.
+
+.. figure:: ../runs/hde_eco1_routed.png
+   :width: 60%
+
+   Cells of the ECO database, with the 544 cells that ECO 1 added in green
+
+The picture shows the cells of the ECO database without wires, the 544 cells that ECO 1 added highlighted next to the logic that they join (``make eco1-picture``, on the ECO database of run 21, which equals run 22's byte for byte); the grey between the cells is fill.
+
+Sign-off's equivalence proves 6,870 of the 6,871 register next states of the ECO database against the patched RTL as the frozen synthesis script maps it, and leaves ``u_dir.write_data[62]_reg``, a check bit of the split engine's write word, undecided at its limit of 50,000 conflicts. That register keeps its release logic; the resynthesis restructured the XOR trees of 1,869 register cones against the release netlist, and this one needs more conflicts than the limit. ``patience`` does not raise the limit. ABC proves the miter that sign-off leaves unsatisfiable at a higher limit (``make eco1-equiv-rest``, which ``make test-eco1-equiv-rest`` fails at 100 conflicts and on a satisfiable miter). Rebuilding the word's check bits from the new netlist, tried in run 21, moved the undecided point to another register of unchanged logic at 915 cells added, so the ECO keeps the smaller edit.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The 1.2 column comes from run 22 at commit 6a175ba on the ECO database (``make signoff`` from a clean clone, then ``--release`` on the same build); the 1.1 column from run 19 at commit 1b4d5cb, whose figures equal those of runs 18, 20 and, for ``hde``, 22. Figures that involve the SRAM are estimates, because ``fakeram_256x64`` has a typical view only. Clock figures name their clock, corner and start point, and every arrival is measured from the ``clk_core`` or ``pclk`` port at time 0, with the port driven by a BUFx2 as the constraints state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.2 (ECO database)
+     - 1.1
+     - Source
+   * - ``clk_core`` setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty
+     - 1.25 ns
+     - +111.3 ps slack
+     - +115.3 ps
+     - sign-off
+   * - Hold at SS, TT and FF, 8 ps uncertainty, ``func``
+     - 0 ps slack
+     - +5.5 ps (FF)
+     - +5.4 ps (FF)
+     - sign-off
+   * - Shift mode, both clocks at 10 ns, ports at 40%
+     - met
+     - +559.0 ps setup (SS), +5.5 ps hold (FF)
+     - +555.5, +5.4 ps
+     - sign-off
+   * - Capture mode, ``pclk`` at 0 and ``clk_core`` at 5 ns of 10 ns, ports and reset pins at 40%
+     - met
+     - +243.2 ps setup (SS), +5.5 ps hold (FF)
+     - +247.6, +5.4 ps
+     - sign-off
+   * - Capture hold at FF from the reset pins
+     - 0 ps slack
+     - +44.7 ps (``rst_core_n``), +14.5 ps (``presetn``)
+     - +44.2, +14.5 ps
+     - OpenSTA with ``hde_capture.sdc`` at FF (``flow/read_final.tcl``); 1.2 on the ECO database of run 22, 1.1 in run 18
+   * - New and rebuilt registers of ECO 1, worst slack into them
+     - met
+     - +559.0 ps setup (``func``, ``shift``), +699.4 ps (``capture``) at SS; +6.5 ps hold at FF
+     -
+     - ``make eco1-new-paths``, run 21
+   * - ``clk_core`` insertion delay at SS, latest arrival from the ``clk_core`` port over the register and SRAM clock pins
+     - at most 350 ps
+     - 328.0 ps (``u_replay.entries[157]_reg/CLK``), 6,804 pins
+     - 327.9 ps (the same pin), 6,744 pins
+     - ``scripts/clock_report.tcl``, extracted
+   * - ``clk_core`` insertion delay at FF, the same measure
+     -
+     - 210.8 ps
+     - 210.8 ps
+     - ``scripts/clock_report.tcl``
+   * - ``clk_core`` skew at SS and FF, latest minus earliest arrival over the same pins
+     - at most 80 ps
+     - 72.1 ps (SS), 60.2 ps (FF)
+     - 72.4 ps (SS), 60.3 ps (FF)
+     - ``scripts/clock_report.tcl``
+   * - ``clk_core`` mean arrival from the port over the register clock pins at SS, TT and FF
+     -
+     - 264.7, 197.7, 159.7 ps
+     - 264.2, 197.3, 159.5 ps
+     - sign-off ``clock_arrival_clk_core_func_*``
+   * - ``clk_core`` skew over the register clock pins (sign-off ``clock_skew_ns``, SS)
+     -
+     - 66.3 ps
+     - 66.6 ps
+     - sign-off
+   * - ``pclk`` mean arrival from the port at SS, TT and FF
+     -
+     - 104.2, 76.4, 60.2 ps
+     - 104.2, 76.4, 60.3 ps
+     - sign-off ``clock_arrival_pclk_func_*``
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 55.3 ps
+     - 55.3 ps
+     - sign-off
+   * - Skew of the port registers against the mean arrival, ``clk_core`` at SS
+     - at most 62.5 ps
+     - 27.1 ps
+     - 26.9 ps
+     - sign-off ``port_skew``
+   * - Signal slew, capacitance and fanout
+     - Liberty's limits
+     - met
+     - met
+     - sign-off ``electrical``
+   * - Port budgets (request and response 500 ps, split 550 ps, AXI 650 ps, APB 4.0 ns)
+     - met at every corner
+     - met
+     - met
+     - sign-off ``slack`` and ``clocks``
+   * - Timing models against flat timing with the derate, every port at SS, TT and FF
+     - at most 1 ps optimistic, 2 ps pessimistic
+     - 0.5 to 0.6 ps pessimistic at the worst port of each interface
+     - the same (run 22); every port and transition 0.50 to 0.85 ps pessimistic (run 18)
+     - ``make timing-model-check``
+   * - Lookup throughput without a split
+     - one a cycle
+     - 100%
+     - 100%
+     - bench, workload run
+   * - Lookup throughput during splits and doublings
+     - at least 75%
+     - 87.8%
+     - 87.8%
+     - bench, workload run
+   * - Lookup latency without hazard
+     - at most 8 cycles
+     - 8 cycles
+     - 8 cycles
+     - bench, workload run
+   * - Placed standard cells
+     - about 50,000
+     - 36,850 (544 added by ECO 1, 135 removed)
+     - 36,441 (28,504 before the tree), 6,408 of them hold cells
+     - sign-off ``placement`` and ``frozen``
+   * - Cells moved or resized by ECO 1
+     - 0
+     - 0
+     -
+     - sign-off ``frozen``
+   * - SLVT share of cells
+     - at most 35%
+     - 1.9% (699 of 36,850)
+     - 1.8%
+     - own script
+   * - Outline
+     - 1.6:1 at 53% starting utilisation, die at most 21,300 um2
+     - 114.7 x 183.6 um die (1.60, 21,058 um2)
+     - the same, 53.6% at the floorplan
+     - sign-off ``goals``
+   * - Static IR drop, 3 mW for each SRAM
+     - at most 3% per rail
+     - 2.66% VDD, 2.00% VSS
+     - 2.66% VDD, 1.99% VSS
+     - sign-off
+   * - M7 tracks taken by power straps
+     - at most 25%
+     - 3.3% (57 of 1,725)
+     - 3.3% (57 of 1,725)
+     - own script
+   * - Layers in the GDS
+     - M1 to M7 only
+     - no shape on M8, M9 or V7 to V9
+     - no shape on M8, M9 or V7 to V9
+     - own script
+   * - DRC and routing
+     - no violation
+     - 0
+     - 0
+     - sign-off
+   * - Coverage
+     - 90% of lines and branches
+     - 99.8% lines, 98.5% branches (patched RTL)
+     - 99.7% lines, 98.4% branches
+     - sign-off
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 28 of 30, 20 of 20 (patched RTL); 8 of 8 faults in the new logic
+     - 28 of 30, 20 of 20
+     - sign-off
+   * - Power, workload at TT
+     -
+     - 57.2 mW, of which 47.6 mW in the SRAMs
+     - 57.1 mW, of which 47.6 mW in the SRAMs
+     - sign-off
+
+
+The planned size of 50,000 cells is not reached. ``REPLAY_DEPTH`` is at 24, the top of its allowed range, and the block places 28,504 cells before the clock tree. Nothing was added to make up the difference.
+
+Hand-off
+~~~~~~~~
+
+The views of release 1.2 come from the ECO database. Release 1.1's views stay in ``views/`` and ``build/hde/views/``, and ``signoff/hde.toml`` holds them to its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+     - Built by
+   * - GDS, M1 to M7, SRAMs as black boxes
+     - ``build/eco1/views/hde.gds`` (1.1: ``build/hde/views/hde.gds``)
+     - ``make eco1-views`` (1.1: ``make views``)
+   * - LEF abstract, 114.696 x 183.6 um, 749 signal pins on M4, M5 and M6, VDD and VSS on M7, the same as release 1.1's
+     - ``views/eco1/hde.lef``, committed
+     - ``make eco1-views eco1-views-commit``
+   * - Liberty timing models, late (setup) and early (hold) at SS, TT and FF, fitted to flat timing of the ECO database (see ``views/README.rst``)
+     - ``views/eco1/hde_{slow,typical,fast}_{late,early}.lib``, committed (1.1: ``views/``)
+     - ``make eco1-views eco1-views-commit``
+   * - Netlist without fill, SPEF, SDC
+     - ``build/eco1/views/hde.v``, ``hde.spef``, ``hde.sdc``
+     - ``make eco1-views``
+   * - Constraints by mode, the same for both releases
+     - ``constraints/hde_func.sdc`` (operation), ``constraints/hde_shift.sdc`` (scan shift), ``constraints/hde_capture.sdc`` (scan capture)
+     -
+   * - Stack script that cuts the kit's technology data to M7
+     - ``scripts/stack.py``
+     - ``make kit``
+   * - Power feed points on M7, 40 um grid, the same for both releases
+     - ``build/hde/feed_points.txt``, ``signoff/hde_power.toml``
+     - ``make pdn``
+   * - Integration notes, with the scan chains of ECO 1
+     - ``doc/integration.rst``
+     -
+
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed in 1.2: ``ECC_ERROR`` by ECO 1 on the routed database of release 1.1, with no release cell moved or resized, the review findings E1 to E5 each covered (``doc/design_review.rst``), the ECO's views and its sign-off in every check but equivalence.
+
+Open in 1.2: sign-off's equivalence on the ECO database (a ``tool:`` row, with ``make eco1-equiv-rest`` in its place), so ``--release`` on ``hde_eco1`` fails; the ECO's longer scan chains, its repair before routing that keeps release nets fixed, and its fill placed again. Open since 1.1 and listed under Status with their reasons: the cell count against the planned 50,000, the two surviving mutants, the partial RTL comparison, the clock skew after the tree rebuild, the repair stage's hold timing of new nets, the timing models' range, the scan-input hold checks that every mode times, the gated registers in the own scripts' ``shift`` sessions, and the SRAM estimates.
+
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit ad70d16, built and judged by run 20 (record in ``runs/20-release-1.1.1.rst``) in a clean clone with the locked limits beside it. ``signoff/pending`` is empty.
+
+::
+
+  make signoff:      SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+  signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 as committed (1b4d5cb) fails sign-off's ``rebuilt`` check on a clean build wherever ``write_timing_model`` writes the timing groups of an input in another order. That writer orders the setup and hold groups of an input by the memory address of each clock edge, so ``presetn``, ``rst_core_n``, ``scan_en`` and ``test_mode``, which are checked against both clocks, can get their ``clk_core`` and ``pclk`` groups swapped from one process to the next with the same values, and ``scripts/fit_timing_model.py`` copied that order into the committed models. A clean build of 1.1 on another machine of the same kind rebuilt the same databases and failed ``rebuilt`` on both slow models. Release 1.1.1 sorts each pin's timing groups by related pin, timing type and sense, and commits the six models again with the same values (``views/README.rst``, section Order of the timing groups). ``make test-model-order`` fits models from nominal models with every pin's groups reversed and holds them to the committed files, and fails with the sort removed. ``make views-repeat`` writes the views twice more in separate processes and compares. Nothing else of the design changed: the databases of run 20 equal those of runs 18 and 19 byte for byte, and every figure of the 1.1 column of the targets table stands as measured for 1.1. The scan chain check now also follows each chain and requires one clock in each.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit 1b4d5cb, built and judged by run 19 (record in ``runs/19-release-1.1.rst``) in a clean clone with the locked limits beside it, so that ``lock`` was checked. ``signoff/pending`` is empty.
+
+::
+
+  make signoff:      SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+  signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check of ``make signoff`` passed. The databases and the six timing models of run 19 equal those of run 18 (commit de15c52, ``runs/18-capture-and-models.rst``) byte for byte, and so do all sign-off figures but the RTL simulation time. The clone was made at de15c52 and fast-forwarded to 1b4d5cb while it routed; the commits between change only documents and records. The ``--release`` run started while the sign-off step of ``make signoff`` was in its last checks, on the same build. CI passed on a clean clone of 1b4d5cb in 822 s.
+
+What changed from 1.0 (commit b577562, run 17):
+
+- The sign-off mode ``capture`` times the capture cycle of a scan pattern: ``test_mode`` high, ``scan_en`` low, ``pclk`` pulsed at the start of a 10 ns tester cycle and ``clk_core`` 5 ns later, and the reset pins timed as data inputs (the hde specification, section Timing constraints, subsection Capture cycle). The flow's constraints time the hold of the reset pins as ``capture`` does, so every hold repair covers them, and the repair stage reports the hold cells that serve the reset pins.
+- The timing models are a late model for setup and an early model for hold at SS, TT and FF, fitted to flat timing of the final database with the derates of the constraints. ``make timing-model-check`` holds every port and transition of every corner within 1 ps of optimism and 2 ps of pessimism (``views/README.rst``), and the integration notes say how the chip reads them.
+- The reset bound and its hold exception belong to operation alone, and the APB crossing exceptions to operation and shift.
+
+Release 1.1's figures stand in the 1.1 column of the targets table above, and its views in ``views/``.
+
+
+Status and known weaknesses
+---------------------------
+
+The RTL is frozen at commit 257960a, and nothing under ``rtl/`` has changed since. ECO 1 changes the RTL only through ``eco/eco1.patch``, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the ``func``, ``shift`` and ``capture`` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence (on release 1.1; on the ECO database it is open, see below) and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
+
+Known weaknesses and open items. Only the first row fails a check, and only on the ECO database. The last two rows are the grade's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What stands
+   * - ECO 1 equivalence
+     - open: sign-off leaves ``u_dir.write_data[62]_reg`` undecided at its 50,000-conflict limit, which ``patience`` does not raise (runs 21 and 22); ABC proves the remaining miter at 464,642 conflicts (``make eco1-equiv-rest``); the item is a ``tool:`` row in ``signoff/pending``, so ``--release`` on ``hde_eco1`` fails on it and ECO 1 is not signed off in full; ``signoff run signoff/hde_eco1.toml --only equiv`` with sign-off 1.6d, run again on the ECO database of the working folder before runs 27 and 28, leaves the same register undecided
+   * - Cell count
+     - 36,441 placed cells (36,850 with ECO 1) against the planned 50,000, with ``REPLAY_DEPTH`` at its maximum
+   * - Mutant in the initialization sweep
+     - survives: it writes wrong words only at or above 2^G0, and every doubling rewrites them before a lookup can read them
+   * - Mutant on bit 13 of an engine read's hash
+     - survives: nothing reads that bit for an engine read
+   * - RTL comparison
+     - 6,147 of 6,814 register next states proved; the rest rest on 64 random runs of 20,000 cycles
+   * - Clock skew
+     - 72.4 ps at SS and 60.3 ps at FF after the gated trees were rebuilt, against 61.3 and 38.8 ps before, within the flow's 80 ps; hold at FF is +5.4 ps
+   * - Repair on the routed database
+     - routes only the nets that it changes, but its hold repair times the nets that ``repair_design`` has just made without parasitics until the next round extracts them; in run 18 it mended 22 slew and capacitance misses with one cell and 3 rerouted nets in one round, after one restart of the router on DRT-1231, and a second routing round has not been needed in any run
+   * - Timing models
+     - fitted to flat timing at the constraints' BUFx2 driver and 4 fF load, and checked against the same flat timing there, so the check holds the written files to the fit and not to an independent measure; input arcs are single values, so a slower input transition is not in them; away from 4 fF the clock-to-output tables carry the derate on the nominal load dependence, which was not compared with flat timing; the clock tree path arcs are nominal (``views/README.rst``)
+   * - Capture cycle
+     - ``capture`` times the tester's cycle as the specification states it, ``pclk`` pulsed 5 ns before ``clk_core``; a tester that pulses both clocks at once would need hold between the clocks, which no mode times. The crossing entry of the reset pins in ``capture`` is of scheme ``other``, which sign-off takes on its reason
+   * - Scan-input hold in every mode
+     - the ``SDFHx1`` model puts no condition on its scan input's checks, so ``func`` and ``capture`` time the hold of scan paths that only shift uses; the worst hold path of all three modes is such a path (+5.4 ps at FF)
+   * - Own timing scripts in ``shift``
+     - with ``scan_en`` held high the timer passes no rising edge through the ``ICGx1`` gates, so the worst-path list and the exception counts of ``shift`` leave out the gated registers, which sign-off times
+   * - SRAM timing and power
+     - estimates, from the typical-only ``fakeram_256x64`` view with a 10% derate
+   * - LVS
+     - the kit has no LVS deck: sign-off traces metal and vias to the cells' pins, and the SRAMs are black boxes
+   * - ECO 1 scan chains
+     - the 60 new flops join chains 9 to 13 next to their neighbours, so the longest chain grows from 449 to 473 flops and a load takes 5% longer
+   * - Repeatable databases
+     - a clean build of the same commits gives the same final DEF, netlist, views and figures, but from global routing on the .odb files of run 22 differ from run 20's (they equal those of the working folder's build of run 21); the cause was not found (``runs/22-release-1.2.rst``)
+   * - ECO 1 repair
+     - the repair before routing keeps every net with a pin on a release cell fixed, so hold on new links that end at release pins is mended only after routing (worst new-path hold +6.5 ps at FF); the final stage removes and places the fill again, which ``frozen`` does not count
+   * - Grade response queue
+     - at the grade's clock no run of the locked testbench rests the response queue with its write pointer on entry 8, so a write of that entry without a push survives it; the queue's own simulation (``grade/hde_937_response_queue_tb.sv``) catches it with the queue alone, and ``signoff/hde_937.toml`` lists it as a fault with that simulation as its test
+   * - Grade error window
+     - the locked testbench's drain test never has a record ready when an error response arrives (27 error responses over nine seeds), so the one-burst window after an error is checked only by the grade's own simulation of the drain alone (``grade/hde_937_error_window_tb.sv``), with a model of the log and the AXI port in place of the rest of the block
+
+
+Building, own checks and CI
+---------------------------
+
+Sign-off uses the ``signoff`` command installed on the machine (version 1.6d), configured in ``signoff/hde.toml``, which includes the locked ``signoff/hde.limits.toml``. The project needs the command and does not ship it. The flow also needs Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts, as installed on the machine. ``make -C model model`` runs the Murphi models and needs rumur, which is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make place``
+     - synthesis, floorplan, power grid, scan flop swap, placement
+   * - ``make gds``
+     - then scan stitching, clock tree, routing, the repair on the routed database, fill and GDS
+   * - ``make views``
+     - the hand-off views: GDS, LEF abstract, late and early Liberty models for each corner fitted to flat timing, netlist, SPEF and SDC
+   * - ``make exception-endpoints``
+     - on the routed database, the endpoints under each timing exception in ``func``, ``shift``, ``capture`` and the flow's constraints (fails when the database is missing or an exception cannot be read)
+   * - ``make views-commit``
+     - copies the LEF abstract and the six Liberty models into ``views/``, which sign-off holds equal to the build
+   * - ``make worst-paths``
+     - the five worst setup paths at SS and hold paths at FF in each mode, in ``build/hde/reports/worst_paths.txt``
+   * - ``make signoff``
+     - the whole chain from a clean checkout: release 1.1 with ECO 1 on its final database beside the 937.5 MHz grade, ``signoff run`` on ``signoff/hde.toml``, ``signoff/hde_eco1.toml`` and ``signoff/hde_937.toml`` side by side, and the project's own checks on the three databases
+   * - ``make eco1-gds``
+     - ECO 1: the patched copy, its synthesis, the edit of the final database, repair, incremental routing, the repair after routing, fill and GDS in ``build/eco1``
+   * - ``make eco1-views eco1-views-commit eco1-frozen-commit``
+     - the views of the ECO database into ``views/eco1/``, and its ``[frozen]`` table into ``signoff/hde_eco1_frozen.toml``
+   * - ``make eco1-picture``
+     - the picture of the ECO database's cells with those that ECO 1 added highlighted, in ``runs/hde_eco1_routed.png``
+   * - ``make eco1-checks eco1-new-paths eco1-equiv-rest``
+     - the own checks on the ECO database, the worst paths of the new registers in each mode, and the stand-in proof of what equivalence leaves undecided
+   * - ``make GRADE=hde_937 views``
+     - the 937.5 MHz grade: its patched sources (``make grade-source``), then every stage from synthesis to the views in ``build/hde_937`` with the grade's constraints and settings (``flow/hde_937_config.mk``, ``flow/hde_937_pdn.mk``)
+   * - ``make GRADE=hde_937 path-classes ir-static``
+     - the worst placed setup path of each class in ``func`` at SS, and the static IR drop of the placed grade at 3.52 mW per SRAM, which fails over 3%
+   * - ``make GRADE=hde_937 views-commit``
+     - copies the grade's LEF abstract and six Liberty models into ``views/hde_937/``
+   * - ``make GRADE=hde_937 test-grade-floorplan test-ir-static backend-tests scan-checks``
+     - the grade's own checks, each shown failing on a bad input
+   * - ``make GRADE=hde_937 error-window-sim test-error-window``
+     - the grade's drain after an error response, simulated alone with Verilator, and the same simulation failing on the two faults that widen the window
+   * - ``make GRADE=hde_937 response-queue-sim test-response-queue``
+     - the response queue alone with a scoreboard, resting empty on every write pointer, and the same simulation failing on a write of entry 8 without a push
+   * - ``make clock-ratios``
+     - the testbench's ``ecc`` run at ``clk_core`` periods of 1.25, 1.2, 1.1111, 1.0667 and 1.0 ns with ``pclk`` phases of 3.3 and 6.1 ns, on release 1.2's and the grade's sources, each also with the two faults of the ``ECC_ERROR`` clear, which must fail at every point
+
+
+Each stage keeps a hash of its inputs and runs again only when their content changes. The build folder is ``build/``.
+
+The test command, which CI runs through ``.ci/run``, is
+
+::
+
+  make -f Makefile -f ci.mk ci
+
+It checks that ``design.json`` lists every RTL file, runs ``signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants``, applies ECO 1's patch to a copy and runs the same checks with ``signoff/hde_eco1.toml``, runs the flow through global placement with its own checks, and runs ``signoff run signoff/hde.toml --early`` on the placed database. For the grade it runs ``signoff run signoff/hde_937.toml --only lock,design,bench,coverage,mutants`` and ``make GRADE=hde_937 error-window-sim test-error-window response-queue-sim test-response-queue``, the flow through global placement in ``build/hde_937`` with its own checks, and ``--early`` on that placed database.
+
+The project's own checks cover what sign-off does not: the floorplan and scan targets (``scripts/check_floorplan.py``), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (``scripts/check_abstract.py``), the six timing models against flat timing of the database at each corner (``scripts/check_timing_model.py``), the timing models' independence of the order in which ``write_timing_model`` lists a pin's groups (``make test-model-order``) and their equality over repeated writes (``make views-repeat``), one clock in every scan chain of the final database (``make final-scan-chains``), a scan shift simulation through all 16 chains, and a four-state reset simulation. For ECO 1 and the grade they add the testbench's ``ecc`` run at five clock ratios (``make clock-ratios``), which runs two faults of the ``ECC_ERROR`` clear among its points, and the grade's drain and response queue simulations. Each has a make target that shows it failing on a bad input (``make test-checks backend-tests scan-checks``; ``test-model-order`` fails a copy of the fitter without its sort). ``make eco-planted`` plants a hold miss on a copy of the routed database and checks that the repair stage finds it, routes the changed nets clean, and meets hold and slew. ``make test-eco-planted``, part of ``backend-tests``, runs the same plant with no round allowed and must fail.
