@@ -134,7 +134,7 @@ test-checks: gpl
 SCAN_CHECK_DB ?= $(BUILD_DIR)/7_scan.odb
 
 check-scan-chains: stitch
-	$(CHECK_FLOORPLAN) --placed $(SCAN_CHECK_DB) --legal
+	$(CHECK_FLOORPLAN) --placed $(SCAN_CHECK_DB) --legal $(SPARE_CHECK)
 
 test-scan-chains: stitch
 	@mkdir -p $(BUILD_DIR)/tests

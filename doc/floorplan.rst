@@ -400,3 +400,51 @@ Denser regions lower only the log SRAM. With the region the block's peak moves t
 The last row adds the regional straps to the routed database of run 23 for the analysis only, since its signal wires are not rerouted around them. Its clock tree draws 8.1 mW at the set activity, about twice the 3.3 mW that sign-off's workload gave release 1.2's routed database at 800 MHz, which is why clock buffers lead there.
 
 Two other ways of setting the power move the figures. With each SRAM at 3.52 mW in all, in place of its Liberty power plus 3.52 mW, the placed grade's VDD peak is 12.1 mV without the region and 10.5 mV with it. With the activity propagated from inputs at 0.1 (``set_power_activity -input``), the densities grow through XNOR trees to as many as 180 transitions per clock cycle, and a cluster of XNOR2x2 cells at (91.557, 94.770) peaks at 28.2 mV on VDD with or without the region, while the log SRAM falls from 23.3 to 16.8 mV. Such densities come from propagating transition densities through XOR logic without timing, so that setting is not used to size the grid.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is the database that goes to the next chip, so it carries spare cells from which a later change can be made in the metal layers alone. ``scripts/spares.py`` places them on the placed database (stage ``spares``), before the chains are stitched and the tree is built, so that the spare flip-flops join the chains and the tree like any other. The settings are ``SPARE_*`` in ``flow/hde_937_config.mk``.
+
+The mix of a group follows the logic that later changes are likely to touch. ``scripts/control_mix.py`` counts the combinational cells in the fan-in of every register of the drain, the registers, the split engine, the hazard unit and the slot control on the grade's floorplan database (run 29):
+
+.. list-table:: Control logic of the grade by cell family
+   :header-rows: 1
+
+   * - Family
+     - Cells
+     - Share
+   * - AND-OR and OR-AND (``AO``, ``OA``, ``AOI``, ``OAI``)
+     - 790
+     - 26.5%
+   * - Two-input AND, OR, NAND, NOR
+     - 644
+     - 21.6%
+   * - XOR and XNOR
+     - 419
+     - 14.1%
+   * - Inverters
+     - 382
+     - 12.8%
+   * - Wider AND, OR, NAND, NOR
+     - 382
+     - 12.8%
+   * - Buffers
+     - 313
+     - 10.5%
+   * - Majority
+     - 46
+     - 1.5%
+   * - Total
+     - 2,976
+     -
+
+A group holds ten gates in about these proportions, built from the cells that synthesis itself uses: two ``NAND2x1`` and two ``NOR2x1`` for the simple and wider gates (34%), one ``AOI22x1`` and one ``OAI22x1`` for the AND-OR forms (27%), each of which makes an ``AO21``, ``AO22`` or a two-input multiplexer with an inverter, one ``XOR2x1`` (14%), two ``INVx1`` for inversions and the outputs of the inverting gates, and one ``BUFx2`` to drive a long new net. Two ``SDFHx1`` give the state that a counter bit or a registered status bit needs, and a ``TIEHIx1`` and a ``TIELOx1`` hold the inputs. The kinds of change that the block can take fit one group each: a status bit on the read path (a gate of the select and an XOR into the held read data), an enable term (a NAND and an inverter into a clock gate's enable), a changed reset value (an XOR or a NOR at a register's input) and a counter bit (a flip-flop, an XOR and a NAND for the carry).
+
+The inputs of the ``XOR2``, ``AOI22``, ``NAND2`` and ``INV`` cells are tied to the group's ``TIEHIx1`` and the others, the flip-flops' ``D`` included, to its ``TIELOx1``, so that the two tie cells carry 12 and 11 pins. Gate outputs are open. The gates, the tie cells and the two tie nets are ``dont_touch``, so no repair uses or resizes them. The flip-flops are not, because the tree builder must reach their clock pins. They are on ``clk_core`` before the tree is built, which makes them sinks of the ungated tree, and their ``SE`` is on ``scan_en``. ``scripts/scan_stitch.py`` places them in the nearest of the 15 ``clk_core`` chains like any other flop, and never in the ``pclk`` chain, whose flops it finds by their clock. Every instance name starts with ``spare_``, followed by the group and the kind (``spare_g07_nand2_1``, ``spare_drain_xor2_0``), so scripts find them by query.
+
+Groups sit on rows 23 um apart. On each row the script finds the spans that lie clear of the macros, their halos and the channel blockages, cuts each span into pieces of at most 22 um and places a group at the centre of each piece. The west band (23 um wide) gets two pieces, the channel between the bank columns (12 um) one, and the strip east of the banks (30 um) two. A piece of at most 11.5 um reaches 5.75 um across and 11.5 um along the row, about 13 um at its corners. Where the rows leave a point of the cell area farther than 14.5 um from every site, at the ends of the columns, a group goes to the farthest point until none is left. The groups' cells land up to half a micron from their site, which keeps every point within the 15 um of ``SPARE_REACH_UM``. One more group sits at the centre of the registers of each control unit (``spare_drain``, ``spare_regs``, ``spare_engine``, ``spare_hazard``, ``spare_slot``). Each cell takes the free site nearest its group's site, one site clear of its neighbours, and the script then runs ``check_placement``.
+
+In run 29 the rows gave 38 groups, the reach one more and the control units five, 44 groups of 14 cells: 616 cells and 78.9 um2, which adds 0.35 points to the grade's starting utilisation (54.15% with the spares, against 56%). A first trial with rows 20 um apart and pieces of 26 um gave 59 groups, because one piece across the 23 um west band left its corners 15.6 um away and the reach filled them one by one.
+
+``scripts/check_floorplan.py --spares`` holds the stitched and the final database to the rules: every group holds the whole mix, no spare lies on a macro, halo or blockage, every point of the cell area lies within ``SPARE_REACH_UM`` of a group's centre, each control unit's group lies within half of that of the unit's registers, every spare input is on its own group's tie cell, every gate output is open, the gates are ``dont_touch`` and the flip-flops are not, and every spare flip-flop is clocked from ``clk_core`` and lies in a ``clk_core`` chain. ``make GRADE=hde_937 test-spares`` shows it failing on a copy with an input off its tie, a grid group taken out, a spare flop moved to ``pclk`` and an inverter in a halo (``tests/cases/spare_faults.py``).

@@ -61,6 +61,29 @@ test-ir-static: place
 	@grep "ir_static: FAIL" $(F3_DIR)/ir/ir_static_30mw.log
 	@echo "test-ir-static: failed as it must with every SRAM at 30 mW"
 
+# spare groups on the placed database, before the chains are stitched and the tree is built
+SPARE_ENV := SPARE_PITCH_UM SPARE_REACH_UM SPARE_SITE_MARGIN_UM SPARE_PADDING_SITES SPARE_CLOCK SPARE_UNITS
+
+.PHONY: spares test-spares
+
+spares: place
+	@$(STAGE) spares --inputs scripts/spares.py $(BUILD_DIR)/6_place.odb --env $(SPARE_ENV) \
+	  --outputs $(BUILD_DIR)/6_spares.odb $(BUILD_DIR)/reports/spares.txt -- $(OPENROAD_PYTHON) scripts/spares.py \
+	  $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/6_spares.odb --report $(BUILD_DIR)/reports/spares.txt
+	@head -n 5 $(BUILD_DIR)/reports/spares.txt
+
+# must fail: a stitched copy with an untied spare input, a grid group taken out, a spare flop on pclk and a spare cell
+# in a halo
+test-spares: stitch
+	@mkdir -p $(BUILD_DIR)/tests
+	$(OPENROAD_PYTHON) tests/cases/spare_faults.py $(BUILD_DIR)/7_scan.odb $(BUILD_DIR)/tests/spare_faults.odb
+	@if $(CHECK_FLOORPLAN) --placed $(BUILD_DIR)/tests/spare_faults.odb --legal --spares > $(BUILD_DIR)/tests/spare_faults.log; then \
+	  echo "test-spares: check_floorplan passed the faulty spares"; exit 1; fi
+	@for line in "FAIL: every spare input tied" "FAIL: every point of the cell area within" \
+	  "FAIL: every spare flop clocked by clk_core" "FAIL: no spare cell unplaced or on a macro"; do \
+	  grep "$$line" $(BUILD_DIR)/tests/spare_faults.log || { echo "test-spares: no '$$line'"; exit 1; }; done
+	@echo "test-spares: check_floorplan failed on each spare fault, as it must"
+
 # the grade's grid is judged on the placed database before the tree and routing
 ifeq ($(GRADE),hde_937)
 stitch: ir-static

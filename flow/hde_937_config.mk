@@ -37,3 +37,17 @@ CTS_LEAF_SLEW_PS = 45
 # gate reached its far leaves 60 ps after the near ones (run 25: 354.4 ps insertion and 86.5 ps skew at SS); its gate
 # gets a copy for each part of at most 120 um, the span of a response entry's flops, whose gates arrive on time
 CTS_GATE_SPAN_UM = 120
+
+# spare groups, placed after placement and stitched with the other flops: rows of groups 23 um apart, each row's free
+# spans cut into pieces of at most 22 um with a group at the centre of each, so that every point of the cell area
+# lies within 15 um of a group, and one group more at the registers of each control unit
+SPARE_PITCH_UM = 22 23
+SPARE_REACH_UM = 15
+SPARE_SITE_MARGIN_UM = 0.5
+SPARE_PADDING_SITES = 1
+SPARE_CLOCK = clk_core
+SPARE_UNITS = drain:u_drain regs:u_regs engine:u_engine hazard:u_hazard slot:u_slot
+export SPARE_PITCH_UM SPARE_REACH_UM SPARE_SITE_MARGIN_UM SPARE_PADDING_SITES SPARE_CLOCK SPARE_UNITS
+STITCH_FROM = $(GRADE_DIR)/6_spares.odb
+stitch: spares
+SPARE_CHECK = --spares

@@ -1,6 +1,8 @@
 SCAN_WORK ?= build/scan/$(notdir $(BUILD_DIR))
 SCAN_CHAINS := $(BUILD_DIR)/scan_chains.json
 SIM := $(PYTHON) tests/scan/sim.py
+# the placed database that the chains are stitched in; the grade stitches its spare flops too
+STITCH_FROM ?= $(BUILD_DIR)/6_place.odb
 
 # SIM_NETLIST=final runs both simulations on the back end's netlist
 SIM_NETLIST ?= stage
@@ -17,9 +19,9 @@ RESET_NETLIST_DEPENDS := $(if $(filter $(BUILD_DIR)/1_synth.v,$(RESET_NETLIST)),
 .PHONY: stitch scan-sim scan-sim-broken reset-sim reset-sim-short scan-checks
 
 stitch: place
-	@$(STAGE) stitch --inputs scripts/scan_stitch.py $(BUILD_DIR)/6_place.odb \
+	@$(STAGE) stitch --inputs scripts/scan_stitch.py $(STITCH_FROM) \
 	  --outputs $(BUILD_DIR)/7_scan.odb $(BUILD_DIR)/7_scan.v $(SCAN_CHAINS) $(BUILD_DIR)/reports/scan_chains.txt \
-	  -- $(OPENROAD_PYTHON) scripts/scan_stitch.py $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/7_scan.odb \
+	  -- $(OPENROAD_PYTHON) scripts/scan_stitch.py $(STITCH_FROM) $(BUILD_DIR)/7_scan.odb \
 	  --report $(BUILD_DIR)/reports/scan_chains.txt --chains $(SCAN_CHAINS) --netlist $(BUILD_DIR)/7_scan.v
 	@head -5 $(BUILD_DIR)/reports/scan_chains.txt
 

@@ -1,9 +1,12 @@
 import argparse
+import math
 import os
 import re
 import sys
 
 from openroad import Design, Tech
+
+from spares import GROUP, PREFIX, TIED_HIGH, cell_area_points, keepouts
 
 SRAM = "fakeram_256x64"
 BANK_PATTERN = re.compile(r"u_dir.*g_bank\\?\[(\d+)\\?\].*u_ram$")
@@ -362,9 +365,116 @@ def check_scan(block):
             chains += 1
     if chains == 0:
         print("note: scan chains are not stitched yet, so the chain count is not checked")
-        return
+        return None
     check(chains == 16, f"16 scan chains start at scan_in ({chains} found)")
-    check_chain_clocks(block)
+    return check_chain_clocks(block)
+
+
+def driver_of(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
+    return drivers[0].getInst() if len(drivers) == 1 else None
+
+
+def check_spares(block, members):
+    dbu = block.getDbUnitsPerMicron()
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith(PREFIX)]
+    groups = {}
+    for inst in spares:
+        groups.setdefault(inst.getName()[len(PREFIX):].split("_")[0], []).append(inst)
+    check(bool(groups), f"spare groups found by name ({len(groups)} groups, {len(spares)} cells)")
+    if not groups:
+        return
+
+    # each group holds the whole mix
+    mix = sorted((master, count) for _, master, count in GROUP)
+    short = [name for name, cells in groups.items()
+             if sorted((master, sum(1 for cell in cells if cell.getMaster().getName() == master))
+                       for master, _ in mix) != mix or len(cells) != sum(count for _, count in mix)]
+    check(not short, f"every spare group holds {sum(count for _, count in mix)} cells of the set mix"
+          + (f" ({', '.join(short[:5])} differ)" if short else ""))
+
+    # keep-outs and reach
+    boxes = keepouts(block)
+    placed_in = [inst.getName() for inst in spares if not inst.isPlaced() or any(
+        inst.getBBox().xMin() < x1 and x0 < inst.getBBox().xMax() and inst.getBBox().yMin() < y1
+        and y0 < inst.getBBox().yMax() for x0, y0, x1, y1 in boxes)]
+    check(not placed_in, f"no spare cell unplaced or on a macro, halo or blockage ({len(placed_in)} found)"
+          + (f": {', '.join(placed_in[:3])}" if placed_in else ""))
+    centres = {}
+    for name, cells in groups.items():
+        xs = [(cell.getBBox().xMin() + cell.getBBox().xMax()) / 2 for cell in cells]
+        ys = [(cell.getBBox().yMin() + cell.getBBox().yMax()) / 2 for cell in cells]
+        centres[name] = (sum(xs) / len(xs), sum(ys) / len(ys))
+    reach = float(os.environ["SPARE_REACH_UM"])
+    worst = max(min(math.dist(point, centre) for centre in centres.values())
+                for point in cell_area_points(block, boxes, dbu)) / dbu
+    check(worst <= reach, f"every point of the cell area within {reach:.1f} um of a spare group ({worst:.2f} um)")
+    for entry in os.environ["SPARE_UNITS"].split():
+        unit, prefix = entry.split(":")
+        registers = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isSequential()
+                     and not inst.getMaster().isBlock() and inst.getName().replace("\\", "").startswith(prefix + ".")]
+        if unit not in centres or not registers:
+            check(False, f"a spare group beside {prefix} (group {unit} or its registers missing)")
+            continue
+        centre = (sum((box.xMin() + box.xMax()) / 2 for box in registers) / len(registers),
+                  sum((box.yMin() + box.yMax()) / 2 for box in registers) / len(registers))
+        away = math.dist(centre, centres[unit]) / dbu
+        check(away <= reach / 2, f"spare group {unit} within {reach / 2:.1f} um of the registers of {prefix} "
+              f"({away:.2f} um)")
+
+    # ties, outputs and dont_touch
+    untied = []
+    driving = []
+    touch = []
+    flops = []
+    for name, cells in groups.items():
+        for cell in cells:
+            master = cell.getMaster().getName()
+            kind = cell.getName()[len(PREFIX) + len(name) + 1:].rsplit("_", 1)[0]
+            if cell.getMaster().isSequential():
+                flops.append(cell)
+                if cell.isDoNotTouch():
+                    touch.append(cell.getName())
+                tie = driver_of(cell.findITerm("D").getNet())
+                if tie is None or tie.getName() != f"{PREFIX}{name}_tielo_0":
+                    untied.append(f"{cell.getName()}/D")
+                continue
+            if not cell.isDoNotTouch():
+                touch.append(cell.getName())
+            if master.startswith("TIE"):
+                continue
+            expected = f"{PREFIX}{name}_{'tiehi' if kind in TIED_HIGH else 'tielo'}_0"
+            for iterm in cell.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if iterm.isInputSignal():
+                    tie = driver_of(iterm.getNet())
+                    if tie is None or tie.getName() != expected:
+                        untied.append(f"{cell.getName()}/{iterm.getMTerm().getName()}")
+                elif iterm.isOutputSignal() and iterm.getNet() is not None and any(
+                        other.isInputSignal() for other in iterm.getNet().getITerms()):
+                    driving.append(cell.getName())
+    check(not untied, f"every spare input tied to its group's tie cell ({len(untied)} not)"
+          + (f": {', '.join(untied[:3])}" if untied else ""))
+    check(not driving, f"every spare gate output open ({len(driving)} driving)"
+          + (f": {', '.join(driving[:3])}" if driving else ""))
+    check(not touch, f"spare gates dont_touch and spare flops free of it ({len(touch)} not)"
+          + (f": {', '.join(touch[:3])}" if touch else ""))
+
+    # flops on clk_core leaves, in clk_core chains
+    roots = {}
+    wrong = []
+    for flop in flops:
+        net = flop.findITerm("CLK").getNet()
+        root = clock_root(net, roots) if net is not None else None
+        placed = members.get(flop.getName()) if members else None
+        if root != "clk_core" or placed is None or placed[1] != "clk_core":
+            wrong.append(flop.getName())
+    if members is None:
+        check(False, f"spare flops in clk_core scan chains (chains not stitched)")
+    else:
+        check(not wrong, f"every spare flop clocked by clk_core and in a clk_core chain ({len(wrong)} not)"
+              + (f": {', '.join(wrong[:3])}" if wrong else ""))
 
 
 def clock_root(net, roots):
@@ -412,6 +522,7 @@ def check_chain_clocks(block):
     roots = {}
     mixed = []
     lengths = []
+    members = {}
     for index in range(16):
         net = block.findBTerm(f"scan_in[{index}]").getNet()
         clocks = {}
@@ -429,6 +540,7 @@ def check_chain_clocks(block):
             clock_pin = flop.findITerm("CLK")
             root = clock_root(clock_pin.getNet(), roots) if clock_pin.getNet() is not None else None
             clocks[root] = clocks.get(root, 0) + 1
+            members[flop.getName()] = (index, root)
             output = flop.findITerm("QN")
             net = output.getNet() if output is not None else None
             if net is None or length > 100000:
@@ -439,6 +551,7 @@ def check_chain_clocks(block):
             mixed.append(f"chain {index}: " + ", ".join(f"{count} on {root}" for root, count in clocks.items()))
     check(not mixed, "every scan chain has the flops of one clock only" + (f" ({'; '.join(mixed)})" if mixed else ""))
     print(f"note: chain lengths {', '.join(str(length) for length in lengths)}")
+    return members
 
 
 def main():
@@ -447,6 +560,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--legal", action="store_true", help="the placed database is legalised")
     parser.add_argument("--reference-lef", help="abstract whose signal pins the placed database must match")
+    parser.add_argument("--spares", action="store_true", help="the database holds spare groups")
     args = parser.parse_args(sys.argv[1:])
 
     # the Tech and Design objects own the database and must stay referenced
@@ -468,7 +582,16 @@ def main():
     if args.reference_lef:
         check_reference_pins(block, args.reference_lef)
     check_layers(block)
-    check_scan(block)
+    members = check_scan(block)
+    if args.spares:
+        check_spares(block, members)
+        core = block.getCoreArea()
+        spare_area = sum(area_um2(block, inst.getMaster()) for inst in block.getInsts()
+                         if inst.getName().startswith(PREFIX))
+        spare_pct = 100.0 * spare_area / (core.dx() * core.dy() / block.getDbUnitsPerMicron() ** 2)
+        if limit:
+            check(start + spare_pct <= float(limit), f"starting utilisation with the spares {start + spare_pct:.2f}% "
+                  f"(at most {float(limit):.0f}%; spares {spare_area:.1f} um2)")
     print(f"note: utilisation now {utilisation(block):.1f}%")
 
     if failures:
