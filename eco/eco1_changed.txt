@@ -1,5 +1,5 @@
 # registers of the release whose D logic the edit takes from the resynthesised netlist, with the reason; the
-# registers that ECO 1 adds are found by name, and equivalence with the resynthesised netlist proves the rest
+# registers that ECO 1 adds are found by name, and the spliced reference of equivalence takes the same cones
 u_apb.held_rdata[0]_reg read mux: word 0x11 (ECC_ERROR) returns INDEX[0]
 u_apb.held_rdata[1]_reg read mux: word 0x11 (ECC_ERROR) returns INDEX[1]
 u_apb.held_rdata[2]_reg read mux: word 0x11 (ECC_ERROR) returns INDEX[2]

@@ -370,7 +370,7 @@ worst-paths: views
 
 # the floorplan and scan check on the final database, where the chains are stitched and the tree is built
 final-scan-chains: final
-	@$(CHECK_FLOORPLAN) --placed $(BUILD_DIR)/final.odb --legal
+	@$(CHECK_FLOORPLAN) --placed $(BUILD_DIR)/final.odb --legal $(SPARE_CHECK)
 
 backend-checks: clock-report gds-layers slvt-share check-floorplan final-scan-chains final-m7-share abstract-check \
   timing-model-check
@@ -384,7 +384,8 @@ backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-
 SIGNOFF_ECO_OUT ?= build/signoff/hde_eco1
 GRADE_SIGNOFF_OUT ?= build/signoff/hde_937
 GRADE_BUILD_DIR := build/hde_937
-GRADE_OWN_CHECKS := backend-checks scan-sim reset-sim test-model-order views-repeat error-window-sim test-error-window response-queue-sim test-response-queue
+GRADE_OWN_CHECKS := backend-checks scan-sim reset-sim test-model-order views-repeat error-window-sim test-error-window response-queue-sim test-response-queue \
+  test-spares
 
 signoff:
 	@$(MAKE) --no-print-directory kit && $(MAKE) --no-print-directory GRADE=hde_937 kit
@@ -410,7 +411,7 @@ signoff:
 	  { $(MAKE) --no-print-directory -k GRADE=hde_937 $(GRADE_OWN_CHECKS) SIM_NETLIST=final; \
 	  echo $$? > $(GRADE_BUILD_DIR)/reports/own_checks_status.txt; } > $(GRADE_BUILD_DIR)/reports/own_checks.log 2>&1 & grade=$$!; \
 	  wait $$release; wait $$grade; cat $(BUILD_DIR)/reports/own_checks.log $(GRADE_BUILD_DIR)/reports/own_checks.log
-	@$(MAKE) --no-print-directory -k eco1-checks eco1-equiv-rest clock-ratios; status=$$?; \
+	@$(MAKE) --no-print-directory -k eco1-checks test-eco1-reference clock-ratios; status=$$?; \
 	  $(MAKE) --no-print-directory -k BUILD_DIR=$(ECO_DIR) -o views abstract-check timing-model-check || status=1; \
 	  echo $$status > $(ECO_DIR)/reports/own_checks_status.txt
 	@echo "summary: signoff exit $$(cat $(BUILD_DIR)/reports/signoff_status.txt) (hde), \

@@ -161,38 +161,43 @@ eco1-views-commit: eco1-views
 eco1-integration-tables: eco1-gds
 	$(OPENROAD_PYTHON) scripts/integration_tables.py $(ECO_DIR)/final.odb doc/integration.rst "eco1 scan chain table"
 
-# stands in for sign-off's equivalence where its conflict limit of 50,000 leaves a register undecided: the miter that
-# sign-off leaves after its own proof is solved again with a limit of 20 million conflicts, and every output must be
-# unsatisfiable, none satisfiable or undecided
-SIGNOFF_ECO_OUT ?= build/signoff/hde_eco1
-ECO_EQUIV_DIR ?= $(SIGNOFF_ECO_OUT)/equiv
-EQUIV_REST_CONFLICTS ?= 20000000
-# $(1): miter, $(2): report, $(3): conflict limit, $(4): number of points that sign-off left undecided
-define equiv_rest
-yosys-abc -c "&r $(1); &st; &ps; &sat -v -C $(3)" > $(2) 2>&1 || { echo "eco1-equiv-rest: abc stopped on $(1)"; exit 1; }; \
-  unsat=$$(awk '/^Unsat calls/ {print $$3}' $(2)); sat=$$(awk '/^Sat +calls/ {print $$3}' $(2)); \
-  undecided=$$(awk '/^Undef calls/ {print $$3}' $(2)); \
-  if [ -z "$$unsat" ] || [ -z "$$sat" ] || [ -z "$$undecided" ]; then echo "eco1-equiv-rest: no solver statistics in $(2)"; exit 1; fi; \
-  echo "eco1-equiv-rest: $(1): $$unsat unsatisfiable, $$sat satisfiable, $$undecided undecided at $(3) conflicts"; \
-  test "$$sat" = 0 && test "$$undecided" = 0 && test "$$unsat" -ge $(4)
-endef
+# sign-off's reference for equivalence: release 1.1's synthesised netlist with the cones of the listed and new
+# registers taken from the patched synthesis, so that every other register is compared with the logic it already has
+ECO_REFERENCE := $(ECO_DIR)/reference.v
+ECO_LIBERTY = $(sort $(wildcard $(KIT_DIR)/lib/*_SS_*.lib)) $(KIT_DIR)/lib/fakeram_256x64.lib
+SPLICE = $(PYTHON) scripts/splice_reference.py $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v --changed $(ECO_CHANGED) \
+  --liberty $(ECO_LIBERTY)
 
-eco1-equiv-rest:
-	@test -f $(ECO_EQUIV_DIR)/abc.rest.aig || { echo "eco1-equiv-rest: no leftover miter in $(ECO_EQUIV_DIR)"; exit 1; }
-	@test -f $(ECO_EQUIV_DIR)/points.txt || { echo "eco1-equiv-rest: no points.txt in $(ECO_EQUIV_DIR)"; exit 1; }
-	@cat $(ECO_EQUIV_DIR)/points.txt
-	@$(call equiv_rest,$(ECO_EQUIV_DIR)/abc.rest.aig,$(ECO_DIR)/reports/equiv_rest.txt,$(EQUIV_REST_CONFLICTS),$$(grep -c undecided $(ECO_EQUIV_DIR)/points.txt))
+.PHONY: eco1-reference test-eco1-reference
 
-# must fail: the same miter with a limit of 100 conflicts, and a miter whose output can be 1
-test-eco1-equiv-rest:
-	@mkdir -p build/f3/equiv_rest
-	@if ( $(call equiv_rest,$(ECO_EQUIV_DIR)/abc.rest.aig,build/f3/equiv_rest/low_limit.txt,100,1) ); then \
-	  echo "test-eco1-equiv-rest: passed at 100 conflicts"; exit 1; fi
-	@yosys -q -p "read_verilog -sv tests/cases/satisfiable_miter.v; synth -top satisfiable_miter; aigmap; \
-	  write_aiger build/f3/equiv_rest/satisfiable.aig"
-	@if ( $(call equiv_rest,build/f3/equiv_rest/satisfiable.aig,build/f3/equiv_rest/satisfiable.txt,$(EQUIV_REST_CONFLICTS),0) ); then \
-	  echo "test-eco1-equiv-rest: passed a satisfiable miter"; exit 1; fi
-	@echo "test-eco1-equiv-rest: failed as it must at 100 conflicts and on the satisfiable miter"
+eco1-reference: eco1-synth
+	@$(ECO_STAGE) eco1-reference --inputs scripts/splice_reference.py $(ECO_CHANGED) $(BUILD_DIR)/1_synth.v \
+	  $(ECO_DIR)/1_synth.v $(ECO_LIBERTY) --outputs $(ECO_REFERENCE) $(ECO_DIR)/reports/eco1_reference.txt \
+	  -- $(SPLICE) --out $(ECO_REFERENCE) --report $(ECO_DIR)/reports/eco1_reference.txt
+	@sed -n "/^spliced register/q;p" $(ECO_DIR)/reports/eco1_reference.txt
+
+# make signoff builds the ECO's sign-off inputs through the frozen table
+eco1-frozen: eco1-reference
+
+# must fail: the reference with one listed register left out, which then keeps its release logic, has to differ
+# from the ECO database on that register alone
+ECO_REFERENCE_TEST_DIR ?= build/eco1-ref
+ECO_REFERENCE_TEST_OUT ?= build/signoff/hde_eco1.equiv_bad
+ECO_LEFT_OUT ?= u_apb.held_rdata[31]_reg
+
+test-eco1-reference: eco1-reference
+	@mkdir -p $(ECO_REFERENCE_TEST_DIR)
+	@$(SPLICE) --leave-out '$(ECO_LEFT_OUT)' --out $(ECO_REFERENCE_TEST_DIR)/reference_bad.v \
+	  --report $(ECO_REFERENCE_TEST_DIR)/reference_bad.txt
+	@signoff run signoff/hde_eco1.toml --only equiv -D reference=$(ECO_REFERENCE_TEST_DIR)/reference_bad.v \
+	  --out $(ECO_REFERENCE_TEST_OUT) -j 4 > $(ECO_REFERENCE_TEST_DIR)/signoff_bad.log 2>&1; \
+	  tail -n 1 $(ECO_REFERENCE_TEST_DIR)/signoff_bad.log
+	@test -f $(ECO_REFERENCE_TEST_OUT)/equiv/points.txt || { echo "test-eco1-reference: no points.txt"; exit 1; }
+	@cat $(ECO_REFERENCE_TEST_OUT)/equiv/points.txt
+	@differs=$$(grep -c '^differs registers ' $(ECO_REFERENCE_TEST_OUT)/equiv/points.txt); \
+	  if grep -qxF 'differs registers $(ECO_LEFT_OUT)' $(ECO_REFERENCE_TEST_OUT)/equiv/points.txt && [ "$$differs" = 1 ]; \
+	  then echo "test-eco1-reference: equiv failed as it must, on $(ECO_LEFT_OUT) alone"; \
+	  else echo "test-eco1-reference: equiv did not fail on $(ECO_LEFT_OUT) alone"; exit 1; fi
 
 # worst setup at SS and hold at FF into and out of the new and rebuilt registers, in each mode, one corner a session
 eco1-new-paths:

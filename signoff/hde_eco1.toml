@@ -1,13 +1,14 @@
 include = ["signoff/hde.limits.toml", "signoff/hde_power.toml", "signoff/hde_eco1_frozen.toml"]
 design = "eco/hde_eco1.json"
 
-# release 1.1's build, and the folder of ECO 1 beside it
+# release 1.1's build, the folder of ECO 1 beside it, and the spliced reference for equivalence (make eco1-reference)
 [vars]
 build = "build/hde"
 eco = "build/eco1"
+reference = "$eco/reference.v"
 
 [files]
-synth = "$eco/synth.v"
+synth = "$reference"
 odb = "$eco/final.odb"
 gds = "$eco/final.gds"
 
