@@ -64,7 +64,7 @@ test-ir-static: place
 # spare groups on the placed database, before the chains are stitched and the tree is built
 SPARE_ENV := SPARE_PITCH_UM SPARE_REACH_UM SPARE_SITE_MARGIN_UM SPARE_PADDING_SITES SPARE_CLOCK SPARE_UNITS
 
-.PHONY: spares test-spares
+.PHONY: spares test-spares spare-picture
 
 spares: place
 	@$(STAGE) spares --inputs scripts/spares.py $(BUILD_DIR)/6_place.odb --env $(SPARE_ENV) \
@@ -83,6 +83,12 @@ test-spares: stitch
 	  "FAIL: every spare flop clocked by clk_core" "FAIL: no spare cell unplaced or on a macro"; do \
 	  grep "$$line" $(BUILD_DIR)/tests/spare_faults.log || { echo "test-spares: no '$$line'"; exit 1; }; done
 	@echo "test-spares: check_floorplan failed on each spare fault, as it must"
+
+SPARE_PICTURE ?= runs/hde_937_spares.png
+
+spare-picture: final
+	PICTURE_DB=$(BUILD_DIR)/final.odb PICTURE=$(abspath $(SPARE_PICTURE)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui \
+	  $(FLOW_DIR)/spare_picture.tcl
 
 # the grade's grid is judged on the placed database before the tree and routing
 ifeq ($(GRADE),hde_937)

@@ -38,3 +38,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 26,c96dca9,signoff,55.1,0.0,5.6,0,0,5833.5,37697,"grade with 25 clock gates copied into 42 more where their flops span over 120 um; own clock report 333.8 ps insertion and 72.8 ps skew at SS (run 25: 354.4 and 86.5 ps); SIGNOFF OPEN, 26 passed, open only on the locked bench's ecc_error sweep and two surviving mutants; every own check passes"
 27,946fa4a,release,55.1,0.0,5.6,0,0,5833.5,37697,"clean clone with the locked limits beside it: make signoff builds release 1.1, ECO 1 and the grade (hde SIGNOFF PASS, hde_eco1 and hde_937 SIGNOFF OPEN as listed), every own check passes on the three databases; grade DEF, netlist and views equal to run 26's, release and ECO DEF and netlist equal to run 22's; --release: hde PASS, hde_937 FAIL on the locked bench's ecc_error sweep and the two faults, whose own test followed"
 28,07ff0f0,release,55.1,0.0,5.6,0,0,5833.5,37697,"release 1.3: clean clone with the locked limits and testbench beside it, the bench sweep of the ECC_ERROR clear mended for any clock ratio; make signoff in 7493 s (hde SIGNOFF PASS, hde_eco1 SIGNOFF OPEN on equiv as a tool row, hde_937 SIGNOFF PASS 31 passed), every own check passes on the three databases, make clock-ratios 60 of 60 as expected; every DEF, netlist and view equal to runs 22 and 26; --release: hde PASS, hde_937 PASS, hde_eco1 FAIL on equiv alone"
+29,3198f92,place,38.7,0.0,11.2,,,4908.5,29289,"spare groups on the grade's placed database of run 26, five trials of the site plan; kept rows 23 um apart and spans cut at 22 um: 44 groups, 616 cells, reach 14.17 um, starting utilisation 54.15% with the spares"
+30,3198f92,signoff,46.8,0.0,4.9,0,0,5919.1,38360,"grade with 44 spare groups built from its placed database; SIGNOFF PASS 31 passed; own clock report 336.0 ps and 71.2 ps at SS; IR 2.61%; every own check passes, spare check included"
