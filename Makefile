@@ -160,6 +160,7 @@ clean:
 include flow/backend.mk
 include flow/eco1.mk
 include flow/hde_937.mk
+include flow/eco2.mk flow/eco2_edit.mk flow/eco2_finish.mk
 
 # a grade's settings come last, so that they win over those of every stage
 ifneq ($(GRADE),)

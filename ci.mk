@@ -3,9 +3,10 @@ SIGNOFF_CONFIG := signoff/hde.toml
 SIGNOFF_CORES := 4
 PLACED_DB = $(BUILD_DIR)/5_gpl.odb
 
-.PHONY: ci ci-design-files ci-function ci-eco1-function ci-early ci-grade-function ci-grade-flow ci-grade-early power-sources
+.PHONY: ci ci-design-files ci-function ci-eco1-function ci-early ci-grade-function ci-grade-flow ci-grade-early ci-eco2-function \
+  power-sources
 
-ci: ci-design-files ci-function ci-eco1-function ci-flow ci-early ci-grade-function ci-grade-flow ci-grade-early
+ci: ci-design-files ci-function ci-eco1-function ci-flow ci-early ci-grade-function ci-grade-flow ci-grade-early ci-eco2-function
 
 # design.json lists every RTL file, the package first
 ci-design-files:
@@ -36,6 +37,12 @@ ci-grade-function: grade-source
 	  -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -f Makefile -f ci.mk GRADE=hde_937 error-window-sim test-error-window \
 	  response-queue-sim test-response-queue
+
+# ECO 2's sources on the grade: the function checks and the drain simulation with the idle bit compared at every edge
+ci-eco2-function: eco2-source
+	$(SIGNOFF) run signoff/hde_937_eco2.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/hde_937_eco2.function -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory -f Makefile -f ci.mk eco2-window-sim test-eco2-window
 
 ci-grade-flow: grade-source
 	$(MAKE) --no-print-directory -f Makefile -f ci.mk GRADE=hde_937 ci-flow

@@ -217,6 +217,52 @@ The plan of the speed grade ``hde_937``, which runs ``clk_core`` at 1.0667 ns in
      - the own clock report on the routed grade and sign-off ``equiv`` on the copies
      - passes (run 26: 333.8 ps and 72.8 ps at SS)
 
+Review of release 1.4
+---------------------
+
+The plan of release 1.4, which adds spare groups to the grade's base and makes ECO 2 (``STATUS[5]``, drain idle) on it as a metal-only change, had a review of its own by a reviewer who had no part in it. The five findings and their fixes are below. The runs named are ``runs/29-spare-placement.rst`` to ``runs/31-eco2.rst``, judged by ``signoff/hde_937.toml`` and ``signoff/hde_937_eco2.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 27 28 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Status
+   * - S1
+     - ASAP7 pins are on M1 and every new pin connection lands through a V1 via with an M1 enclosure, which sign-off files under M1 too, so holding M1 in ``[frozen]`` fails on the first spare output that the ECO connects.
+     - serious
+     - The ``[frozen]`` table holds M6, V6 and M7 only, and a V5 via counts under M6, so no route climbs above M5 unseen. M1 is judged by a layer-by-layer comparison of merged GDS shapes (``make eco2-masks``), and V1 is listed among the changed masks.
+     - sign-off ``frozen`` of ``hde_937_eco2`` and the mask list of the integration notes
+     - ``frozen`` passes (run 31); M1 open: the comparison finds 0.0116 um2 of VIA12 pads past the ends of 63 pins
+   * - S2
+     - A resynthesis of the whole patched source restructures the XOR trees of unchanged logic, which left ECO 1's ``u_dir.write_data[62]_reg`` undecided at 50,000 conflicts, and a metal-only change keeps every SEC-DED and H3 tree of the grade.
+     - serious
+     - The reference is the base's synthesized netlist with only the changed registers' fan-in cones taken from the patched synthesis, cut at ports and register, macro and clock-gate outputs (``scripts/splice_reference.py``); ``rtl`` compares the ECO database with the patched RTL. ECO 1's reference is rebuilt the same way.
+     - sign-off ``equiv`` and ``rtl`` of ``hde_eco1`` and ``hde_937_eco2``; ``make test-eco1-reference`` and ``test-eco2-reference`` with one cone left out
+     - passes (``hde_eco1``: 6,871 of 6,871 registers; ``hde_937_eco2``: run 31)
+   * - S3
+     - Lowering the top layer on a routed database stops at old guides (DRT-0155), and the incremental router moves neighbours and clock trunks whatever their wire type, which the ``clock_tree`` keep does not see.
+     - minor
+     - The changed nets are routed in a scratch session read from the grade's DEF with every other net special (``flow/eco2_route.tcl``), and their wiring is spliced into the ECO's DEF (``scripts/def_splice.py``); ``nets_rerouted`` is held to the 48 nets that the edit lists.
+     - sign-off ``goals`` and ``frozen``; the DEF comparison of ``make eco2-masks`` (every other net, the supplies and M6, V6 and M7 identical)
+     - passes (run 31)
+   * - S4
+     - The idle term is formed beside the drain and joins bit 5 of the held read data near the crossing, and a ``NOR2xp33`` reaches 386 ps of output transition at 11.5 fF at SS over about 50 um, against 320 ps.
+     - minor
+     - A new net whose estimated load exceeds what its spare can drive within the slew limit at SS, less the flow's 20% margin, is driven through a spare ``BUFx2``, checked on placement estimates before routing (``scripts/eco2_edit.py``). The spares are x1 gates, and the longest new net (72.6 um from a ``NOR2x1``) was estimated at 236 ps, so no buffer was needed; the 386 ps of the finding was not reproduced on the grade.
+     - sign-off ``electrical`` of ``hde_937_eco2``
+     - passes (run 31)
+   * - S5
+     - The bench compares register reads, and an APB read reaches the core at an edge that the synchronizer decides, so a fault that sets the bit at the B handshake instead of one edge later survives.
+     - minor
+     - The grade's drain simulation compares the drain's idle output with its model at every edge when ``DRAIN_IDLE`` is defined (``make eco2-window-sim``), with held and back-to-back responses and the burst after an error; the faults of the bit's edges name it.
+     - sign-off ``faults`` of ``hde_937_eco2`` and ``make test-eco2-window``
+     - passes (run 31)
+
 Model checking
 --------------
 

@@ -350,7 +350,9 @@ The register map, with offsets, reset values and fields, is the table in the spe
      - no effect, ``apb_pslverr`` high
      - 0, ``apb_pslverr`` high
 
-``INIT_DEPTH`` and ``INIT_BASE`` must not be written while the initialization runs, and ``RING_BASE_LO``, ``RING_BASE_HI`` and ``RING_SIZE`` must not be written while the drain is enabled or has bursts in flight. The specification does not define the outcome in these cases.
+The core end of the crossing performs each access at one ``clk_core`` edge, its sample edge. A write takes effect at that edge. A read returns the values that the registers hold in the cycle that ends at the sample edge, so a bit that changes at the sample edge is read with its old value.
+
+``INIT_DEPTH`` and ``INIT_BASE`` must not be written while the initialization runs, and ``RING_BASE_LO``, ``RING_BASE_HI`` and ``RING_SIZE`` must not be written while the drain is enabled or has bursts in flight. The specification does not define the outcome in these cases. With ECO 2, ``STATUS[5]`` reads 1 once the drain has no burst in flight, and the specification's Drain section gives the sequence that moves the ring.
 
 Resets
 ------
@@ -413,6 +415,26 @@ Requests that meet
      - refused with ``apb_pslverr`` and read data 0 as for every register (one wait state once the reset has lasted two ``pclk`` cycles); the reset holds the register at 0
    * - Access to 0x44 on release 1.1
      - unmapped, completes with ``apb_pslverr``; ``ECC_ERROR`` exists from ECO 1 on
+   * - ``STATUS`` read sampled at the edge at which a burst is issued (``axi_awvalid`` rises), with no other burst outstanding
+     - bit 5 reads 1, the value before that edge; a read sampled at any later edge reads 0 until the burst's response has been taken
+   * - ``STATUS`` read sampled at the edge at which the drain takes the last outstanding response, one edge after its B handshake
+     - bit 5 reads 0, as it does for a read sampled at the handshake edge; a read sampled at a later edge reads 1 unless a burst was issued at the taking edge or at a later edge before the sample edge
+   * - Last outstanding response taken at the edge at which another burst is issued
+     - bit 5 stays 0, and no read returns 1 between the two bursts
+   * - Drain enable cleared by a ``CTRL`` write sampled at the edge at which a burst is issued
+     - the burst is issued and counted, and no burst follows; every later access is sampled at a later edge, so ``STATUS[5]`` reads 0 until the burst's response has been taken
+   * - Error response, then the last outstanding response taken
+     - bit 5 rises at the edge at which the last response is taken and drain stopped one edge later, so a read sampled at the next edge returns drain error 1, drain stopped 0 and drain idle 1; in the 937.5 MHz speed grade a burst issued at the edge of the error handshake keeps bit 5 at 0 until its own response has been taken
+   * - Stopped state
+     - bit 5 reads 1, because no burst is outstanding and none is issued until a restart
+   * - Restart, a ``CTRL`` write with the restart bit sampled at edge ``W`` in the stopped state
+     - drain error and drain stopped clear at edge ``W + 1`` while bit 5 stays 1; bit 5 falls at the issue edge of the first burst after the restart, at edge ``W + 3`` or later, and only if the enable is set, a record is waiting and the ring has room
+   * - ``rst_core_n`` alone while bursts are in flight
+     - the bursts are dropped and the drain's count of outstanding bursts is cleared, and no response for them may arrive, since the NoC is reset with the core; an access during the reset is refused with ``apb_pslverr`` and read data 0, bit 5 included; a ``STATUS`` read as the first access that completes without ``apb_pslverr`` returns 0x20, and bit 5 stays 1 until the drain is enabled and issues a burst
+   * - ``presetn`` alone while bursts are in flight
+     - the bursts, their responses and bit 5 go on as without the reset; an access that starts during the reset waits and then returns bit 5 as it is at its sample edge, 0 while a burst is outstanding and 1 once the last response has been taken
+   * - ``STATUS[5]`` without ECO 2
+     - reads 0 in every configuration
    * - Start bit while initialization runs or after it
      - ignored
    * - Restart bit while the drain is not stopped

@@ -297,7 +297,7 @@ When draining is enabled, the AXI4 write manager copies records from the log to 
 
 Each burst is INCR with 16-byte beats. Its length is the smallest of: 4 beats; the records written to the log and not yet issued; the room left in the ring; and the records up to the next multiple of ``min(2^RING_SIZE, 256)`` records, which is both the end of the ring and the next 4 KB boundary. A burst is issued as soon as one record is available, and up to four bursts can wait for their responses. Each beat carries one record, with bits 127:0 on ``axi_wdata[127:0]``. The write strobes, size, burst type and ID are left off the port and take the AXI defaults (all bytes, the full bus width, INCR, ID 0). ``axi_awcache`` and ``axi_awprot`` come from the ``AXI_ATTR`` register. ``axi_bready`` is high whenever the core is out of reset.
 
-Responses are taken in order. An OKAY response frees the burst's records. Any other response (EXOKAY, SLVERR or DECERR) is an error. After the first error the manager issues no new burst, still sends every beat and takes every response of the bursts already issued, and then stops. In the 937.5 MHz speed grade one more burst can follow the error (see Speed grade 937.5 MHz). ``DRAIN_ERROR_SEQ`` holds the sequence number of the first record of the failed burst, and later responses free nothing. Writing the restart bit in the stopped state clears the error and resumes from that record. A restart in any other state is ignored. Clearing the enable stops new bursts, and the bursts already issued complete normally. The ring registers are read continuously, so software must change ``RING_BASE`` and ``RING_SIZE`` only while the drain is disabled and no burst awaits its response.
+Responses are taken in order. An OKAY response frees the burst's records. Any other response (EXOKAY, SLVERR or DECERR) is an error. After the first error the manager issues no new burst, still sends every beat and takes every response of the bursts already issued, and then stops. In the 937.5 MHz speed grade one more burst can follow the error (see Speed grade 937.5 MHz). ``DRAIN_ERROR_SEQ`` holds the sequence number of the first record of the failed burst, and later responses free nothing. Writing the restart bit in the stopped state clears the error and resumes from that record. A restart in any other state is ignored. Clearing the enable stops new bursts, and the bursts already issued complete normally. The ring registers are read continuously, so software must change ``RING_BASE`` and ``RING_SIZE`` only while the drain is disabled and no burst awaits its response. With ECO 2 the drain idle bit (``STATUS[5]``) shows the second condition. To move the ring, software clears the enable, polls ``STATUS`` until bit 5 reads 1, writes the ring registers and sets the enable again. The bit can also read 1 between bursts while the drain is enabled, so it shows that the ring can be moved only once the enable has been cleared.
 
 When the log is full, ``split_ready`` is low until responses free space. A full ring or a stopped drain therefore stops splits but not lookups.
 
@@ -327,8 +327,8 @@ The registers are in the ``clk_core`` domain and are reached from the APB port t
    * - 0x08
      - ``STATUS``
      - RO
-     - 0
-     - [0] initialized; [1] initialization running; [2] split in progress; [3] drain error; [4] drain stopped; [11:8] ``G``; [23:16] records in the log
+     - 0, or 0x20 with ECO 2
+     - [0] initialized; [1] initialization running; [2] split in progress; [3] drain error; [4] drain stopped; [5] drain idle (ECO 2, reads 0 without it); [11:8] ``G``; [23:16] records in the log
    * - 0x0C
      - ``INIT_DEPTH``
      - RW
@@ -405,7 +405,7 @@ The registers are in the ``clk_core`` domain and are reached from the APB port t
      - 0
      - [11:0] directory index of the first uncorrectable read since the last reset or clear; [30] source, 0 for a lookup and 1 for an engine read; [31] valid; bits 29:12 read 0
 
-The drain error bit is set by the first error response and cleared by a restart. The drain stopped bit is set once every burst issued before the error has completed.
+The drain error bit is set by the first error response and cleared by a restart. The drain stopped bit is set once every burst issued before the error has completed. The drain idle bit is defined in the subsection ECO 2 below.
 
 ECC_ERROR
 ~~~~~~~~~
@@ -419,6 +419,15 @@ While the valid bit is 1, later uncorrectable reads leave the register unchanged
 ``rst_core_n`` clears the register. ``presetn`` alone leaves it as it is, as it leaves every ``clk_core`` register. An access during a core reset is refused with ``apb_pslverr`` like an access to any register (see Clocks and resets). After a core reset the first access that completes without ``apb_pslverr`` reads 0, because no read passes the decoder until the directory has been initialized again. After an APB reset alone the first access reads the value held through it.
 
 ``ECC_ERROR`` is added by ECO 1. Release 1.1 has no register at 0x44 and answers an access there with ``apb_pslverr``, as it does for every offset above 0x40. From ECO 1 on, 0x44 answers without ``apb_pslverr`` and every offset above 0x44 is unmapped.
+
+ECO 2: drain idle
+~~~~~~~~~~~~~~~~~
+
+ECO 2 adds the drain idle bit, ``STATUS[5]``, which tells software when the ring can be moved. The bit is 1 when every burst that the drain has issued has had its response taken by the drain, so that no address, data beat or response of a burst is outstanding. It is 0 from the edge at which a burst is issued, which is the edge at which ``axi_awvalid`` rises for that burst, until the edge at which the drain takes the burst's response. In the 937.5 MHz speed grade a write response waits one cycle in the port register before the drain takes it, so the response is taken one edge after its handshake on the B channel, and the burst counts as outstanding until then. If the last outstanding response is taken at the edge at which another burst is issued, the bit stays 0.
+
+The bit reads 1 after a core reset, in the stopped state, which begins only after the bursts issued before the error have completed, and whenever the drain is disabled and idle. Writes to ``STATUS`` are still ignored. ``presetn`` alone does not affect the bit, which goes on following the bursts.
+
+ECO 2 is made on the final database of the 937.5 MHz speed grade of release 1.3 as a metal-only change from spare cells, and it adds no register. The bit is the zero test of the drain's existing count of bursts that await their responses, and it enters the read multiplexer of the register file, so bit 5 of the held read data in the APB crossing is the only register whose next state changes. The new logic lies on the read path from the held APB address to the held read data, which the crossing's existing bound of one ``clk_core`` period already covers, so it needs no new timing exception. The other bits of ``STATUS``, every other register and offset, and the rest of the grade's function are unchanged. Without ECO 2, ``STATUS[5]`` reads 0 in every configuration.
 
 Scan and clock gating
 ---------------------

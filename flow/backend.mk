@@ -378,11 +378,38 @@ backend-checks: clock-report gds-layers slvt-share check-floorplan final-scan-ch
 backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-endpoints test-checks test-abstract-check \
   test-timing-model-check test-eco-planted test-scan-chains test-model-order
 
+# the own checks of ECO 2's database; the chains are the grade's, which the ECO keeps, and the spare rules of the
+# grade's check are left out, since the ECO has taken some of the spares
+ECO2_SCAN_WORK ?= build/scan/eco2
+ECO2_OWN_CHECKS := eco2-checks eco2-masks eco2-tests test-eco2-map test-eco2-reference test-eco2-edit eco2-window-sim \
+  test-eco2-window
+
+eco2-checks:
+	@test -f $(ECO2_DIR)/final.gds
+	@status=0; \
+	  $(SIM) --work $(ECO2_SCAN_WORK)/shift --netlist $(ECO2_DIR)/final.v shift --chains $(GRADE_BUILD)/scan_chains.json \
+	  || status=1; \
+	  $(SIM) --work $(ECO2_SCAN_WORK)/reset --netlist $(ECO2_DIR)/final.v reset || status=1; \
+	  for corner in SS FF; do CLOCK_CORNER=$$corner CLOCK_DB=$(ECO2_DIR)/final.odb \
+	  CLOCK_REPORT=$(ECO2_DIR)/reports/clock_report_$$corner.txt CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	  $(CLOCK_REPORT) > $(ECO2_DIR)/reports/clock_report_$$corner.log || status=1; \
+	  cat $(ECO2_DIR)/reports/clock_report_$$corner.txt; grep "clock_report: FAIL" $(ECO2_DIR)/reports/clock_report_$$corner.log; \
+	  done; \
+	  $(MAKE) --no-print-directory GRADE=hde_937 check-scan-chains SCAN_CHECK_DB=$(ECO2_DIR)/final.odb SPARE_CHECK= \
+	  > $(ECO2_DIR)/reports/check_floorplan.txt || status=1; grep -c "^pass" $(ECO2_DIR)/reports/check_floorplan.txt; \
+	  grep "^FAIL" $(ECO2_DIR)/reports/check_floorplan.txt; \
+	  $(PYTHON_EXE) scripts/check_gds_layers.py $(ECO2_DIR)/final.gds --report $(ECO2_DIR)/reports/gds_layers.txt || status=1; \
+	  $(OPENROAD_PYTHON) scripts/slvt_share.py $(ECO2_DIR)/final.odb || status=1; \
+	  $(OPENROAD_PYTHON) scripts/m7_share.py $(ECO2_DIR)/final.odb || status=1; \
+	  $(MAKE) --no-print-directory GRADE=hde_937 BUILD_DIR=$(ECO2_DIR) -o views abstract-check timing-model-check || status=1; \
+	  echo "eco2-checks: exit $$status"; exit $$status
+
 # sign-off from a clean checkout: the kit first, then release 1.1 with ECO 1 on its final database beside the 937.5 MHz
-# grade, each chain at four threads; signoff's checks of the three configurations side by side, then the project's own
-# checks on the three databases
+# grade and ECO 2 on the grade's final database, each chain at four threads; signoff's checks of the four
+# configurations side by side, then the project's own checks on the four databases
 SIGNOFF_ECO_OUT ?= build/signoff/hde_eco1
 GRADE_SIGNOFF_OUT ?= build/signoff/hde_937
+ECO2_SIGNOFF_OUT ?= build/signoff/hde_937_eco2
 GRADE_BUILD_DIR := build/hde_937
 GRADE_OWN_CHECKS := backend-checks scan-sim reset-sim test-model-order views-repeat error-window-sim test-error-window response-queue-sim test-response-queue \
   test-spares
@@ -390,37 +417,47 @@ GRADE_OWN_CHECKS := backend-checks scan-sim reset-sim test-model-order views-rep
 signoff:
 	@$(MAKE) --no-print-directory kit && $(MAKE) --no-print-directory GRADE=hde_937 kit
 	@$(MAKE) --no-print-directory views eco1-views eco1-frozen > $(dir $(BUILD_DIR))release_chain.log 2>&1 & release=$$!; \
-	  $(MAKE) --no-print-directory GRADE=hde_937 views > $(dir $(BUILD_DIR))grade_chain.log 2>&1 & grade=$$!; \
+	  { $(MAKE) --no-print-directory GRADE=hde_937 views && $(MAKE) --no-print-directory eco2-views; } \
+	  > $(dir $(BUILD_DIR))grade_chain.log 2>&1 & grade=$$!; \
 	  wait $$release; release_status=$$?; wait $$grade; grade_status=$$?; \
 	  tail -n 3 $(dir $(BUILD_DIR))release_chain.log $(dir $(BUILD_DIR))grade_chain.log; \
 	  test $$release_status = 0 && test $$grade_status = 0
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(ECO_DIR)/reports $(GRADE_BUILD_DIR)/reports
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(ECO_DIR)/reports $(GRADE_BUILD_DIR)/reports $(ECO2_DIR)/reports
 	@$(MAKE) --no-print-directory -f Makefile -f ci.mk $(BUILD_DIR)/hde_power.toml
 	@$(MAKE) --no-print-directory GRADE=hde_937 -f Makefile -f ci.mk $(GRADE_BUILD_DIR)/hde_power.toml
 	@start=$$(date +%s); \
-	  signoff run signoff/hde.toml --out $(SIGNOFF_OUT) -j 4 > $(BUILD_DIR)/reports/signoff.log 2>&1 & release=$$!; \
-	  signoff run signoff/hde_eco1.toml --out $(SIGNOFF_ECO_OUT) -j 4 > $(ECO_DIR)/reports/signoff.log 2>&1 & eco=$$!; \
+	  signoff run signoff/hde.toml --out $(SIGNOFF_OUT) -j 3 > $(BUILD_DIR)/reports/signoff.log 2>&1 & release=$$!; \
+	  signoff run signoff/hde_eco1.toml --out $(SIGNOFF_ECO_OUT) -j 3 > $(ECO_DIR)/reports/signoff.log 2>&1 & eco=$$!; \
 	  signoff run signoff/hde_937.toml --out $(GRADE_SIGNOFF_OUT) -j 4 > $(GRADE_BUILD_DIR)/reports/signoff.log 2>&1 & grade=$$!; \
+	  signoff run signoff/hde_937_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j 4 > $(ECO2_DIR)/reports/signoff.log 2>&1 & eco2=$$!; \
 	  wait $$release; echo $$? > $(BUILD_DIR)/reports/signoff_status.txt; \
 	  wait $$eco; echo $$? > $(ECO_DIR)/reports/signoff_status.txt; \
 	  wait $$grade; echo $$? > $(GRADE_BUILD_DIR)/reports/signoff_status.txt; \
-	  echo "signoff: all three done after $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/signoff_time.txt; \
-	  tail -1 $(BUILD_DIR)/reports/signoff.log; tail -1 $(ECO_DIR)/reports/signoff.log; tail -1 $(GRADE_BUILD_DIR)/reports/signoff.log
+	  wait $$eco2; echo $$? > $(ECO2_DIR)/reports/signoff_status.txt; \
+	  echo "signoff: all four done after $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/signoff_time.txt; \
+	  tail -1 $(BUILD_DIR)/reports/signoff.log; tail -1 $(ECO_DIR)/reports/signoff.log; tail -1 $(GRADE_BUILD_DIR)/reports/signoff.log; \
+	  tail -1 $(ECO2_DIR)/reports/signoff.log
 	@{ $(MAKE) --no-print-directory -k backend-checks scan-sim reset-sim test-model-order views-repeat SIM_NETLIST=final; \
 	  echo $$? > $(BUILD_DIR)/reports/own_checks_status.txt; } > $(BUILD_DIR)/reports/own_checks.log 2>&1 & release=$$!; \
 	  { $(MAKE) --no-print-directory -k GRADE=hde_937 $(GRADE_OWN_CHECKS) SIM_NETLIST=final; \
 	  echo $$? > $(GRADE_BUILD_DIR)/reports/own_checks_status.txt; } > $(GRADE_BUILD_DIR)/reports/own_checks.log 2>&1 & grade=$$!; \
-	  wait $$release; wait $$grade; cat $(BUILD_DIR)/reports/own_checks.log $(GRADE_BUILD_DIR)/reports/own_checks.log
+	  { $(MAKE) --no-print-directory -k $(ECO2_OWN_CHECKS); \
+	  echo $$? > $(ECO2_DIR)/reports/own_checks_status.txt; } > $(ECO2_DIR)/reports/own_checks.log 2>&1 & eco2=$$!; \
+	  wait $$release; wait $$grade; wait $$eco2; cat $(BUILD_DIR)/reports/own_checks.log $(GRADE_BUILD_DIR)/reports/own_checks.log \
+	  $(ECO2_DIR)/reports/own_checks.log
 	@$(MAKE) --no-print-directory -k eco1-checks test-eco1-reference clock-ratios; status=$$?; \
 	  $(MAKE) --no-print-directory -k BUILD_DIR=$(ECO_DIR) -o views abstract-check timing-model-check || status=1; \
 	  echo $$status > $(ECO_DIR)/reports/own_checks_status.txt
 	@echo "summary: signoff exit $$(cat $(BUILD_DIR)/reports/signoff_status.txt) (hde), \
-	  $$(cat $(ECO_DIR)/reports/signoff_status.txt) (hde_eco1), $$(cat $(GRADE_BUILD_DIR)/reports/signoff_status.txt) (hde_937); \
+	  $$(cat $(ECO_DIR)/reports/signoff_status.txt) (hde_eco1), $$(cat $(GRADE_BUILD_DIR)/reports/signoff_status.txt) (hde_937), \
+	  $$(cat $(ECO2_DIR)/reports/signoff_status.txt) (hde_937_eco2); \
 	  own checks exit $$(cat $(BUILD_DIR)/reports/own_checks_status.txt) (release), \
-	  $$(cat $(ECO_DIR)/reports/own_checks_status.txt) (ECO), $$(cat $(GRADE_BUILD_DIR)/reports/own_checks_status.txt) (grade)"; \
+	  $$(cat $(ECO_DIR)/reports/own_checks_status.txt) (ECO 1), $$(cat $(GRADE_BUILD_DIR)/reports/own_checks_status.txt) (grade), \
+	  $$(cat $(ECO2_DIR)/reports/own_checks_status.txt) (ECO 2)"; \
 	  cat $(BUILD_DIR)/reports/clock_report.txt $(BUILD_DIR)/reports/gds_layers.txt $(BUILD_DIR)/reports/final_summary.txt \
 	  $(ECO_DIR)/reports/final_summary.txt $(GRADE_BUILD_DIR)/reports/clock_report.txt \
-	  $(GRADE_BUILD_DIR)/reports/final_summary.txt 2>/dev/null | grep -v "shapes$$"
+	  $(GRADE_BUILD_DIR)/reports/final_summary.txt $(ECO2_DIR)/reports/final_summary.txt 2>/dev/null | grep -v "shapes$$"
 	@test "$$(cat $(BUILD_DIR)/reports/signoff_status.txt $(ECO_DIR)/reports/signoff_status.txt \
-	  $(GRADE_BUILD_DIR)/reports/signoff_status.txt $(BUILD_DIR)/reports/own_checks_status.txt \
-	  $(ECO_DIR)/reports/own_checks_status.txt $(GRADE_BUILD_DIR)/reports/own_checks_status.txt | tr -d '\n ')" = 000000
+	  $(GRADE_BUILD_DIR)/reports/signoff_status.txt $(ECO2_DIR)/reports/signoff_status.txt \
+	  $(BUILD_DIR)/reports/own_checks_status.txt $(ECO_DIR)/reports/own_checks_status.txt \
+	  $(GRADE_BUILD_DIR)/reports/own_checks_status.txt $(ECO2_DIR)/reports/own_checks_status.txt | tr -d '\n ')" = 00000000

@@ -64,7 +64,7 @@ test-ir-static: place
 # spare groups on the placed database, before the chains are stitched and the tree is built
 SPARE_ENV := SPARE_PITCH_UM SPARE_REACH_UM SPARE_SITE_MARGIN_UM SPARE_PADDING_SITES SPARE_CLOCK SPARE_UNITS
 
-.PHONY: spares test-spares spare-picture
+.PHONY: spares test-spares spare-picture eco2-picture
 
 spares: place
 	@$(STAGE) spares --inputs scripts/spares.py $(BUILD_DIR)/6_place.odb --env $(SPARE_ENV) \
@@ -89,6 +89,15 @@ SPARE_PICTURE ?= runs/hde_937_spares.png
 spare-picture: final
 	PICTURE_DB=$(BUILD_DIR)/final.odb PICTURE=$(abspath $(SPARE_PICTURE)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui \
 	  $(FLOW_DIR)/spare_picture.tcl
+
+# ECO 2's database with the spares that it took in a second colour, named by the edit's report
+ECO2_PICTURE ?= runs/hde_937_eco2_spares.png
+
+eco2-picture:
+	@awk '$$3 ~ /^spare_[a-z0-9_]*$$/ {print $$3}' build/eco2/reports/eco2_edit.txt > build/eco2/reports/eco2_used_spares.txt
+	@test -s build/eco2/reports/eco2_used_spares.txt
+	PICTURE_DB=build/eco2/final.odb SPARE_USED=build/eco2/reports/eco2_used_spares.txt PICTURE=$(abspath $(ECO2_PICTURE)) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui $(FLOW_DIR)/spare_picture.tcl
 
 # the grade's grid is judged on the placed database before the tree and routing
 ifeq ($(GRADE),hde_937)

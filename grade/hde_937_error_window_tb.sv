@@ -32,6 +32,14 @@ module hde_937_error_window_tb;
   logic                      axi_bready;
   logic [1:0]                axi_bresp = 2'b00;
   logic                      grant_open = 1'b1;
+  logic                      awready = 1'b1;
+  logic                      wready = 1'b1;
+  logic                      enable = 1'b1;
+  logic                      restart = 1'b0;
+`ifdef DRAIN_IDLE
+  logic                      drain_idle;
+  string                     trial_name = "";
+`endif
 
   always #0.5 clk = !clk;
 
@@ -39,8 +47,8 @@ module hde_937_error_window_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
-    .drain_enable     (1'b1),
-    .drain_restart    (1'b0),
+    .drain_enable     (enable),
+    .drain_restart    (restart),
     .ring_base        (28'h0080000),
     .ring_size_log2   (5'd12),
     .ring_consumed    (ring_consumed),
@@ -50,6 +58,9 @@ module hde_937_error_window_tb;
     .drain_stopped    (drain_stopped),
     .drain_seq        (drain_seq),
     .drain_error_seq  (drain_error_seq),
+`ifdef DRAIN_IDLE
+    .drain_idle       (drain_idle),
+`endif
     .log_seq_low      (log_seq_low),
     .log_read_request (log_read_request),
     .log_read_row     (log_read_row),
@@ -57,13 +68,13 @@ module hde_937_error_window_tb;
     .log_read_data    (log_read_data),
     .log_free_count   (log_free_count),
     .axi_awvalid      (axi_awvalid),
-    .axi_awready      (1'b1),
+    .axi_awready      (awready),
     .axi_awaddr       (axi_awaddr),
     .axi_awlen        (axi_awlen),
     .axi_awcache      (axi_awcache),
     .axi_awprot       (axi_awprot),
     .axi_wvalid       (axi_wvalid),
-    .axi_wready       (1'b1),
+    .axi_wready       (wready),
     .axi_wdata        (axi_wdata),
     .axi_wlast        (axi_wlast),
     .axi_bvalid       (axi_bvalid),
@@ -110,6 +121,9 @@ module hde_937_error_window_tb;
     bit awvalid_before = 1'b0;
     bit answered_before = 1'b0;
     void'($urandom(seed));
+`ifdef DRAIN_IDLE
+    trial_name = name;
+`endif
 
     // reset
     rst_n = 1'b0;
@@ -172,7 +186,7 @@ module hde_937_error_window_tb;
       awvalid_before = axi_awvalid;
 
       // write data, answered in order from the cycle after its last beat
-      if (axi_wvalid && axi_wlast) begin
+      if (axi_wvalid && wready && axi_wlast) begin
         written++;
         due.push_back(cycle + 1 + delay);
       end
@@ -203,6 +217,138 @@ module hde_937_error_window_tb;
     end
   endtask
 
+`ifdef DRAIN_IDLE
+  // drain idle at every edge, from the ports: a burst counts from the edge at which axi_awvalid rises for it until the
+  // edge after its B handshake, when the drain takes the response from the port register. Values seen at an edge were
+  // set at the edge before, and a reset edge clears the count.
+  int idle_outstanding = 0;
+  bit idle_checked = 1'b0;
+  bit idle_reset_edge = 1'b0;
+  bit idle_awvalid = 1'b0;
+  bit idle_answer [2] = '{1'b0, 1'b0};
+  bit idle_answer_error = 1'b0;
+  int idle_failures = 0;
+  int held_edges = 0;
+  int back_to_back_edges = 0;
+  int after_error_issues = 0;
+  int idle_rises = 0;
+  bit idle_expected_before = 1'b1;
+
+  always @(posedge clk) begin
+    bit expected;
+    bit rise;
+    if (idle_reset_edge) begin
+      idle_outstanding = 0;
+      idle_answer = '{1'b0, 1'b0};
+    end else begin
+      rise = axi_awvalid && !idle_awvalid;
+      if (rise && idle_answer[0] && idle_answer_error) after_error_issues++;
+      idle_outstanding += int'(rise) - int'(idle_answer[1]);
+      if (idle_outstanding == 1 && idle_answer[0]) held_edges++;
+      if (idle_answer[0] && idle_answer[1]) back_to_back_edges++;
+    end
+    expected = idle_outstanding == 0;
+    if (idle_checked) begin
+      if (idle_outstanding < 0 || idle_outstanding > 4) begin
+        fail($sformatf("drain_idle model holds %0d bursts (%s)", idle_outstanding, trial_name));
+      end else if (drain_idle !== expected) begin
+        idle_failures++;
+        if (idle_failures <= 5) begin
+          fail($sformatf("drain_idle %b, expected %b with %0d bursts outstanding (%s)", drain_idle, expected,
+                         idle_outstanding, trial_name));
+        end else begin
+          failures++;
+        end
+      end
+      if (expected && !idle_expected_before) idle_rises++;
+    end
+    idle_expected_before = expected;
+    idle_answer[1] = idle_answer[0];
+    idle_answer[0] = rst_n && axi_bvalid && axi_bready;
+    idle_answer_error = axi_bresp != 2'b00;
+    idle_awvalid = axi_awvalid;
+    idle_reset_edge = !rst_n;
+    if (!rst_n) idle_checked = 1'b1;
+  end
+
+  // stalls on the address and data channels, responses held or back to back, an error and a restart, the enable
+  // cleared for a while and a reset in mid-burst
+  task automatic idle_trial(input int aw_percent, input int w_percent, input int delay, input bit back_to_back,
+                            input int error_burst, input int seed);
+    int cycle = 0;
+    int answered = 0;
+    int stopped_cycles = 0;
+    int disable_at;
+    int reset_at;
+    int due [$];
+    bit answered_before = 1'b0;
+    void'($urandom(seed));
+    trial_name = $sformatf("idle trial: aw %0d%%, w %0d%%, delay %0d, back to back %0d, error burst %0d, seed %0d",
+                           aw_percent, w_percent, delay, back_to_back, error_burst, seed);
+    disable_at = 100 + $urandom_range(150);
+    reset_at = (seed % 2 == 0) ? 350 + $urandom_range(100) : -1;
+
+    rst_n = 1'b0;
+    axi_bvalid = 1'b0;
+    enable = 1'b1;
+    restart = 1'b0;
+    log_seq = '0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    while (cycle < TRIAL_CYCLES + 200) begin
+      @(negedge clk);
+      cycle++;
+      grant_open = $urandom_range(99) < 80;
+      awready = $urandom_range(99) < aw_percent;
+      wready = $urandom_range(99) < w_percent;
+      rst_n = !(cycle >= reset_at && cycle < reset_at + 2);
+      enable = !(cycle >= disable_at && cycle < disable_at + 60);
+
+      // a reset in mid-burst drops the bursts, and the NoC is reset with the core
+      if (!rst_n) begin
+        restart = 1'b0;
+        axi_bvalid = 1'b0;
+        due.delete();
+        log_seq = '0;
+        answered_before = 1'b0;
+        continue;
+      end
+
+      // responses in order, each held for a random time after its last beat; back to back keeps bvalid high
+      if (answered_before) begin
+        axi_bvalid = 1'b0;
+      end
+      if ((!axi_bvalid || back_to_back) && due.size() != 0 && cycle >= due[0]) begin
+        void'(due.pop_front());
+        axi_bvalid = 1'b1;
+        axi_bresp = answered + 1 == error_burst ? 2'(1 + $urandom_range(2)) : 2'b00;
+      end
+      answered_before = axi_bvalid && axi_bready;
+      if (answered_before) begin
+        answered++;
+      end
+
+      // the stopped state for a while, then a restart for one cycle
+      restart = 1'b0;
+      stopped_cycles = drain_stopped ? stopped_cycles + 1 : 0;
+      if (stopped_cycles == 20) begin
+        restart = 1'b1;
+      end
+
+      if ($urandom_range(99) < 30 && log_seq - drain_seq < 100) begin
+        log_seq++;
+      end
+      if (axi_wvalid && wready && axi_wlast) begin
+        due.push_back(cycle + 1 + $urandom_range(delay));
+      end
+    end
+    awready = 1'b1;
+    wready = 1'b1;
+    enable = 1'b1;
+  endtask
+`endif
+
   initial begin
     int trials = 0;
     int fill_percents [3] = '{100, 25, 12};
@@ -231,6 +377,17 @@ module hde_937_error_window_tb;
     if (windows == 0) begin
       fail("no trial had a record arriving in the cycle after the error handshake");
     end
+`ifdef DRAIN_IDLE
+    for (int n = 0; n < 48; n++) begin
+      idle_trial((n % 4 == 0) ? 100 : 20 + 20 * (n % 4), (n % 3 == 0) ? 100 : 30, 8 * (n % 5), n % 2 == 1,
+                 (n % 3 == 2) ? 0 : 1 + n % 5, 1000 + n);
+    end
+    $display("drain idle: %0d edges with the only outstanding response in the port register, %0d after back-to-back handshakes, %0d bursts issued at an error handshake, %0d rises",
+             held_edges, back_to_back_edges, after_error_issues, idle_rises);
+    if (held_edges == 0 || back_to_back_edges == 0 || after_error_issues == 0 || idle_rises == 0) begin
+      fail("drain idle: a case was never reached");
+    end
+`endif
     if (failures == 0) begin
       $display("WINDOW PASS");
     end
