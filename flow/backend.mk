@@ -381,8 +381,22 @@ backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-
 # the own checks of ECO 2's database; the chains are the grade's, which the ECO keeps, and the spare rules of the
 # grade's check are left out, since the ECO has taken some of the spares
 ECO2_SCAN_WORK ?= build/scan/eco2
-ECO2_OWN_CHECKS := eco2-checks eco2-masks eco2-tests test-eco2-map test-eco2-reference test-eco2-edit eco2-window-sim \
-  test-eco2-window
+ECO2_OWN_CHECKS := eco2-checks eco2-masks eco2-tests test-eco2-map test-eco2-reference test-eco2-equiv test-eco2-edit \
+  eco2-window-sim test-eco2-window
+
+# must fail: sign-off's equivalence against the reference with the changed cone left out, on that register alone
+ECO2_EQUIV_BAD_OUT ?= build/signoff/hde_937_eco2.equiv_bad
+
+test-eco2-equiv:
+	@test -f $(ECO2_DIR)/reference_left_out.v || { echo "test-eco2-equiv: no reference_left_out.v"; exit 1; }
+	@signoff run signoff/hde_937_eco2.toml --only equiv -D reference=$(ECO2_DIR)/reference_left_out.v \
+	  --out $(ECO2_EQUIV_BAD_OUT) -j 4 > $(ECO2_DIR)/reports/equiv_bad.log 2>&1; tail -n 1 $(ECO2_DIR)/reports/equiv_bad.log
+	@test -f $(ECO2_EQUIV_BAD_OUT)/equiv/points.txt || { echo "test-eco2-equiv: no points.txt"; exit 1; }
+	@cat $(ECO2_EQUIV_BAD_OUT)/equiv/points.txt
+	@if grep -qxF 'differs registers u_apb.held_rdata[5]_reg' $(ECO2_EQUIV_BAD_OUT)/equiv/points.txt && \
+	  [ "$$(grep -c '^differs registers ' $(ECO2_EQUIV_BAD_OUT)/equiv/points.txt)" = 1 ]; \
+	  then echo "test-eco2-equiv: equiv failed as it must, on u_apb.held_rdata[5]_reg alone"; \
+	  else echo "test-eco2-equiv: equiv did not fail on u_apb.held_rdata[5]_reg alone"; exit 1; fi
 
 eco2-checks:
 	@test -f $(ECO2_DIR)/final.gds
