@@ -16,7 +16,7 @@ Release 1.2 (commit 6a175ba, run 22, ``runs/22-release-1.2.rst``) is release 1.1
 - Sixty flip-flops join ``clk_core`` chains 9 to 13, so a scan load takes 473 shift cycles in place of 449 (section Test). The ``pclk`` chain is unchanged.
 - ``clk_core`` insertion at SS is 328.0 ps over 6,804 clock pins, against 327.9 ps over 6,744 (``scripts/clock_report.tcl``, run 22).
 
-Release 1.2 is not signed off in full: sign-off's equivalence leaves one register of the unchanged logic undecided at its conflict limit, and the item is open in ``signoff/pending`` with a stand-in proof (``doc/releases.rst``, section Status and known weaknesses).
+Up to release 1.3 the ECO database was not signed off in full, because sign-off's equivalence against a resynthesis of the whole patched source left one register undecided at its conflict limit. From release 1.4 its reference is release 1.1's netlist with only the changed cones taken from the patched synthesis, and equivalence passes on the same database (``doc/releases.rst``, section Release 1.4).
 
 Speed grade 937.5 MHz
 ---------------------
@@ -63,6 +63,17 @@ The grade ``hde_937`` (the hde specification, section Speed grade 937.5 MHz) run
      - ``make GRADE=hde_937 scan-sim``
 
 The response port's margin is the smallest, so a neighbour that drives ``rsp_ready`` later than its 500 ps budget takes the grade's setup slack first.
+
+Release 1.4: spare cells and ECO 2
+----------------------------------
+
+In release 1.4 the grade carries 44 spare groups (the hde floorplan, section Spare cells of the grade), and ECO 2 adds the drain idle bit ``STATUS[5]`` to it as a metal-only change (``hde_937_eco2``, ``doc/releases.rst``, section Release 1.4). For the chip both differ from the grade of release 1.3 only in the following; every other figure of the grade stands.
+
+- The pins, outline, supply pins and LEF abstract are unchanged: ``views/hde_937/hde.lef`` and ``views/eco2/hde.lef`` equal release 1.1's abstract byte for byte.
+- The 80 spare flip-flops join the 15 ``clk_core`` chains, so a scan load takes up to 459 shift cycles in place of 453; the ``pclk`` chain keeps 85. ECO 2 keeps the grade's chains.
+- ``clk_core`` insertion and skew at SS are 336.0 ps and 71.2 ps from the port (``scripts/clock_report.tcl``, run 30), and the grade's timing models are written again (``views/hde_937/``). ECO 2's models are in ``views/eco2/``.
+- ECO 2 changes no cell. A chip that has made the grade's masks takes ECO 2 with new masks of V1, M2, V2, M3, V3, M4, V4 and M5 only. M1, V5, M6, V6, M7 and every cell layer are unchanged, from a layer-by-layer comparison of the merged GDS shapes of the two databases (``make eco2-masks``, run 31). The supply wiring (VDD and VSS) is identical in the two DEFs.
+- Software that moves the log ring clears the drain's enable, polls ``STATUS[5]`` until it reads 1, moves the ring and sets the enable again. On the grade without ECO 2 the bit reads 0, and the block's ``ID`` is the same in both, so software must know which masks the chip has.
 
 Footprint
 ---------

@@ -177,7 +177,7 @@ On the ECO database of run 22, which equals that of run 21 in every figure, sign
 
 The picture shows the cells of the ECO database without wires, the 544 cells that ECO 1 added highlighted next to the logic that they join (``make eco1-picture``, on the ECO database of run 21, which equals run 22's byte for byte); the grey between the cells is fill.
 
-Sign-off's equivalence proves 6,870 of the 6,871 register next states of the ECO database against the patched RTL as the frozen synthesis script maps it, and leaves ``u_dir.write_data[62]_reg``, a check bit of the split engine's write word, undecided at its limit of 50,000 conflicts. That register keeps its release logic; the resynthesis restructured the XOR trees of 1,869 register cones against the release netlist, and this one needs more conflicts than the limit. ``patience`` does not raise the limit. ABC proves the miter that sign-off leaves unsatisfiable at a higher limit (``make eco1-equiv-rest``, which ``make test-eco1-equiv-rest`` fails at 100 conflicts and on a satisfiable miter). Rebuilding the word's check bits from the new netlist, tried in run 21, moved the undecided point to another register of unchanged logic at 915 cells added, so the ECO keeps the smaller edit.
+Sign-off's equivalence proves 6,870 of the 6,871 register next states of the ECO database against the patched RTL as the frozen synthesis script maps it, and leaves ``u_dir.write_data[62]_reg``, a check bit of the split engine's write word, undecided at its limit of 50,000 conflicts. That register keeps its release logic; the resynthesis restructured the XOR trees of 1,869 register cones against the release netlist, and this one needs more conflicts than the limit. From release 1.4 the reference is spliced and equivalence passes (section Release 1.4), and the ABC stand-in described next was retired. ``patience`` does not raise the limit. ABC proves the miter that sign-off leaves unsatisfiable at a higher limit (``make eco1-equiv-rest``, which ``make test-eco1-equiv-rest`` fails at 100 conflicts and on a satisfiable miter). Rebuilding the word's check bits from the new netlist, tried in run 21, moved the undecided point to another register of unchanged logic at 915 cells added, so the ECO keeps the smaller edit.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
@@ -432,19 +432,17 @@ Release 1.1's figures stand in the 1.1 column of the targets table above, and it
 Status and known weaknesses
 ---------------------------
 
-The RTL is frozen at commit 257960a, and nothing under ``rtl/`` has changed since. ECO 1 changes the RTL only through ``eco/eco1.patch``, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the ``func``, ``shift`` and ``capture`` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence (on release 1.1; on the ECO database it is open, see below) and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
+The RTL is frozen at commit 257960a, and nothing under ``rtl/`` has changed since. ECO 1 changes the RTL only through ``eco/eco1.patch``, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the ``func``, ``shift`` and ``capture`` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence (on the ECO databases against spliced references from release 1.4) and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
 
-Known weaknesses and open items. Only the first row fails a check, and only on the ECO database. The last two rows are the grade's:
+Known weaknesses and open items. No row fails a sign-off check or an own check. The rows from Grade response queue on are the grade's and ECO 2's:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - What stands
-   * - ECO 1 equivalence
-     - open: sign-off leaves ``u_dir.write_data[62]_reg`` undecided at its 50,000-conflict limit, which ``patience`` does not raise (runs 21 and 22); ABC proves the remaining miter at 464,642 conflicts (``make eco1-equiv-rest``); the item is a ``tool:`` row in ``signoff/pending``, so ``--release`` on ``hde_eco1`` fails on it and ECO 1 is not signed off in full; ``signoff run signoff/hde_eco1.toml --only equiv`` with sign-off 1.6d, run again on the ECO database of the working folder before runs 27 and 28, leaves the same register undecided
    * - Cell count
-     - 36,441 placed cells (36,850 with ECO 1) against the planned 50,000, with ``REPLAY_DEPTH`` at its maximum
+     - 36,441 placed cells (36,850 with ECO 1, 38,360 in the grade with its spares) against the planned 50,000, with ``REPLAY_DEPTH`` at its maximum
    * - Mutant in the initialization sweep
      - survives: it writes wrong words only at or above 2^G0, and every doubling rewrites them before a lookup can read them
    * - Mutant on bit 13 of an engine read's hash
@@ -477,6 +475,16 @@ Known weaknesses and open items. Only the first row fails a check, and only on t
      - at the grade's clock no run of the locked testbench rests the response queue with its write pointer on entry 8, so a write of that entry without a push survives it; the queue's own simulation (``grade/hde_937_response_queue_tb.sv``) catches it with the queue alone, and ``signoff/hde_937.toml`` lists it as a fault with that simulation as its test
    * - Grade error window
      - the locked testbench's drain test never has a record ready when an error response arrives (27 error responses over nine seeds), so the one-burst window after an error is checked only by the grade's own simulation of the drain alone (``grade/hde_937_error_window_tb.sv``), with a model of the log and the AXI port in place of the rest of the block
+   * - Spliced references
+     - the reference is only as complete as the list of changed registers (``eco/eco1_changed.txt``, ``eco/eco2_changed.txt``): a changed register left off the list that reads no new register keeps its old logic in both the reference and the database, so ``equiv`` cannot see it and only ``rtl`` would; outputs and macro inputs always come from the base, so an ECO that changes a clock gate or a macro's inputs is refused by ``scripts/splice_reference.py``
+   * - ECO 2 edge of the bit in the bench
+     - the testbench cannot place the core edge at which a read is sampled, so it compares each ``STATUS`` read with the model over a window of about 17 edges; a bit that falls one edge late passes the bench, and the drain simulation alone catches it (``eco2_fall_late``); the bench's window rule and its error sweep assume that the drain error bit is set at the edge after the B handshake
+   * - ECO 2 in software
+     - the block's ``ID`` is the same with and without ECO 2, and the bit reads 0 without it, so software must know which masks the chip has before it polls the bit
+   * - Spare buffer rule
+     - the design review's case of a weak spare gate driving the long net to the crossing (386 ps at SS) was not reproduced: the spares are x1 gates, and the longest new net of ECO 2 was estimated at 236 ps and timed at 174 ps on placement estimates, so the rule of ``scripts/eco2_edit.py`` has not added a buffer in any run and was exercised only by a forced margin in a scratch run
+   * - ECO 2 routing session
+     - the held nets are turned into special wiring from the router's patch opcodes, which only the clean route and sign-off's ``routing`` confirm; the spacing check against held wires also reports 46 violations among the held nets alone, which it counts and does not fail on, since sign-off's ``routing`` passes on the same database; the temporary pin masters' error cases (two vias on one pin, no room for a pad) have no failing test
 
 
 Building, own checks and CI
@@ -502,15 +510,17 @@ Sign-off uses the ``signoff`` command installed on the machine (version 1.6d), c
    * - ``make worst-paths``
      - the five worst setup paths at SS and hold paths at FF in each mode, in ``build/hde/reports/worst_paths.txt``
    * - ``make signoff``
-     - the whole chain from a clean checkout: release 1.1 with ECO 1 on its final database beside the 937.5 MHz grade, ``signoff run`` on ``signoff/hde.toml``, ``signoff/hde_eco1.toml`` and ``signoff/hde_937.toml`` side by side, and the project's own checks on the three databases
+     - the whole chain from a clean checkout: release 1.1 with ECO 1 on its final database beside the 937.5 MHz grade with ECO 2 on its final database, ``signoff run`` on ``signoff/hde.toml``, ``signoff/hde_eco1.toml``, ``signoff/hde_937.toml`` and ``signoff/hde_937_eco2.toml`` side by side, and the project's own checks on the four databases
    * - ``make eco1-gds``
      - ECO 1: the patched copy, its synthesis, the edit of the final database, repair, incremental routing, the repair after routing, fill and GDS in ``build/eco1``
    * - ``make eco1-views eco1-views-commit eco1-frozen-commit``
      - the views of the ECO database into ``views/eco1/``, and its ``[frozen]`` table into ``signoff/hde_eco1_frozen.toml``
    * - ``make eco1-picture``
      - the picture of the ECO database's cells with those that ECO 1 added highlighted, in ``runs/hde_eco1_routed.png``
-   * - ``make eco1-checks eco1-new-paths eco1-equiv-rest``
-     - the own checks on the ECO database, the worst paths of the new registers in each mode, and the stand-in proof of what equivalence leaves undecided
+   * - ``make eco1-reference test-eco1-reference``
+     - ECO 1's spliced equivalence reference in ``build/eco1/reference.v``, and sign-off's equivalence failing against a copy with one cone left out
+   * - ``make eco1-checks eco1-new-paths``
+     - the own checks on the ECO database and the worst paths of the new registers in each mode
    * - ``make GRADE=hde_937 views``
      - the 937.5 MHz grade: its patched sources (``make grade-source``), then every stage from synthesis to the views in ``build/hde_937`` with the grade's constraints and settings (``flow/hde_937_config.mk``, ``flow/hde_937_pdn.mk``)
    * - ``make GRADE=hde_937 path-classes ir-static``
@@ -523,6 +533,14 @@ Sign-off uses the ``signoff`` command installed on the machine (version 1.6d), c
      - the grade's drain after an error response, simulated alone with Verilator, and the same simulation failing on the two faults that widen the window
    * - ``make GRADE=hde_937 response-queue-sim test-response-queue``
      - the response queue alone with a scoreboard, resting empty on every write pointer, and the same simulation failing on a write of entry 8 without a push
+   * - ``make GRADE=hde_937 spares test-spares spare-picture``
+     - the grade's spare groups on its placed database, the floorplan and scan check failing on four spare faults, and the picture ``runs/hde_937_spares.png``
+   * - ``make eco2-views eco2-masks``
+     - ECO 2: the patched copy (``make eco2-source``), its synthesis, the mapped patch and the spliced reference, the edit of the grade's final database, the routing session and splice, extraction, GDS and views in ``build/eco2``, and the DEF and merged-GDS comparison with the grade
+   * - ``make eco2-checks eco2-tests test-eco2-map test-eco2-reference test-eco2-equiv test-eco2-edit``
+     - the own checks on ECO 2's database, and each of ECO 2's checks failing on a bad input
+   * - ``make eco2-window-sim test-eco2-window test-eco2-bench``
+     - the drain with the idle bit compared at every edge, the same simulation failing on five faults of the bit's edges, and the bench's ``drain`` run at three clocks and two phases with ten faults
    * - ``make clock-ratios``
      - the testbench's ``ecc`` run at ``clk_core`` periods of 1.25, 1.2, 1.1111, 1.0667 and 1.0 ns with ``pclk`` phases of 3.3 and 6.1 ns, on release 1.2's and the grade's sources, each also with the two faults of the ``ECC_ERROR`` clear, which must fail at every point
 
@@ -535,6 +553,6 @@ The test command, which CI runs through ``.ci/run``, is
 
   make -f Makefile -f ci.mk ci
 
-It checks that ``design.json`` lists every RTL file, runs ``signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants``, applies ECO 1's patch to a copy and runs the same checks with ``signoff/hde_eco1.toml``, runs the flow through global placement with its own checks, and runs ``signoff run signoff/hde.toml --early`` on the placed database. For the grade it runs ``signoff run signoff/hde_937.toml --only lock,design,bench,coverage,mutants`` and ``make GRADE=hde_937 error-window-sim test-error-window response-queue-sim test-response-queue``, the flow through global placement in ``build/hde_937`` with its own checks, and ``--early`` on that placed database.
+It checks that ``design.json`` lists every RTL file, runs ``signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants``, applies ECO 1's patch to a copy and runs the same checks with ``signoff/hde_eco1.toml``, runs the flow through global placement with its own checks, and runs ``signoff run signoff/hde.toml --early`` on the placed database. For the grade it runs ``signoff run signoff/hde_937.toml --only lock,design,bench,coverage,mutants`` and ``make GRADE=hde_937 error-window-sim test-error-window response-queue-sim test-response-queue``, the flow through global placement in ``build/hde_937`` with its own checks, and ``--early`` on that placed database. For ECO 2 it runs ``signoff run signoff/hde_937_eco2.toml --only lock,design,bench,coverage,mutants`` and ``make eco2-window-sim test-eco2-window``.
 
-The project's own checks cover what sign-off does not: the floorplan and scan targets (``scripts/check_floorplan.py``), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (``scripts/check_abstract.py``), the six timing models against flat timing of the database at each corner (``scripts/check_timing_model.py``), the timing models' independence of the order in which ``write_timing_model`` lists a pin's groups (``make test-model-order``) and their equality over repeated writes (``make views-repeat``), one clock in every scan chain of the final database (``make final-scan-chains``), a scan shift simulation through all 16 chains, and a four-state reset simulation. For ECO 1 and the grade they add the testbench's ``ecc`` run at five clock ratios (``make clock-ratios``), which runs two faults of the ``ECC_ERROR`` clear among its points, and the grade's drain and response queue simulations. Each has a make target that shows it failing on a bad input (``make test-checks backend-tests scan-checks``; ``test-model-order`` fails a copy of the fitter without its sort). ``make eco-planted`` plants a hold miss on a copy of the routed database and checks that the repair stage finds it, routes the changed nets clean, and meets hold and slew. ``make test-eco-planted``, part of ``backend-tests``, runs the same plant with no round allowed and must fail.
+The project's own checks cover what sign-off does not: the floorplan and scan targets (``scripts/check_floorplan.py``), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (``scripts/check_abstract.py``), the six timing models against flat timing of the database at each corner (``scripts/check_timing_model.py``), the timing models' independence of the order in which ``write_timing_model`` lists a pin's groups (``make test-model-order``) and their equality over repeated writes (``make views-repeat``), one clock in every scan chain of the final database (``make final-scan-chains``), a scan shift simulation through all 16 chains, and a four-state reset simulation. For ECO 1 and the grade they add the testbench's ``ecc`` run at five clock ratios (``make clock-ratios``), which runs two faults of the ``ECC_ERROR`` clear among its points, and the grade's drain and response queue simulations. From release 1.4 the grade's spare groups are held to their rules by ``check_floorplan.py --spares`` (``make GRADE=hde_937 test-spares``), and ECO 2 adds the proof of its mapped patch (``test-eco2-map``), its spliced reference against ABC and sign-off (``test-eco2-reference``, ``test-eco2-equiv``), the edit's check that no cell changed (``test-eco2-edit``), the routing session's net and layer comparison and spacing check (``test-eco2-route``), the merged-GDS comparison (``eco2-masks``, ``test-eco2-masks``) and the drain simulation with the idle bit (``test-eco2-window``). Each has a make target that shows it failing on a bad input (``make test-checks backend-tests scan-checks``; ``test-model-order`` fails a copy of the fitter without its sort). ``make eco-planted`` plants a hold miss on a copy of the routed database and checks that the repair stage finds it, routes the changed nets clean, and meets hold and slew. ``make test-eco-planted``, part of ``backend-tests``, runs the same plant with no round allowed and must fail.

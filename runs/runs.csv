@@ -40,3 +40,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 28,07ff0f0,release,55.1,0.0,5.6,0,0,5833.5,37697,"release 1.3: clean clone with the locked limits and testbench beside it, the bench sweep of the ECC_ERROR clear mended for any clock ratio; make signoff in 7493 s (hde SIGNOFF PASS, hde_eco1 SIGNOFF OPEN on equiv as a tool row, hde_937 SIGNOFF PASS 31 passed), every own check passes on the three databases, make clock-ratios 60 of 60 as expected; every DEF, netlist and view equal to runs 22 and 26; --release: hde PASS, hde_937 PASS, hde_eco1 FAIL on equiv alone"
 29,3198f92,place,38.7,0.0,11.2,,,4908.5,29289,"spare groups on the grade's placed database of run 26, five trials of the site plan; kept rows 23 um apart and spans cut at 22 um: 44 groups, 616 cells, reach 14.17 um, starting utilisation 54.15% with the spares"
 30,3198f92,signoff,46.8,0.0,4.9,0,0,5919.1,38360,"grade with 44 spare groups built from its placed database; SIGNOFF PASS 31 passed; own clock report 336.0 ps and 71.2 ps at SS; IR 2.61%; every own check passes, spare check included"
+31,ca9c261,signoff,45.1,0.0,4.8,0,0,5919.1,38360,"ECO 2 on the grade's spares: 20 spares rewired, 48 nets routed on M2 to M5 in a scratch session and spliced; first route changed M1 by 0.0116 um2 of via pads, pins cut to the grade's pads left M1 unchanged; SIGNOFF PASS 31 passed with --record, frozen and goals 0 cells changed, 48 nets rerouted"

@@ -31,6 +31,22 @@ hde_937,setup_slack_ns,0.055145
 hde_937,synth_cells,28320
 hde_937,timed_endpoints,44541
 hde_937,wire_length_um,286198
+hde_937_eco2,bench_lookup_latency_cycles,8
+hde_937_eco2,bench_lookup_rate_pct,100
+hde_937_eco2,bench_split_lookup_rate_pct,88.41
+hde_937_eco2,cell_area_um2,5919.13
+hde_937_eco2,core_area_um2,19788.2
+hde_937_eco2,die_area_um2,21058.2
+hde_937_eco2,excepted_endpoints,1164
+hde_937_eco2,exceptions,13
+hde_937_eco2,hold_slack_ns,0.004796
+hde_937_eco2,max_delays_ns,1.0667
+hde_937_eco2,period_ns,1.0667
+hde_937_eco2,power_mw,67.4724
+hde_937_eco2,setup_slack_ns,0.045139
+hde_937_eco2,synth_cells,28369
+hde_937_eco2,timed_endpoints,44805
+hde_937_eco2,wire_length_um,288748
 hde_eco1,bench_lookup_latency_cycles,8
 hde_eco1,bench_lookup_rate_pct,100
 hde_eco1,bench_split_lookup_rate_pct,87.83
