@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is one commit, built by ``make signoff`` from a clean clone with the locked limits and testbench beside it and then judged by ``signoff run --release`` on the same build. Release 1.1.1 is the block as delivered without ECO 1, release 1.2 adds ECO 1 on its final database, and release 1.3 adds the 937.5 MHz speed grade ``hde_937``. Every run named here has a record in ``runs/`` and a row in ``runs/runs.csv``.
+Each release is one commit, built by ``make signoff`` from a clean clone with the locked limits and testbench beside it and then judged by ``signoff run --release`` on the same build. Release 1.1.1 is the block as delivered without ECO 1, release 1.2 adds ECO 1 on its final database, release 1.3 adds the 937.5 MHz speed grade ``hde_937``, and release 1.4 adds spare cells to the grade and ECO 2 on the grade's final database (``hde_937_eco2``). Every run named here has a record in ``runs/`` and a row in ``runs/runs.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -11,6 +11,11 @@ Each release is one commit, built by ``make signoff`` from a clean clone with th
      - Run
      - Configurations
      - ``--release``
+   * - 1.4
+     - 3e33457
+     - 32
+     - ``hde``, ``hde_eco1``, ``hde_937``, ``hde_937_eco2``
+     - PASS on all four
    * - 1.3
      - 07ff0f0
      - 28
@@ -36,6 +41,104 @@ Each release is one commit, built by ``make signoff`` from a clean clone with th
      - 17
      - ``hde``
      - PASS, before the limits were locked
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 3e33457, built and judged by run 32 (record in ``runs/32-release-1.4.rst``) in a clean clone with the locked limits and testbench beside it. ``make signoff`` built release 1.1.1 and applied ECO 1 to its final database, built the grade with its spare groups and applied ECO 2 to its final database beside them, signed off all four configurations side by side and ran the own checks of each database. ``--release`` then ran on the four configurations of the same build.
+
+::
+
+  make signoff:      SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                     SIGNOFF PASS hde_eco1: 32 passed; not applicable: antenna, levels
+                     SIGNOFF PASS hde_937: 31 passed; not applicable: frozen, antenna, levels
+                     SIGNOFF PASS hde_937_eco2: 32 passed; not applicable: antenna, levels
+  signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                     SIGNOFF PASS hde_eco1: 32 passed; not applicable: antenna, levels
+                     SIGNOFF PASS hde_937: 31 passed; not applicable: frozen, antenna, levels
+                     SIGNOFF PASS hde_937_eco2: 32 passed; not applicable: antenna, levels
+
+What changed from release 1.3:
+
+- The grade carries 44 spare groups, 616 cells in all, placed after global placement and before the clock tree by ``scripts/spares.py`` (the hde floorplan, section Spare cells of the grade). Its database, netlist and timing models are new; its LEF abstract is unchanged. The spare flip-flops lengthen the 15 ``clk_core`` chains to 458 and 459 flops.
+- ``hde_937_eco2`` is new: ECO 2 adds the drain idle bit ``STATUS[5]`` (the hde specification, sections Drain, Registers and ECO 2: drain idle) to the grade's final database on 20 of its spares, with no cell added, removed, moved or resized, and 48 nets routed again on M2 to M5. Its views are in ``views/eco2/``.
+- ECO 1's equivalence passes: the reference of ``signoff/hde_eco1.toml`` is release 1.1's synthesized netlist with the cones of ECO 1's 75 changed and new registers replaced by those of the patched synthesis (``make eco1-reference``, section Release 1.2). ECO 1's database is unchanged, and ``signoff/pending`` holds no row.
+- CI runs ECO 2's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks and its drain simulation.
+
+Release 1.1.1's and ECO 1's databases, netlists and views are those of release 1.3 byte for byte.
+
+.. list-table:: The grade with its spares and ECO 2 (sign-off unless named; run 30 for the grade and run 31 for ECO 2, both repeated by run 32)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``hde_937``, spares
+     - ``hde_937_eco2``
+   * - ``clk_core`` setup at SS, ``func``
+     - 0 ps slack
+     - +46.8 ps (``rsp_ready``)
+     - +45.1 ps (``rsp_ready``)
+   * - Hold at SS, TT and FF, every mode
+     - 0 ps slack
+     - +4.9 ps (FF)
+     - +4.8 ps (FF)
+   * - Shift and capture, setup at SS
+     - 0 ps slack
+     - +418.6, +259.8 ps
+     - +348.0, +258.1 ps
+   * - ``clk_core`` insertion and skew at SS, own clock report
+     - at most 350 and 80 ps
+     - 336.0, 71.2 ps
+     - 336.0, 71.2 ps
+   * - ``clk_core`` insertion and skew at FF, own clock report
+     - at most 80 ps of skew
+     - 212.3, 52.2 ps
+     - 212.5, 52.4 ps (run 32)
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 34.9 ps
+     - 34.9 ps
+   * - Static IR drop, 3.52 mW for each SRAM
+     - at most 3% per rail
+     - 2.61% VDD, 2.31% VSS
+     - 2.61% VDD, 2.31% VSS
+   * - Starting utilisation
+     - at most 56%
+     - 54.15% with the spares
+     - the grade's
+   * - Placed cells, cell area
+     -
+     - 38,360, 5,919.1 um2; 616 spares, 78.9 um2
+     - the same cells; 20 spares in use
+   * - SLVT share, M7 share
+     - at most 35%, at most 25%
+     - 3.6%, 3.3%
+     - 3.6%, 3.3%
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 0 each; at most 48 nets
+     -
+     - 0, 0, 0, 0; 48 nets
+   * - Equivalence
+     - proved
+     - 6,932 of 6,932 registers
+     - 6,932 of 6,932 registers, spliced reference
+   * - Power, workload at TT
+     -
+     - 67.5 mW (estimate)
+     - 67.5 mW (estimate)
+   * - Mask layers that differ from the grade
+     - M1 unchanged
+     -
+     - V1, M2, V2, M3, V3, M4, V4, M5 (``make eco2-masks``)
+
+.. figure:: ../runs/hde_937_eco2_spares.png
+   :width: 60%
+
+   ECO 2: the grade's spare cells (green), with the 20 that ECO 2 rewired in yellow
+
+The picture is written by ``make GRADE=hde_937 eco2-picture`` from ECO 2's final database and the edit's report (run 31); ``runs/hde_937_spares.png`` shows the grade's 616 spare cells (``make GRADE=hde_937 spare-picture``, run 30).
+
+How ECO 2 is made. ``make eco2-source`` applies ``eco/eco2.patch`` after the grade's patch to a copy, and ``make eco2-synth`` synthesizes the patched copy with the grade's script. ``scripts/eco2_map.py`` takes the fan-in cones of the registers in ``eco/eco2_changed.txt`` from the patched synthesis, maps their difference with Yosys and ABC onto the spare cell types alone, and proves the mapped gates against the patched cone; it also writes the spliced reference for ``equiv``. ``scripts/eco2_edit.py`` assigns each mapped gate to the nearest free spare of its type on the grade's final database, rewires it, frees the tie connections that it replaces, adds a spare ``BUFx2`` where a new net's estimated load exceeds its driver at SS, and checks that no cell was added, removed, moved or resized. ``flow/eco2_route.tcl`` routes the changed nets in a scratch session from the grade's DEF with every other net held as special wiring, and ``scripts/def_splice.py`` splices them into the ECO's DEF. ``flow/eco2_final.tcl`` extracts and writes the GDS and views, and ``scripts/gds_layer_diff.py`` compares the merged GDS shapes of the two databases layer by layer (``make eco2-masks``). ``signoff/hde_937_eco2.toml`` holds the grade's base, clock tree, pins, pin order, outline and layers M6, V6 and M7 frozen from the grade's final database, and sets the goals of zero cell changes and at most 48 rerouted nets.
 
 Release 1.3
 -----------
@@ -64,7 +167,7 @@ Speed grade hde_937
 
 The grade runs ``clk_core`` at 937.5 MHz (1.0667 ns) with the function of release 1.2 and the B channel registered at the AXI port, so that the error stop no longer reaches the port in one cycle (the hde specification, section Speed grade). It keeps release 1.1's die, pins, SRAM places and supply pins: its LEF abstract in ``views/hde_937/`` equals release 1.1's byte for byte. ``make GRADE=hde_937 views`` builds it in ``build/hde_937`` from ``rtl/`` with ``eco/eco1.patch`` and then ``grade/hde_937.patch`` applied to a copy, with the constraints ``constraints/hde_937_*.sdc`` and the settings of ``flow/hde_937_config.mk``. Over release 1.1's grid it adds a regional VDD grid over and east of the log SRAM (``flow/pdn_region.tcl``). Its tree copies each clock gate whose flops span more than 120 um, widens the buffers ahead of late gated branches and splits leaves from 45 ps.
 
-The grade's database was built by run 26 (commit c96dca9 with the gate copies, record in ``runs/26-grade-gate-copies.rst``). Runs 27 and 28 rebuilt it from clean clones with the locked limits beside them, and its DEF, netlist and views came out equal to run 26's byte for byte. Release 1.3 (run 28) signed it off with ``--release``; the figures below are run 26's, which runs 27 and 28 repeat.
+The grade's database was built by run 26 (commit c96dca9 with the gate copies, record in ``runs/26-grade-gate-copies.rst``). Runs 27 and 28 rebuilt it from clean clones with the locked limits beside them, and its DEF, netlist and views came out equal to run 26's byte for byte. Release 1.3 (run 28) signed it off with ``--release``; the figures below are run 26's, which runs 27 and 28 repeat. From release 1.4 the grade carries 44 spare groups, and its figures with them are in section Release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +280,7 @@ On the ECO database of run 22, which equals that of run 21 in every figure, sign
 
 The picture shows the cells of the ECO database without wires, the 544 cells that ECO 1 added highlighted next to the logic that they join (``make eco1-picture``, on the ECO database of run 21, which equals run 22's byte for byte); the grey between the cells is fill.
 
-Sign-off's equivalence proves 6,870 of the 6,871 register next states of the ECO database against the patched RTL as the frozen synthesis script maps it, and leaves ``u_dir.write_data[62]_reg``, a check bit of the split engine's write word, undecided at its limit of 50,000 conflicts. That register keeps its release logic; the resynthesis restructured the XOR trees of 1,869 register cones against the release netlist, and this one needs more conflicts than the limit. From release 1.4 the reference is spliced and equivalence passes (section Release 1.4), and the ABC stand-in described next was retired. ``patience`` does not raise the limit. ABC proves the miter that sign-off leaves unsatisfiable at a higher limit (``make eco1-equiv-rest``, which ``make test-eco1-equiv-rest`` fails at 100 conflicts and on a satisfiable miter). Rebuilding the word's check bits from the new netlist, tried in run 21, moved the undecided point to another register of unchanged logic at 915 cells added, so the ECO keeps the smaller edit.
+Sign-off's equivalence proves 6,870 of the 6,871 register next states of the ECO database against the patched RTL as the frozen synthesis script maps it, and leaves ``u_dir.write_data[62]_reg``, a check bit of the split engine's write word, undecided at its limit of 50,000 conflicts. That register keeps its release logic; the resynthesis restructured the XOR trees of 1,869 register cones against the release netlist, and this one needs more conflicts than the limit. From release 1.4 the reference is spliced and equivalence passes (section Release 1.4), and the ABC stand-in described next was retired. ``patience`` does not raise the limit. Until release 1.4, ABC proved the miter that sign-off left unsatisfiable at a higher limit (``make eco1-equiv-rest``, which ``make test-eco1-equiv-rest`` failed at 100 conflicts and on a satisfiable miter); both targets are gone. Rebuilding the word's check bits from the new netlist, tried in run 21, moved the undecided point to another register of unchanged logic at 915 cells added, so the ECO keeps the smaller edit.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~

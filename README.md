@@ -4,43 +4,45 @@ hde is the extendible-hash directory engine of a key-value SSD controller. It ha
 
 <img src="runs/hde_routed.png" alt="Routed layout of hde, release 1.1" width="320">
 
-The current release is 1.3, commit 07ff0f0, built and judged by run 28 from a clean clone with the locked limits and testbench beside it (`runs/28-release-1.3.rst`). It holds three configurations of one footprint, with the same die, pins and SRAM places:
+The current release is 1.4, commit 3e33457, built and judged by run 32 from a clean clone with the locked limits and testbench beside it (`runs/32-release-1.4.rst`). It holds four configurations of one footprint, with the same die, pins and SRAM places:
 
-| Configuration | What it is | Sign-off of release 1.3 |
+| Configuration | What it is | Sign-off of release 1.4 |
 |---|---|---|
 | `hde` (release 1.1.1) | the block at 800 MHz | SIGNOFF PASS with `--release` |
-| `hde_eco1` (release 1.2) | release 1.1.1 with ECO 1, the register `ECC_ERROR`, applied to its final database | SIGNOFF OPEN, and FAIL with `--release`, on equivalence alone |
-| `hde_937` (grade) | release 1.2's function at 937.5 MHz, with the AXI B channel registered at the port, built from synthesis | SIGNOFF PASS with `--release` |
+| `hde_eco1` (release 1.2) | release 1.1.1 with ECO 1, the register `ECC_ERROR`, applied to its final database | SIGNOFF PASS with `--release` |
+| `hde_937` (grade) | release 1.2's function at 937.5 MHz, with the AXI B channel registered at the port and 44 spare cell groups, built from synthesis | SIGNOFF PASS with `--release` |
+| `hde_937_eco2` | the grade with ECO 2, the drain idle bit `STATUS[5]`, made from its spares in metal alone | SIGNOFF PASS with `--release` |
 
 ## Targets and results
 
-Each column names the run and commit that measured it. Runs 27 and 28 rebuilt all three databases from clean clones and repeat these figures. SRAM timing and power rest on the typical-only `fakeram_256x64` view, so those figures are estimates.
+Each column names the run and commit that measured it. Run 32 rebuilt all four databases from a clean clone and repeats these figures. SRAM timing and power rest on the typical-only `fakeram_256x64` view, so those figures are estimates.
 
-| Target | Limit | `hde` | `hde_eco1` | `hde_937` |
-|---|---|---|---|---|
-| Run and commit | | run 20, ad70d16 | run 22, 6a175ba | run 26, c96dca9; bench, coverage and mutants run 28, 07ff0f0 |
-| `clk_core` period | 1.25 ns; grade 1.0667 ns | 1.25 ns | 1.25 ns | 1.0667 ns |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 0 ps slack | +115.3 ps | +111.3 ps | +55.1 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty, every mode | 0 ps slack | +5.4 ps (FF) | +5.5 ps (FF) | +5.6 ps (FF) |
-| Shift and capture modes, setup at SS | 0 ps slack | +555.5, +247.6 ps | +559.0, +243.2 ps | +417.7, +277.2 ps |
-| `clk_core` insertion delay at SS from the port | at most 350 ps | 327.9 ps | 328.0 ps | 333.8 ps |
-| `clk_core` skew at SS and FF | at most 80 ps | 72.4, 60.3 ps | 72.1, 60.2 ps | 72.8, 58.1 ps |
-| Clock-pin slew at TT | at most 60 ps | 55.3 ps | 55.3 ps | 41.0 ps |
-| Port register skew, `clk_core` at SS | 62.5 ps; grade 53.3 ps | 26.9 ps | 27.1 ps | 23.3 ps |
-| Port budgets, slew, capacitance, fanout | met | met | met | met |
-| Static IR drop per rail | at most 3% | 2.66% VDD, 1.99% VSS | 2.66%, 2.00% | 2.60%, 2.25% |
-| M7 tracks taken by power straps | at most 25% | 3.3% | 3.3% | 3.3% |
-| SLVT share of cells | at most 35% | 1.8% | 1.9% | 3.6% |
-| Outline | 1.6:1, 53% starting utilisation; grade at most 56% | 114.7 x 183.6 um, 53.6% | the same die | the same die, 53.8% |
-| Placed standard cells | about 50,000 | 36,441 | 36,850 | 37,697 |
-| Lookups a cycle without and during splits | 100%, at least 75% | 100%, 87.8% | 100%, 87.8% | 100%, 88.4% |
-| Lookup latency without hazard | at most 8 cycles | 8 | 8 | 8 |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.4% | 99.8%, 98.5% | 99.8%, 98.5% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | 28, 20 | 28, 19 |
-| Power, workload at TT (estimate) | | 57.1 mW | 57.2 mW | 67.2 mW |
-| GDS layers | M1 to M7 only | met | met | met |
-| DRC, routing, LVS, crossings | no violation | pass | pass | pass |
-| Equivalence | proved | pass | open, one register (`tool:`) | pass |
+| Target | Limit | `hde` | `hde_eco1` | `hde_937` | `hde_937_eco2` |
+|---|---|---|---|---|---|
+| Run and commit | | run 20, ad70d16 | run 22, 6a175ba; equivalence run 32 | run 30, 3198f92 | run 31, ca9c261 |
+| `clk_core` period | 1.25 ns; grade 1.0667 ns | 1.25 ns | 1.25 ns | 1.0667 ns | 1.0667 ns |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 0 ps slack | +115.3 ps | +111.3 ps | +46.8 ps | +45.1 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty, every mode | 0 ps slack | +5.4 ps (FF) | +5.5 ps (FF) | +4.9 ps (FF) | +4.8 ps (FF) |
+| Shift and capture modes, setup at SS | 0 ps slack | +555.5, +247.6 ps | +559.0, +243.2 ps | +418.6, +259.8 ps | +348.0, +258.1 ps |
+| `clk_core` insertion delay at SS from the port | at most 350 ps | 327.9 ps | 328.0 ps | 336.0 ps | 336.0 ps |
+| `clk_core` skew at SS and FF | at most 80 ps | 72.4, 60.3 ps | 72.1, 60.2 ps | 71.2, 52.2 ps | 71.2, 52.4 ps (run 32) |
+| Clock-pin slew at TT | at most 60 ps | 55.3 ps | 55.3 ps | 34.9 ps | 34.9 ps |
+| Port register skew, `clk_core` at SS | 62.5 ps; grade 53.3 ps | 26.9 ps | 27.1 ps | 21.7 ps | 21.7 ps |
+| Port budgets, slew, capacitance, fanout | met | met | met | met | met |
+| Static IR drop per rail | at most 3% | 2.66% VDD, 1.99% VSS | 2.66%, 2.00% | 2.61%, 2.31% | 2.61%, 2.31% |
+| M7 tracks taken by power straps | at most 25% | 3.3% | 3.3% | 3.3% | 3.3% |
+| SLVT share of cells | at most 35% | 1.8% | 1.9% | 3.6% | 3.6% |
+| Outline | 1.6:1, 53% starting utilisation; grade at most 56% | 114.7 x 183.6 um, 53.6% | the same die | the same die, 53.8% (54.15% with the spares) | the same die |
+| Placed standard cells | about 50,000 | 36,441 | 36,850 | 38,360, 616 of them spares | 38,360, 20 spares used |
+| Cells added, removed, moved, resized by the ECO | 0 for a metal-only change | | 544, 135, 0, 0 | | 0, 0, 0, 0 |
+| Lookups a cycle without and during splits | 100%, at least 75% | 100%, 87.8% | 100%, 87.8% | 100%, 88.4% | 100%, 88.4% |
+| Lookup latency without hazard | at most 8 cycles | 8 | 8 | 8 | 8 |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.4% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.5% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | 28, 20 | 28, 19 | 28, 19 |
+| Power, workload at TT (estimate) | | 57.1 mW | 57.2 mW | 67.5 mW | 67.5 mW |
+| GDS layers | M1 to M7 only | met | met | met | met; only V1 and M2 to M5 differ from the grade |
+| DRC, routing, LVS, crossings | no violation | pass | pass | pass | pass |
+| Equivalence | proved | pass | pass, against a spliced reference | pass | pass, against a spliced reference |
 
 The planned 50,000 cells are not reached: `REPLAY_DEPTH` is at 24, the top of its range, and nothing was added to make up the difference. Every figure is defined, with its script or sign-off item, in the releases document (`doc/releases.rst`).
 
@@ -48,11 +50,12 @@ The planned 50,000 cells are not reached: `REPLAY_DEPTH` is at 24, the top of it
 
 | Configuration | Closed | Open |
 |---|---|---|
-| `hde` | every target and every sign-off check; `signoff/pending` holds nothing for it | nothing |
-| `hde_eco1` | every target and every sign-off check but one, with no release cell moved or resized | sign-off's equivalence leaves `u_dir.write_data[62]_reg` undecided at its conflict limit; it is a `tool:` row in `signoff/pending`, and `make eco1-equiv-rest` proves the rest of the miter with ABC in its place, so `--release` fails on this item alone |
-| `hde_937` | every target and every sign-off check, the testbench's `ecc_error` sweep included since release 1.3 | nothing |
+| `hde` | every target and every sign-off check; `signoff/pending` holds nothing | nothing |
+| `hde_eco1` | every target and every sign-off check, with no release cell moved or resized; equivalence passes since release 1.4 against release 1.1's netlist with the changed cones spliced in | nothing |
+| `hde_937` | every target and every sign-off check, with 44 spare groups within 15 um of every point of the cell area | nothing |
+| `hde_937_eco2` | every target and every sign-off check; no cell added, removed, moved or resized, 48 nets rerouted on M2 to M5; M1, V5, M6, V6 and M7 unchanged | nothing |
 
-Known weaknesses of all three, such as the two mutants that survive in every draw and the timing models' range, are listed in `doc/releases.rst`, section Status and known weaknesses.
+Known weaknesses, such as the two mutants that survive in every draw, the timing models' range and the bench's window for reads of the drain idle bit, are listed in `doc/releases.rst`, section Status and known weaknesses.
 
 ## Tools
 
@@ -64,25 +67,26 @@ The project needs the `signoff` command installed on the machine (version 1.6d),
 |---|---|
 | `make views` | release 1.1.1 from synthesis to GDS and the hand-off views (GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/hde` |
 | `make eco1-views` | ECO 1 on release 1.1.1's final database, and its views, in `build/eco1` |
-| `make GRADE=hde_937 views` | the grade from synthesis to its views in `build/hde_937` |
-| `make signoff` | all three from a clean checkout, `signoff run` on `signoff/hde.toml`, `signoff/hde_eco1.toml` and `signoff/hde_937.toml`, and the project's own checks on the three databases |
+| `make GRADE=hde_937 views` | the grade with its spare groups from synthesis to its views in `build/hde_937` |
+| `make eco2-views eco2-masks` | ECO 2 on the grade's final database, its views, and its comparison with the grade, in `build/eco2` |
+| `make signoff` | all four from a clean checkout, `signoff run` on `signoff/hde.toml`, `signoff/hde_eco1.toml`, `signoff/hde_937.toml` and `signoff/hde_937_eco2.toml`, and the project's own checks on the four databases |
 | `make clock-ratios` | the testbench's `ecc` run at five `clk_core` periods and two `pclk` phases, on release 1.2's and the grade's sources and with two faults of the `ECC_ERROR` clear |
 
 The test command, which CI runs through `.ci/run`, is
 
     make -f Makefile -f ci.mk ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the three configurations, the flow through global placement of `hde` and `hde_937` with the floorplan and scan checks, `signoff run --early` on both placed databases, and the grade's own drain and response queue simulations. Each stage keeps a hash of its inputs and runs again only when their content changes.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the four configurations, the flow through global placement of `hde` and `hde_937` with the floorplan and scan checks, `signoff run --early` on both placed databases, the grade's own drain and response queue simulations, and the drain simulation of ECO 2. Each stage keeps a hash of its inputs and runs again only when their content changes.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | the specification: design, clocking, directory, lookup and split rules, log, drain, registers, timing constraints and their exceptions, ECO 1 and the speed grade |
+| `doc/spec.rst` | the specification: design, clocking, directory, lookup and split rules, log, drain, registers, timing constraints and their exceptions, ECO 1, ECO 2 and the speed grade |
 | `doc/interface.rst` | ports and registers as seen from outside, and the outcome wherever requests meet |
-| `doc/floorplan.rst` | floorplan, pins, power grid and clock tree, with their sizes derived |
+| `doc/floorplan.rst` | floorplan, pins, power grid, clock tree and the grade's spare cells, with their sizes derived |
 | `doc/integration.rst` | the integration notes for the chip team |
 | `doc/design_review.rst` | the review findings, their fixes and covers, and the model checking |
-| `doc/releases.rst` | each release and the grade in full: results by configuration, hand-off, the equivalence of ECO 1, the own checks, and the known weaknesses |
+| `doc/releases.rst` | each release, the grade and ECO 2 in full: results by configuration, hand-off, the equivalence references, the mask list, the own checks, and the known weaknesses |
 | `views/README.rst` | the hand-off views and the accuracy of the timing models |
 | `runs/` | a record of each run that decided something, and `runs/runs.csv` |
