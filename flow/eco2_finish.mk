@@ -56,7 +56,7 @@ cp $(3)/reports/eco2_route.txt $(3)/reports/eco2_route_nets.txt $(3)/reports/eco
 endef
 
 .PHONY: eco2-route eco2-final eco2-gds eco2-views eco2-views-commit eco2-masks eco2-route-rehearsal test-eco2-route \
-  test-eco2-route-check test-eco2-masks eco2-tests
+  test-eco2-route-check test-eco2-masks test-eco2-pins eco2-tests
 
 eco2-route: eco2-edit
 	@mkdir -p $(ECO2_ROUTE_DIR)/reports $(ECO2_DIR)/reports
@@ -183,6 +183,35 @@ test-eco2-masks:
 	  || { echo "test-eco2-masks: no failure on $$layer"; exit 1; }; done
 	@echo "test-eco2-masks: the mask comparison failed on the M1 and M6 rectangles, as it must"
 
-eco2-tests: test-eco2-route test-eco2-route-check test-eco2-masks
+# must fail: the run-time pin masters, once on the grade's DEF with one changed pin's reference via written twice,
+# and once with a cell LEF whose pin that takes a new via is too short for a VIA12 pad; no LEF may be written
+ECO2_TEST_PINS_REPORT ?= $(ECO2_DIR)/reports/eco2_pins.txt
+ECO2_TEST_REFERENCE_DEF ?= $(ECO2_REFERENCE_DEF)
+
+test-eco2-pins:
+	@mkdir -p $(ECO2_FINISH_TEST_DIR)/pins
+	@rm -f $(ECO2_FINISH_TEST_DIR)/pins/*.lef
+	@$(PYTHON) tests/cases/eco2_pins_bad.py vias $(ECO2_TEST_REFERENCE_DEF) $(ECO2_TEST_PINS_REPORT) \
+	  $(ECO2_FINISH_TEST_DIR)/pins/two_vias.def
+	@! $(DEF_SPLICE) pins $(ECO2_TEST_EDIT_DEF) --reference $(ECO2_FINISH_TEST_DIR)/pins/two_vias.def \
+	  --nets $(ECO2_TEST_NETS) --lef $(ECO2_TECH_LEF) $(ECO2_CELL_LEFS) \
+	  --out-lef $(ECO2_FINISH_TEST_DIR)/pins/two_vias.lef --out-swaps $(ECO2_FINISH_TEST_DIR)/pins/two_vias.txt \
+	  --report $(ECO2_FINISH_TEST_DIR)/pins/two_vias_report.txt > $(ECO2_FINISH_TEST_DIR)/pins/two_vias.log 2>&1
+	@grep "FAIL: .* has 2 VIA12 in " $(ECO2_FINISH_TEST_DIR)/pins/two_vias.log \
+	  || { echo "test-eco2-pins: no failure on the pin with two vias"; exit 1; }
+	@test ! -f $(ECO2_FINISH_TEST_DIR)/pins/two_vias.lef
+	@$(PYTHON) tests/cases/eco2_pins_bad.py narrow $(firstword $(ECO2_CELL_LEFS)) $(ECO2_TEST_PINS_REPORT) \
+	  $(ECO2_TEST_EDIT_DEF) $(ECO2_FINISH_TEST_DIR)/pins/narrow_cells.lef
+	@! $(DEF_SPLICE) pins $(ECO2_TEST_EDIT_DEF) --reference $(ECO2_TEST_REFERENCE_DEF) \
+	  --nets $(ECO2_TEST_NETS) --lef $(ECO2_TECH_LEF) $(ECO2_FINISH_TEST_DIR)/pins/narrow_cells.lef \
+	  $(wordlist 2,$(words $(ECO2_CELL_LEFS)),$(ECO2_CELL_LEFS)) \
+	  --out-lef $(ECO2_FINISH_TEST_DIR)/pins/narrow.lef --out-swaps $(ECO2_FINISH_TEST_DIR)/pins/narrow.txt \
+	  --report $(ECO2_FINISH_TEST_DIR)/pins/narrow_report.txt > $(ECO2_FINISH_TEST_DIR)/pins/narrow.log 2>&1
+	@grep "FAIL: .* has no room for a VIA12 pad inside its M1" $(ECO2_FINISH_TEST_DIR)/pins/narrow.log \
+	  || { echo "test-eco2-pins: no failure on the short pin"; exit 1; }
+	@test ! -f $(ECO2_FINISH_TEST_DIR)/pins/narrow.lef
+	@echo "test-eco2-pins: the pin masters were refused on the pin with two vias and on the short pin, as they must"
+
+eco2-tests: test-eco2-route test-eco2-route-check test-eco2-masks test-eco2-pins
 
 endif
