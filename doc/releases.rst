@@ -585,7 +585,7 @@ Known weaknesses and open items. No row fails a sign-off check or an own check. 
    * - ECO 2 in software
      - the block's ``ID`` is the same with and without ECO 2, and the bit reads 0 without it, so software must know which masks the chip has before it polls the bit
    * - Spare buffer rule
-     - the design review's case of a weak spare gate driving the long net to the crossing (386 ps at SS) was not reproduced: the spares are x1 gates, and the longest new net of ECO 2 was estimated at 236 ps and timed at 174 ps on placement estimates, so the rule of ``scripts/eco2_edit.py`` has not added a buffer in any run and was exercised only by a forced margin in a scratch run
+     - the design review's case of a weak spare gate driving the long net to the crossing (386 ps at SS) was not reproduced: the spares are x1 gates, and the longest new net of ECO 2 was estimated at 236 ps and timed at 174 ps on placement estimates, so the rule of ``scripts/eco2_edit.py`` has not added a buffer in any real run. ``make test-eco2-buffer`` (added after release 1.4, run on run 32's build) forces it with a margin of 30% below the slew limit: the 72.6 um net from ``spare_g36_nor2_1`` (14.7 fF over the 13.5 fF of its ``NOR2x1``) then goes through ``spare_g31_buf_0``, no cell is added, removed or moved, and the buffered edit proves against the patched cone. At a margin of 60% the edit buffers three nets and then stops on an existing net, the output of ``access_addr[11]_reg``, which the new gates load past its capacity: the rule buffers only new nets, and an existing driver that an ECO overloads stops the edit instead
    * - ECO 2 routing session
      - the held nets are turned into special wiring from the router's patch opcodes, which only the clean route and sign-off's ``routing`` confirm; the spacing check against held wires also reports 46 violations among the held nets alone, which it counts and does not fail on, since sign-off's ``routing`` passes on the same database; the temporary pin masters' two refusals, a pin with two vias in the grade and a pin too short for a pad, have a failing test, ``make test-eco2-pins``, added after release 1.4 and run on run 32's build, not yet in a release run
 
@@ -658,4 +658,4 @@ The test command, which CI runs through ``.ci/run``, is
 
 It checks that ``design.json`` lists every RTL file, runs ``signoff run signoff/hde.toml --only lock,design,bench,coverage,mutants``, applies ECO 1's patch to a copy and runs the same checks with ``signoff/hde_eco1.toml``, runs the flow through global placement with its own checks, and runs ``signoff run signoff/hde.toml --early`` on the placed database. For the grade it runs ``signoff run signoff/hde_937.toml --only lock,design,bench,coverage,mutants`` and ``make GRADE=hde_937 error-window-sim test-error-window response-queue-sim test-response-queue``, the flow through global placement in ``build/hde_937`` with its own checks, and ``--early`` on that placed database. For ECO 2 it runs ``signoff run signoff/hde_937_eco2.toml --only lock,design,bench,coverage,mutants`` and ``make eco2-window-sim test-eco2-window``.
 
-The project's own checks cover what sign-off does not: the floorplan and scan targets (``scripts/check_floorplan.py``), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (``scripts/check_abstract.py``), the six timing models against flat timing of the database at each corner (``scripts/check_timing_model.py``), the timing models' independence of the order in which ``write_timing_model`` lists a pin's groups (``make test-model-order``) and their equality over repeated writes (``make views-repeat``), one clock in every scan chain of the final database (``make final-scan-chains``), a scan shift simulation through all 16 chains, and a four-state reset simulation. For ECO 1 and the grade they add the testbench's ``ecc`` run at five clock ratios (``make clock-ratios``), which runs two faults of the ``ECC_ERROR`` clear among its points, and the grade's drain and response queue simulations. From release 1.4 the grade's spare groups are held to their rules by ``check_floorplan.py --spares`` (``make GRADE=hde_937 test-spares``), and ECO 2 adds the proof of its mapped patch (``test-eco2-map``), its spliced reference against ABC and sign-off (``test-eco2-reference``, ``test-eco2-equiv``), the edit's check that no cell changed (``test-eco2-edit``), the routing session's net and layer comparison and spacing check (``test-eco2-route``), the refusals of its run-time pin masters (``test-eco2-pins``, added after release 1.4), the merged-GDS comparison (``eco2-masks``, ``test-eco2-masks``) and the drain simulation with the idle bit (``test-eco2-window``). Each has a make target that shows it failing on a bad input (``make test-checks backend-tests scan-checks``; ``test-model-order`` fails a copy of the fitter without its sort). ``make eco-planted`` plants a hold miss on a copy of the routed database and checks that the repair stage finds it, routes the changed nets clean, and meets hold and slew. ``make test-eco-planted``, part of ``backend-tests``, runs the same plant with no round allowed and must fail.
+The project's own checks cover what sign-off does not: the floorplan and scan targets (``scripts/check_floorplan.py``), the M7 power-track share, the clock insertion delay and skew, the SLVT share, the GDS layers, the LEF abstract against the die and the floorplan's pin rule (``scripts/check_abstract.py``), the six timing models against flat timing of the database at each corner (``scripts/check_timing_model.py``), the timing models' independence of the order in which ``write_timing_model`` lists a pin's groups (``make test-model-order``) and their equality over repeated writes (``make views-repeat``), one clock in every scan chain of the final database (``make final-scan-chains``), a scan shift simulation through all 16 chains, and a four-state reset simulation. For ECO 1 and the grade they add the testbench's ``ecc`` run at five clock ratios (``make clock-ratios``), which runs two faults of the ``ECC_ERROR`` clear among its points, and the grade's drain and response queue simulations. From release 1.4 the grade's spare groups are held to their rules by ``check_floorplan.py --spares`` (``make GRADE=hde_937 test-spares``), and ECO 2 adds the proof of its mapped patch (``test-eco2-map``), its spliced reference against ABC and sign-off (``test-eco2-reference``, ``test-eco2-equiv``), the edit's check that no cell changed (``test-eco2-edit``), the routing session's net and layer comparison and spacing check (``test-eco2-route``), the refusals of its run-time pin masters (``test-eco2-pins``, added after release 1.4), the spare buffer rule at a forced margin (``test-eco2-buffer``, added after release 1.4), the merged-GDS comparison (``eco2-masks``, ``test-eco2-masks``) and the drain simulation with the idle bit (``test-eco2-window``). Each has a make target that shows it failing on a bad input (``make test-checks backend-tests scan-checks``; ``test-model-order`` fails a copy of the fitter without its sort). ``make eco-planted`` plants a hold miss on a copy of the routed database and checks that the repair stage finds it, routes the changed nets clean, and meets hold and slew. ``make test-eco-planted``, part of ``backend-tests``, runs the same plant with no round allowed and must fail.

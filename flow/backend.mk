@@ -382,7 +382,7 @@ backend-tests: test-clock-report test-gds-layers test-slvt-share test-exception-
 # grade's check are left out, since the ECO has taken some of the spares
 ECO2_SCAN_WORK ?= build/scan/eco2
 ECO2_OWN_CHECKS := eco2-checks eco2-masks eco2-tests test-eco2-map test-eco2-reference test-eco2-equiv test-eco2-edit \
-  eco2-window-sim test-eco2-window
+  test-eco2-buffer eco2-window-sim test-eco2-window
 
 # must fail: sign-off's equivalence against the reference with the changed cone left out, on that register alone
 ECO2_EQUIV_BAD_OUT ?= build/signoff/hde_937_eco2.equiv_bad

@@ -10,7 +10,7 @@ ECO2_RTL_FILES = $(ECO2_DIR)/src/rtl/hde_pkg.sv \
 ECO2_CLOCK_PERIOD_PS := $(shell sed -n 's/^CLOCK_PERIOD_PS *= *//p' $(FLOW_DIR)/hde_937_config.mk)
 export ECO2_CLOCK_PERIOD_PS
 
-.PHONY: eco2-synth eco2-map eco2-edit test-eco2-map test-eco2-reference test-eco2-edit
+.PHONY: eco2-synth eco2-map eco2-edit test-eco2-map test-eco2-reference test-eco2-edit test-eco2-buffer
 
 eco2-synth: kit eco2-source
 	@test -n "$(ECO2_CLOCK_PERIOD_PS)" || \
@@ -120,3 +120,26 @@ test-eco2-edit: eco2-edit
 	@grep "eco2_edit: location of spare_" $(ECO2_TEST_DIR)/moved_spare.log || \
 	  { echo "test-eco2-edit: the check failed for another reason"; tail -n 5 $(ECO2_TEST_DIR)/moved_spare.log; exit 1; }
 	@echo "test-eco2-edit: the cell check failed on the moved spare, as it must"
+
+# the spare buffer rule: with a margin below the slew limit that no real run uses, the longest new nets exceed the
+# capacity of their spare drivers at SS and must each go through a free spare BUFx2, and the edited netlist with
+# the buffers must still prove against the patched cone; the edit of the build is left as it is
+ECO2_TEST_BUFFER_MARGIN_PCT ?= 30
+
+test-eco2-buffer: eco2-edit
+	@mkdir -p $(ECO2_TEST_DIR)/buffer
+	@SDC_FILE=$(ECO2_SDC) $(OPENROAD_PYTHON) scripts/eco2_edit.py $(ECO2_START) $(ECO2_TEST_DIR)/buffer/eco2_edit.odb \
+	  --patch $(ECO2_PATCH) --liberty $(ECO2_LIBERTY) --rc $(KIT_DIR)/set_rc.tcl \
+	  --slew-margin-pct $(ECO2_TEST_BUFFER_MARGIN_PCT) --verilog $(ECO2_TEST_DIR)/buffer/eco2_edit.v \
+	  --nets $(ECO2_TEST_DIR)/buffer/eco2_nets.txt --report $(ECO2_TEST_DIR)/buffer/eco2_edit.txt \
+	  > $(ECO2_TEST_DIR)/buffer/eco2_edit.log 2>&1 || { echo "test-eco2-buffer: the edit failed"; \
+	  tail -n 5 $(ECO2_TEST_DIR)/buffer/eco2_edit.log; exit 1; }
+	@grep "^buffer spare_g[0-9]*_buf_[0-9]* on " $(ECO2_TEST_DIR)/buffer/eco2_edit.txt || \
+	  { echo "test-eco2-buffer: no spare buffer taken at a margin of $(ECO2_TEST_BUFFER_MARGIN_PCT)%"; exit 1; }
+	@grep "^cells .*none added, removed, moved, resized or reoriented" $(ECO2_TEST_DIR)/buffer/eco2_edit.txt
+	@$(ECO2_MAP) --work $(ECO2_TEST_DIR)/buffer/map --patch $(ECO2_PATCH) --prove \
+	  --netlist $(ECO2_TEST_DIR)/buffer/eco2_edit.v --report $(ECO2_TEST_DIR)/buffer/eco2_edit_proof.txt \
+	  > $(ECO2_TEST_DIR)/buffer/proof.log 2>&1 || { echo "test-eco2-buffer: the buffered edit does not prove"; \
+	  tail -n 5 $(ECO2_TEST_DIR)/buffer/proof.log; exit 1; }
+	@grep "against the cone of .*eco2_edit.v: equivalent" $(ECO2_TEST_DIR)/buffer/proof.log
+	@echo "test-eco2-buffer: spare buffers were taken at a margin of $(ECO2_TEST_BUFFER_MARGIN_PCT)% and the edit proves"
