@@ -49,12 +49,21 @@ FLOORPLAN_ENV := CORE_UTILISATION DIE_SIZE_UM DIE_ASPECT CORE_MARGIN_UM WEST_BAN
   MIN_CHANNEL_UM TAP_DISTANCE_UM $(PDN_ENV)
 PLACE_ENV := PLACE_DENSITY
 
-.PHONY: all kit synth floorplan pdn scan gpl place path-classes ci-flow check-floorplan test-checks picture times clean
+.PHONY: all kit bench-source synth floorplan pdn scan gpl place path-classes ci-flow check-floorplan test-checks picture times clean
 
 all: place
 
 kit:
 	@$(STAGE) kit --inputs scripts/stack.py --outputs $(KIT_TCL) -- $(PYTHON) scripts/stack.py --kit $(KIT_DIR)
+
+# the testbench with the project's additions in tb/hde_tb.patch, which every configuration's source copy also takes
+BENCH_DIR := build/bench
+bench-source:
+	@mkdir -p $(BENCH_DIR)
+	@$(PYTHON) scripts/stage.py --build $(BENCH_DIR) bench-source --inputs tb/hde_tb.sv tb/hde_tb.patch \
+	  --outputs $(BENCH_DIR)/tb/hde_tb.sv \
+	  -- sh -c 'rm -rf $(BENCH_DIR)/tb && mkdir -p $(BENCH_DIR)/tb && cp tb/hde_tb.sv $(BENCH_DIR)/tb/ && \
+	  patch -p1 -s --no-backup-if-mismatch -d $(BENCH_DIR) -i $(abspath tb/hde_tb.patch)'
 
 synth: kit
 	@mkdir -p $(BUILD_DIR)/reports

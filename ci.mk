@@ -19,7 +19,7 @@ ci-design-files:
 	  print("design.json: missing", missing, "gone", extra, "package first", first); \
 	  sys.exit(bool(missing or extra or not first))'
 
-ci-function:
+ci-function: bench-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/hde.function -j $(SIGNOFF_CORES)
 
 # ECO 1's sources: the patch applied to a copy, then the same function checks on the patched design

@@ -51,7 +51,7 @@
     "top": "hde_tb",
     "files": [
       "tb/hde_tb_ref.sv",
-      "tb/hde_tb.sv"
+      "build/bench/tb/hde_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -429,7 +429,7 @@ GRADE_OWN_CHECKS := backend-checks scan-sim reset-sim test-model-order views-rep
   test-spares
 
 signoff:
-	@$(MAKE) --no-print-directory kit && $(MAKE) --no-print-directory GRADE=hde_937 kit
+	@$(MAKE) --no-print-directory kit && $(MAKE) --no-print-directory GRADE=hde_937 kit && $(MAKE) --no-print-directory bench-source
 	@$(MAKE) --no-print-directory views eco1-views eco1-frozen > $(dir $(BUILD_DIR))release_chain.log 2>&1 & release=$$!; \
 	  { $(MAKE) --no-print-directory GRADE=hde_937 views && $(MAKE) --no-print-directory eco2-views; } \
 	  > $(dir $(BUILD_DIR))grade_chain.log 2>&1 & grade=$$!; \

@@ -31,6 +31,7 @@ eco1-source:
 	@mkdir -p $(ECO_DIR)
 	@$(ECO_STAGE) eco1-source --inputs $(ECO_PATCH) $(ECO_SOURCES) --outputs $(ECO_DIR)/src/rtl/hde.sv \
 	  -- sh -c 'rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src && cp -r rtl tb model $(ECO_DIR)/src/ && \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR)/src -i $(abspath tb/hde_tb.patch) && \
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR)/src -i $(abspath $(ECO_PATCH))'
 
 eco1-synth: kit eco1-source

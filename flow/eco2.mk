@@ -15,6 +15,7 @@ eco2-source:
 	@$(ECO2_STAGE) eco2-source --inputs eco/eco1.patch grade/hde_937.patch eco/eco2.patch $(ECO2_SOURCES) \
 	  --outputs $(ECO2_DIR)/src/rtl/hde.sv $(ECO2_DIR)/src/rtl/hde_drain.sv $(ECO2_DIR)/src/tb/hde_tb.sv \
 	  -- sh -c 'rm -rf $(ECO2_DIR)/src && mkdir -p $(ECO2_DIR)/src && cp -r rtl tb model $(ECO2_DIR)/src/ && \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO2_DIR)/src -i $(abspath tb/hde_tb.patch) && \
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO2_DIR)/src -i $(abspath eco/eco1.patch) && \
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO2_DIR)/src -i $(abspath grade/hde_937.patch) && \
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO2_DIR)/src -i $(abspath eco/eco2.patch)'

@@ -11,6 +11,7 @@ grade-source:
 	@$(GRADE_STAGE) grade-source --inputs eco/eco1.patch grade/hde_937.patch $(GRADE_SOURCES) \
 	  --outputs $(GRADE_BUILD)/src/rtl/hde.sv $(GRADE_BUILD)/src/rtl/hde_drain.sv \
 	  -- sh -c 'rm -rf $(GRADE_BUILD)/src && mkdir -p $(GRADE_BUILD)/src && cp -r rtl tb model $(GRADE_BUILD)/src/ && \
+	  patch -p1 -s --no-backup-if-mismatch -d $(GRADE_BUILD)/src -i $(abspath tb/hde_tb.patch) && \
 	  patch -p1 -s --no-backup-if-mismatch -d $(GRADE_BUILD)/src -i $(abspath eco/eco1.patch) && \
 	  patch -p1 -s --no-backup-if-mismatch -d $(GRADE_BUILD)/src -i $(abspath grade/hde_937.patch)'
 

@@ -144,11 +144,9 @@ module hde_split_engine
   logic                      candidate_last_phase;
   logic [WORD_BITS-1:0]      candidate_word;
   logic                      write_take;
-  logic                      write_injected;
+  logic [WORD_BITS-1:0]      write_word;
   logic                      write_last_window;
   logic                      write_last_phase;
-  logic                      inject_used;
-  logic                      inject_apply;
 
   function automatic logic [WORD_ADDR_BITS-1:0] low_mask(input logic [LDEPTH_BITS-1:0] depth);
     logic [WORD_ADDR_BITS-1:0] mask;
@@ -227,47 +225,34 @@ module hde_split_engine
   // nothing reads the directory before it is initialized, so every sweep write is granted
   // at once and the sweep advances without waiting for the grant
   assign write_take = candidate_valid && (state == SWEEP || !write_pending || write_granted);
-  assign inject_apply = inject_armed && !inject_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       write_bank <= '0;
-      write_injected <= 1'b0;
     end else if (write_take) begin
       write_pending <= 1'b1;
       write_bank <= BANKS'(1) << candidate_address[BANK_BITS-1:0];
-      write_injected <= inject_apply;
     end else if (write_granted) begin
       write_pending <= 1'b0;
       write_bank <= '0;
-      write_injected <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_take) begin
       write_row <= candidate_address[WORD_ADDR_BITS-1:BANK_BITS];
-      write_data <= inject_apply ? candidate_word ^ inject_mask : candidate_word;
+      write_word <= candidate_word;
       write_last_window <= candidate_last_window;
       write_last_phase <= candidate_last_phase;
     end
   end
 
-  // error injection: one word per arming
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inject_used <= 1'b0;
-      inject_taken <= 1'b0;
-    end else begin
-      inject_taken <= write_granted && write_injected;
-      if (!inject_armed) begin
-        inject_used <= 1'b0;
-      end else if (write_take && inject_apply) begin
-        inject_used <= 1'b1;
-      end
-    end
-  end
+  // error injection at the grant
+  // the arm is read and cleared in the cycle in which the bank takes the word, so an APB write at that edge
+  // wins over the clear and only an arm set before the edge reaches the word
+  assign write_data = inject_armed ? write_word ^ inject_mask : write_word;
+  assign inject_taken = write_granted && inject_armed;
 
   // command and sequence
   always_ff @(posedge clk) begin
