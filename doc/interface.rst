@@ -6,7 +6,7 @@ hde is seen from outside as five interfaces: a lookup request port and its respo
 Ports
 -----
 
-Outputs are driven from registers. Reset values apply while the reset of the port's clock domain is asserted, as given under Resets below. A data output marked "held" has no reset value and is valid only with its valid signal.
+Outputs are driven from registers. Each output takes its reset value at the edge given under Resets below. A data output marked "held" has no reset value and is valid only with its valid signal.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ Every burst is INCR with 16-byte beats and full strobes, and carries one record 
 Registers
 ---------
 
-The register map, with offsets, reset values and fields, is the table in the specification's Registers section. An access completes with ``apb_pready`` after the crossing's round trip, a few ``pclk`` cycles, except one refused during a core reset, which completes with one wait state as the specification's Clocks and resets section states. The side effects of an access are these.
+The register map, with offsets, reset values and fields, is the table in the specification's Registers section. An access completes with ``apb_pready`` after the crossing's round trip, with four wait states while both clocks run at their rated periods and neither reset is asserted. An access refused during a core reset completes with one wait state, as the specification's Clocks and resets section states. The side effects of an access are these.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ The core end of the crossing performs each access at one ``clk_core`` edge, its 
 Resets
 ------
 
-The lengths and effects of both resets, and the APB behaviour around them, are given in the specification's Clocks and resets section. At the ports this means: while ``rst_core_n`` is asserted every ``clk_core`` valid and ready output is low, no transfer takes place on any ``clk_core`` port, and lookups, the split and AXI bursts in flight are dropped without a response. The NoC must be reset with ``rst_core_n``, so that no AXI response for a dropped burst arrives afterwards. ``presetn`` alone leaves every ``clk_core`` port and every register of the map untouched, ``ECC_ERROR`` included.
+The lengths and effects of both resets, and the APB behaviour around them, are given in the specification's Clocks and resets section. Each output takes its reset value at the edge given there, so a transfer can still take place at the first three edges of its clock after its reset pin falls. A request, command or access taken at those edges is dropped with the reset, and lookups, the split and AXI bursts in flight are dropped without a response. The NoC must be reset with ``rst_core_n``, so that no AXI response for a dropped burst arrives afterwards. ``presetn`` alone leaves every ``clk_core`` port and every register of the map untouched, ``ECC_ERROR`` included.
 
 Requests that meet
 ------------------
@@ -377,7 +377,7 @@ Requests that meet
      - pre-split entry, marked, response before ``split_ack_valid`` rises
    * - Lookup passing E3 after the last window has closed, or accepted after the acknowledge
      - post-split entry
-   * - Any lookup whose response transfers at or after the edge at which ``split_ack_valid`` is first high
+   * - Any lookup whose response transfers at or after the edge at which ``split_ack_valid`` rises
      - post-split entry, pointer and depth ``d + 1``
    * - Lookups during a doubling
      - unchanged pointer and depth; the doubling changes no lookup result
@@ -386,7 +386,7 @@ Requests that meet
    * - Reissue against a new request
      - the reissue takes a reserved E3 slot, ``req_ready`` is low in that cycle and the request waits; new requests keep at least three cycles in four
    * - Split command against the end of initialization
-     - ``split_ready`` and ``req_ready`` rise together after the initialization record is written; a command offered earlier waits
+     - ``split_ready`` rises one edge before ``req_ready``, at the edges given in the specification's Initialization section; a command offered earlier waits
    * - Split command against its predecessor's acknowledge
      - taken no earlier than the edge after the acknowledge transfer
    * - Log with room for fewer than two records
@@ -427,8 +427,8 @@ Requests that meet
      - bit 5 rises at the edge at which the last response is taken and drain stopped one edge later, so a read sampled at the next edge returns drain error 1, drain stopped 0 and drain idle 1; in the 937.5 MHz speed grade a burst issued at the edge of the error handshake keeps bit 5 at 0 until its own response has been taken
    * - Stopped state
      - bit 5 reads 1, because no burst is outstanding and none is issued until a restart
-   * - Restart, a ``CTRL`` write with the restart bit sampled at edge ``W`` in the stopped state
-     - drain error and drain stopped clear at edge ``W + 1`` while bit 5 stays 1; bit 5 falls at the issue edge of the first burst after the restart, at edge ``W + 3`` or later, and only if the enable is set, a record is waiting and the ring has room
+   * - Restart, a ``CTRL`` write with the restart bit sampled at edge ``W``
+     - taken if drain stopped is set at edge ``W`` or earlier, and then drain error and drain stopped clear at edge ``W + 1`` while bit 5 stays 1; bit 5 falls at the issue edge of the first burst after the restart, at edge ``W + 3`` or later, and only if the enable is set, a record is waiting and the ring has room
    * - ``rst_core_n`` alone while bursts are in flight
      - the bursts are dropped and the drain's count of outstanding bursts is cleared, and no response for them may arrive, since the NoC is reset with the core; an access during the reset is refused with ``apb_pslverr`` and read data 0, bit 5 included; a ``STATUS`` read as the first access that completes without ``apb_pslverr`` returns 0x20, and bit 5 stays 1 until the drain is enabled and issues a burst
    * - ``presetn`` alone while bursts are in flight
@@ -440,6 +440,6 @@ Requests that meet
    * - Restart bit while the drain is not stopped
      - ignored
    * - APB access against ``rst_core_n``
-     - completes with ``apb_pslverr`` and no effect if it is in progress when the core enters reset, starts during it, or starts within four ``pclk`` cycles after ``rst_core_n`` rises; software repeats it
+     - completes normally if it has passed its ``clk_core`` sample edge when the core enters reset, and the reset clears what it wrote; completes with ``apb_pslverr`` and no effect if it is in progress without having reached that edge or starts during the reset, and either in this way or normally if it starts within four ``pclk`` cycles after ``rst_core_n`` rises; software repeats an access that completes with ``apb_pslverr``
    * - APB access against ``presetn``
-     - an access that starts during ``presetn`` or within two ``pclk`` cycles after it rises waits with ``apb_pready`` low and then completes normally
+     - an access that starts during ``presetn`` or within two ``pclk`` cycles after it rises waits with ``apb_pready`` low and then completes normally; an access in progress when ``presetn`` falls may take effect, and if the master holds it in its access phase through the reset, it is performed after the reset, a second time if it had already taken effect, and completes normally

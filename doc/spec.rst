@@ -22,7 +22,7 @@ Clocks and resets
    * - ``presetn``
      - APB reset, active low, asynchronous at the pin.
 
-Each reset pin is synchronized by two flip-flops into each clock domain, and the synchronized reset is applied synchronously, so every register is a plain D flip-flop that can be scanned. Both clocks must run while either reset is asserted.
+Each reset pin is synchronized by two flip-flops into each clock domain, and the synchronized reset is applied synchronously, so every register is a plain D flip-flop that can be scanned. Both clocks must run while either reset is asserted. Either clock may be stopped while neither reset is asserted, and an APB access then completes once both clocks run.
 
 .. list-table:: Reset lengths and effects
    :header-rows: 1
@@ -39,7 +39,9 @@ Each reset pin is synchronized by two flip-flops into each clock domain, and the
 
 The minimum length covers the two synchronizer stages in the slower domain, one cycle of capture uncertainty and one cycle in which the synchronized reset acts, with a margin of one ``pclk`` cycle.
 
-While ``rst_core_n`` is asserted, and until the directory has been initialized afterwards, ``req_ready`` and ``split_ready`` are low. ``rsp_valid``, ``split_ack_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low while the core is in reset. ``apb_pready`` is low while the APB port is in reset. An APB access that is in progress when the core end of the crossing enters reset, or that starts while it is in reset, completes with ``apb_pslverr`` high and has no effect. This holds until the ``pclk`` side has seen the end of the core reset, which takes up to four ``pclk`` cycles after ``rst_core_n`` rises, so software must repeat an access that completes with ``apb_pslverr`` in that time. An access whose setup phase begins while ``rst_core_n`` is low, at least two ``pclk`` cycles after it fell, is refused on the ``pclk`` side without a round trip through the crossing and completes with one wait state, unless ``presetn`` holds it as described next. An access that starts during ``presetn`` or within two ``pclk`` cycles after it rises waits with ``apb_pready`` low and then completes normally.
+Each output takes its reset value at the third rising edge of its clock after its reset pin falls (two synchronizer stages, then the synchronous reset), so a transfer can still take place at the first three edges, and a request, command or access taken there is dropped with the reset. From that edge ``req_ready`` and ``split_ready`` stay low until the directory has been initialized again (see Initialization). ``rsp_valid``, ``split_ack_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` stay low while the synchronized core reset is asserted, and ``apb_pready`` while the synchronized APB reset is asserted.
+
+An APB access that has passed its ``clk_core`` sample edge when the core end of the crossing enters reset completes normally, and the reset then clears what it wrote. One that is in progress without having reached that edge, or that starts while the core is in reset, completes with ``apb_pslverr`` high and has no effect. The ``pclk`` side sees the end of the core reset up to four ``pclk`` cycles after ``rst_core_n`` rises, so an access that starts in that time completes either with ``apb_pslverr`` and no effect, or normally. Software must repeat an access that completes with ``apb_pslverr``. An access whose setup phase begins while ``rst_core_n`` is low, at least two ``pclk`` cycles after it fell, is refused on the ``pclk`` side without a round trip through the crossing and completes with one wait state, unless ``presetn`` holds it as described next. An access that starts during ``presetn`` or within two ``pclk`` cycles after it rises waits with ``apb_pready`` low and then completes normally. An access that is in progress when ``presetn`` falls may take effect. If the master holds it in its access phase through the reset, it is performed after the reset, a second time if it had already taken effect, and completes normally.
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and each reset comes from its pin, so scan patterns control it directly.
 
@@ -186,7 +188,7 @@ The engine handles a command in this order:
 
 1. If ``d`` is greater than ``G``, acknowledge with the stale status.
 2. If ``d`` is 12, acknowledge with the full status.
-3. Read entry ``p`` (word ``p``, low half) through the E3 slot. An uncorrectable word ends the command with the uncorrectable status. A local depth other than ``d`` ends it with the stale status. Otherwise the entry's pointer is the old pointer.
+3. Read entry ``p`` (word ``p``, low half) through the E3 slot. Counted from the edge at which the command is taken, the read requests its reservation at the next edge and passes E3 at the third edge, later only while the rule of one reservation in four cycles defers the reservation. An uncorrectable word ends the command with the uncorrectable status. A local depth other than ``d`` ends it with the stale status. Otherwise the entry's pointer is the old pointer.
 4. If ``d`` equals ``G``, double the directory.
 5. Write the affected words in windows.
 6. Write the split record to the log.
@@ -197,7 +199,7 @@ Commands that end with the stale, full or uncorrectable status change nothing an
 Doubling
 ~~~~~~~~
 
-For ``G`` from 0 to 10 the engine reads each word ``w`` below ``2^G`` through the E3 slot and writes its corrected contents, encoded again, to word ``w + 2^G``. The write goes through bank arbitration. For ``G`` equal to 11 no word is copied, because every high half already equals its low half. After the last copy has been granted to its bank, the engine writes the doubling record and raises ``G`` by one.
+For ``G`` from 0 to 10 the engine copies the words ``w`` below ``2^G`` in increasing order of ``w``. It reads each word through the E3 slot and writes its corrected contents, encoded again, to word ``w + 2^G``. The write goes through bank arbitration. For ``G`` equal to 11 no word is copied, because every high half already equals its low half. After the last copy has been granted to its bank, the engine writes the doubling record and raises ``G`` by one.
 
 Lookups keep running with the old ``G`` during the copy. They read only words below ``2^G``, which the copy does not write, and a lookup that computes its index with the new ``G`` reads a word whose copy has already been written. An uncorrectable word on a doubling read ends the command with the uncorrectable status, before any write of the split, and leaves ``G`` unchanged. The copies already made lie above ``2^G`` and are not used.
 
@@ -254,7 +256,7 @@ Acknowledge
 Initialization
 --------------
 
-After ``rst_core_n`` the directory holds no valid data, and ``req_ready`` and ``split_ready`` stay low. Software writes the initial global depth ``G0`` and the pointer base, then sets the start bit. The engine writes all 2,048 words, one a cycle, so that entry ``i`` holds pointer ``base + (i mod 2^G0)`` (modulo ``2^23``) with local depth ``G0``. It then sets ``G`` to ``G0``, writes the initialization record and raises ``req_ready`` and ``split_ready``. The sweep uses the depth and base held when the start bit was written. A start bit written while the sweep runs or after it is ignored.
+After ``rst_core_n`` the directory holds no valid data. Software writes the initial global depth ``G0`` and the pointer base, then sets the start bit. The engine writes words 0 to 2,047 in increasing order, one a cycle, so that entry ``i`` holds pointer ``base + (i mod 2^G0)`` (modulo ``2^23``) with local depth ``G0``. Counted from the sample edge of the start write, ``G`` takes ``G0`` at the 2,050th ``clk_core`` edge. At the 2,051st the log takes the initialization record, ``split_ready`` and ``STATUS[0]`` rise and ``STATUS[1]`` falls. ``req_ready`` rises one edge later. The sweep uses the depth and base held when the start bit was written. A start bit written while the sweep runs or after it is ignored.
 
 Error injection
 ---------------
@@ -295,9 +297,9 @@ Drain
 
 When draining is enabled, the AXI4 write manager copies records from the log to a ring in DRAM. The ring starts at ``RING_BASE``, which is aligned to 4 KB, and holds ``2^RING_SIZE`` records of 16 bytes. The record with sequence number ``s`` goes to ``RING_BASE + 16 * (s mod 2^RING_SIZE)``. Software reads records from the ring and writes the sequence number of the next record that it will read to ``RING_CONSUMED``. The ring has room while the number of records issued but not consumed is below ``2^RING_SIZE``, with the difference taken modulo ``2^32``.
 
-Each burst is INCR with 16-byte beats. Its length is the smallest of: 4 beats; the records written to the log and not yet issued; the room left in the ring; and the records up to the next multiple of ``min(2^RING_SIZE, 256)`` records, which is both the end of the ring and the next 4 KB boundary. A burst is issued as soon as one record is available, and up to four bursts can wait for their responses. Each beat carries one record, with bits 127:0 on ``axi_wdata[127:0]``. The write strobes, size, burst type and ID are left off the port and take the AXI defaults (all bytes, the full bus width, INCR, ID 0). ``axi_awcache`` and ``axi_awprot`` come from the ``AXI_ATTR`` register. ``axi_bready`` is high whenever the core is out of reset.
+Each burst is INCR with 16-byte beats. Its length is the smallest of: 4 beats; the records written to the log and not yet issued; the room left in the ring; and the records up to the next multiple of ``min(2^RING_SIZE, 256)`` records, which is both the end of the ring and the next 4 KB boundary. A record is available from the edge at which ``LOG_SEQ`` counts it. ``axi_awvalid`` rises for a burst at the next edge, but no earlier than the third edge after the previous issue and no earlier than the edge after the previous address transferred. This applies while the drain is enabled and has no error, fewer than four bursts await their responses and the ring has room. Each beat carries one record, with bits 127:0 on ``axi_wdata[127:0]``. The write strobes, size, burst type and ID are left off the port and take the AXI defaults (all bytes, the full bus width, INCR, ID 0). ``axi_awcache`` and ``axi_awprot`` come from the ``AXI_ATTR`` register. ``axi_bready`` is high whenever the core is out of reset.
 
-Responses are taken in order. An OKAY response frees the burst's records. Any other response (EXOKAY, SLVERR or DECERR) is an error. After the first error the manager issues no new burst, still sends every beat and takes every response of the bursts already issued, and then stops. In the 937.5 MHz speed grade one more burst can follow the error (see Speed grade 937.5 MHz). ``DRAIN_ERROR_SEQ`` holds the sequence number of the first record of the failed burst, and later responses free nothing. Writing the restart bit in the stopped state clears the error and resumes from that record. A restart in any other state is ignored. Clearing the enable stops new bursts, and the bursts already issued complete normally. The ring registers are read continuously, so software must change ``RING_BASE`` and ``RING_SIZE`` only while the drain is disabled and no burst awaits its response. With ECO 2 the drain idle bit (``STATUS[5]``) shows the second condition. To move the ring, software clears the enable, polls ``STATUS`` until bit 5 reads 1, writes the ring registers and sets the enable again. The bit can also read 1 between bursts while the drain is enabled, so it shows that the ring can be moved only once the enable has been cleared.
+Responses are taken in order. An OKAY response frees the burst's records. Any other response (EXOKAY, SLVERR or DECERR) is an error. For a B handshake at edge ``H``, an OKAY response advances ``DRAIN_SEQ`` at ``H + 1`` and lowers ``STATUS[23:16]`` at ``H + 2``, and the first error response sets the drain error bit and ``DRAIN_ERROR_SEQ`` at ``H + 1``. After an error, the drain stopped bit is set at ``H + 2``, where ``H`` is the handshake edge of the last outstanding response. These edges hold in every configuration. After the first error the manager issues no new burst, still sends every beat and takes every response of the bursts already issued, and then stops. In the 937.5 MHz speed grade one more burst can follow the error (see Speed grade 937.5 MHz). ``DRAIN_ERROR_SEQ`` holds the sequence number of the first record of the failed burst, and later responses free nothing. Writing the restart bit in the stopped state clears the error and resumes from that record. A restart in any other state is ignored. Clearing the enable stops new bursts, and the bursts already issued complete normally. The ring registers are read continuously, so software must change ``RING_BASE`` and ``RING_SIZE`` only while the drain is disabled and no burst awaits its response. With ECO 2 the drain idle bit (``STATUS[5]``) shows the second condition. To move the ring, software clears the enable, polls ``STATUS`` until bit 5 reads 1, writes the ring registers and sets the enable again. The bit can also read 1 between bursts while the drain is enabled, so it shows that the ring can be moved only once the enable has been cleared.
 
 When the log is full, ``split_ready`` is low until responses free space. A full ring or a stopped drain therefore stops splits but not lookups.
 
@@ -328,7 +330,7 @@ The registers are in the ``clk_core`` domain and are reached from the APB port t
      - ``STATUS``
      - RO
      - 0, or 0x20 with ECO 2
-     - [0] initialized; [1] initialization running; [2] split in progress; [3] drain error; [4] drain stopped; [5] drain idle (ECO 2, reads 0 without it); [11:8] ``G``; [23:16] records in the log
+     - [0] initialized; [1] initialization running; [2] split in progress, set at the edge at which a command is taken and cleared at the edge at which its acknowledge transfers; [3] drain error; [4] drain stopped; [5] drain idle (ECO 2, reads 0 without it); [11:8] ``G``; [23:16] records in the log
    * - 0x0C
      - ``INIT_DEPTH``
      - RW
@@ -343,7 +345,7 @@ The registers are in the ``clk_core`` domain and are reached from the APB port t
      - ``RING_BASE_LO``
      - RW
      - 0
-     - [31:12] ring address bits 31:12; bits 11:0 read 0
+     - [31:12] ring address bits 31:12
    * - 0x18
      - ``RING_BASE_HI``
      - RW
@@ -373,7 +375,7 @@ The registers are in the ``clk_core`` domain and are reached from the APB port t
      - ``DRAIN_ERROR_SEQ``
      - RO
      - 0
-     - [31:0] first record of the first failed burst
+     - [31:0] first record of the first failed burst, which a restart leaves unchanged until the next error response
    * - 0x30
      - ``AXI_ATTR``
      - RW
@@ -403,9 +405,9 @@ The registers are in the ``clk_core`` domain and are reached from the APB port t
      - ``ECC_ERROR``
      - RO, write clears
      - 0
-     - [11:0] directory index of the first uncorrectable read since the last reset or clear; [30] source, 0 for a lookup and 1 for an engine read; [31] valid; bits 29:12 read 0
+     - [11:0] directory index of the first uncorrectable read since the last reset or clear; [30] source, 0 for a lookup and 1 for an engine read; [31] valid
 
-The drain error bit is set by the first error response and cleared by a restart. The drain stopped bit is set once every burst issued before the error has completed. The drain idle bit is defined in the subsection ECO 2 below.
+Bits not named in the table read 0, and writes to them are ignored. The drain error and drain stopped bits are set at the edges given under Drain and cleared by a restart. The drain idle bit is defined in the subsection ECO 2 below.
 
 ECC_ERROR
 ~~~~~~~~~
@@ -626,7 +628,7 @@ The port budgets are those of release 1.1 and stay in ns rather than following t
      - 6.0 ns
      - 6.0 ns
 
-In release 1.1 the drain stops the issue of a burst in the cycle in which an error response is on the B channel (``axi_bvalid`` high and ``axi_bresp`` other than OKAY). Apart from the registers that take the B channel inputs, this is their only use, and it reaches the ``axi_awvalid`` register through the issue logic. The grade removes it and registers the B channel at the port. The response status is loaded only in the cycle of a handshake, and every part of the drain, the issue among them, sees each response in the cycle after its handshake. Records are freed and the drain error is set at the same edges as in release 1.1. Only the issue sees an error response one cycle later.
+In release 1.1 the drain stops the issue of a burst in the cycle in which an error response is on the B channel (``axi_bvalid`` high and ``axi_bresp`` other than OKAY). Apart from the registers that take the B channel inputs, this is their only use, and it reaches the ``axi_awvalid`` register through the issue logic. The grade removes it and registers the B channel at the port. The response status is loaded only in the cycle of a handshake, and every part of the drain, the issue among them, sees each response in the cycle after its handshake. Records are freed and the drain error is set at the edges given under Drain. Only the issue sees an error response one cycle later.
 
 One burst can therefore follow an error response, and this is defined behaviour of the grade. A burst whose issue falls in the cycle of the error handshake is issued, and the registered error stops the issue from the next cycle on, so no second burst follows. The burst is sent in full and its response is taken. Like every response after the first error, it frees nothing and leaves ``DRAIN_ERROR_SEQ`` unchanged. The drain stopped bit is set only after this response too. The burst carries records that follow the failed burst, and a restart resumes from ``DRAIN_ERROR_SEQ``, so they are written again.
 
