@@ -10,8 +10,10 @@ DFF_LIB = $(KIT_DIR)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 # flops without a scan twin are barred, so that every register can become SDFH
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
-# floorplan
+# floorplan: the die of release 1.1, which every later build keeps, so that the pins and macros of every
+# configuration land in one footprint; CORE_UTILISATION then checks the starting utilisation
 CORE_UTILISATION = 53
+DIE_SIZE_UM = 114.696 183.6
 DIE_ASPECT = 1.6
 CORE_MARGIN_UM = 2.16
 WEST_BAND_UM = 26.0

@@ -18,6 +18,16 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+# held nets that routing released keep the edit's wire until here
+set released {}
+set handle [open $::env(ECO2_RELEASED)]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^\s*(#|$)} $line]} {
+    lappend released [lindex [regexp -all -inline {\S+} $line] end]
+  }
+}
+close $handle
+
 # their statements in the NETS section of the spliced DEF
 set handle [open $::env(ECO2_SPLICED_DEF)]
 set in_nets 0
@@ -53,6 +63,9 @@ dict for {name statement} $changed {
   }
   if {$statement eq ""} {
     error "eco2_final: changed net $name is not in $::env(ECO2_SPLICED_DEF)"
+  }
+  if {[$net getWire] ne "NULL" && $name in $released} {
+    odb::dbWire_destroy [$net getWire]
   }
   if {[$net getWire] ne "NULL"} {
     error "eco2_final: changed net $name already has a wire in $::env(ECO2_EDIT_ODB)"

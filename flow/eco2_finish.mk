@@ -8,6 +8,9 @@ ECO2_ROUTE_DIR ?= build/eco2-route
 ECO2_STAGE := $(PYTHON) scripts/stage.py --build $(ECO2_DIR)
 ECO2_EDIT_ODB := $(ECO2_DIR)/eco2_edit.odb
 ECO2_NETS := $(ECO2_DIR)/reports/eco2_nets.txt
+# the edit's changed nets with the held nets that routing released, and those alone
+ECO2_ROUTED_NETS := $(ECO2_DIR)/reports/eco2_routed_nets.txt
+ECO2_RELEASED_NETS := $(ECO2_DIR)/reports/eco2_released_nets.txt
 ECO2_EDIT_DEF := $(ECO2_DIR)/eco2_edit.def
 ECO2_ROUTED_DEF := $(ECO2_ROUTE_DIR)/eco2_routed.def
 ECO2_SPLICED_DEF := $(ECO2_DIR)/eco2_route.def
@@ -30,28 +33,44 @@ ECO2_CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.l
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # $(1): DEF with the changed nets unrouted, $(2): changed nets, $(3): scratch folder, $(4): routed DEF (stripped,
-# since a caller may break its line before it), $(5): spliced DEF, $(6): report folder. A violation on a changed net
-# that the check of the spliced DEF finds becomes a blockage for the next of at most three rounds
+# since a caller may break its line before it), $(5): spliced DEF, $(6): report folder. In each of at most three
+# rounds, a held net that the router leaves in a violation with a changed net loses its wiring and is routed with
+# them in the next, and a violation on a changed net that the check of the spliced DEF finds becomes a blockage.
+# The nets routed in the end are written to $(6)/eco2_routed_nets.txt and those released to
+# $(6)/eco2_released_nets.txt
 define eco2_route
-$(DEF_SPLICE) pins $(1) --reference $(ECO2_REFERENCE_DEF) --nets $(2) --lef $(ECO2_TECH_LEF) $(ECO2_CELL_LEFS) \
-  --out-lef $(3)/eco2_pin_masters.lef --out-swaps $(3)/eco2_pin_masters.txt --report $(6)/eco2_pins.txt \
-  > $(3)/eco2_pins.log 2>&1 || { cat $(3)/eco2_pins.log; exit 1; }; \
+cp $(2) $(3)/eco2_round_nets.txt; cp $(1) $(3)/eco2_round.def; : > $(3)/eco2_released.txt; : > $(3)/eco2_rounds.txt; \
 : > $(3)/eco2_blockages.txt; \
 for round in 1 2 3; do \
-  env ECO2_DEF=$(1) ECO2_NETS=$(2) ECO2_REPORTS=$(3)/reports ECO2_ROUTED_DEF=$(strip $(4)) \
-    ECO2_PIN_LEF=$(3)/eco2_pin_masters.lef ECO2_PIN_SWAPS=$(3)/eco2_pin_masters.txt \
-    ECO2_BLOCKAGES=$(3)/eco2_blockages.txt $(OPENROAD) $(FLOW_DIR)/eco2_route.tcl \
-    > $(3)/eco2_route.log 2>&1 || { tail -n 20 $(3)/eco2_route.log; exit 1; }; \
-  $(DEF_SPLICE) splice $(1) $(strip $(4)) --nets $(2) --lef $(ECO2_TECH_LEF) --layers $(ECO2_LAYERS) --out $(5) \
-    --report $(6)/eco2_splice.txt > $(3)/eco2_splice.log 2>&1 || { cat $(3)/eco2_splice.log; exit 1; }; \
-  env ECO2_CHECK_DEF=$(5) ECO2_NETS=$(2) ECO2_REPORTS=$(3)/reports ECO2_BLOCKAGES=$(3)/eco2_check_blockages.txt \
-    $(OPENROAD) $(FLOW_DIR)/eco2_route.tcl > $(3)/eco2_route_check.log 2>&1 \
+  $(DEF_SPLICE) pins $(3)/eco2_round.def --reference $(ECO2_REFERENCE_DEF) --nets $(3)/eco2_round_nets.txt \
+    --lef $(ECO2_TECH_LEF) $(ECO2_CELL_LEFS) --out-lef $(3)/eco2_pin_masters.lef --out-swaps $(3)/eco2_pin_masters.txt \
+    --report $(6)/eco2_pins.txt > $(3)/eco2_pins.log 2>&1 || { cat $(3)/eco2_pins.log; exit 1; }; \
+  rm -f $(3)/reports/eco2_route_release.txt; \
+  if ! env ECO2_DEF=$(3)/eco2_round.def ECO2_NETS=$(3)/eco2_round_nets.txt ECO2_REPORTS=$(3)/reports \
+    ECO2_ROUTED_DEF=$(strip $(4)) ECO2_PIN_LEF=$(3)/eco2_pin_masters.lef ECO2_PIN_SWAPS=$(3)/eco2_pin_masters.txt \
+    ECO2_BLOCKAGES=$(3)/eco2_blockages.txt $(OPENROAD) $(FLOW_DIR)/eco2_route.tcl > $(3)/eco2_route.log 2>&1; then \
+    test $$round -lt 3 && test -s $(3)/reports/eco2_route_release.txt || { tail -n 20 $(3)/eco2_route.log; exit 1; }; \
+    echo "round $$round: $$(grep -c . $(3)/reports/eco2_route_release.txt) held nets in routing violations released:" \
+      $$(cat $(3)/reports/eco2_route_release.txt) >> $(3)/eco2_rounds.txt; \
+    cat $(3)/reports/eco2_route_release.txt >> $(3)/eco2_released.txt; \
+    cat $(3)/reports/eco2_route_release.txt >> $(3)/eco2_round_nets.txt; \
+    $(DEF_SPLICE) strip $(1) --nets $(3)/eco2_released.txt --out $(3)/eco2_round.def > $(3)/eco2_strip.log 2>&1 \
+      || { cat $(3)/eco2_strip.log; exit 1; }; \
+    continue; \
+  fi; \
+  $(DEF_SPLICE) splice $(3)/eco2_round.def $(strip $(4)) --nets $(3)/eco2_round_nets.txt --lef $(ECO2_TECH_LEF) \
+    --layers $(ECO2_LAYERS) --out $(5) --report $(6)/eco2_splice.txt > $(3)/eco2_splice.log 2>&1 \
+    || { cat $(3)/eco2_splice.log; exit 1; }; \
+  env ECO2_CHECK_DEF=$(5) ECO2_NETS=$(3)/eco2_round_nets.txt ECO2_REPORTS=$(3)/reports \
+    ECO2_BLOCKAGES=$(3)/eco2_check_blockages.txt $(OPENROAD) $(FLOW_DIR)/eco2_route.tcl > $(3)/eco2_route_check.log 2>&1 \
     || { tail -n 20 $(3)/eco2_route_check.log; exit 1; }; \
-  echo "round $$round: $$(tail -n 1 $(3)/eco2_route_check.log)" >> $(3)/reports/eco2_route.txt; \
+  echo "round $$round: $$(tail -n 1 $(3)/eco2_route_check.log)" >> $(3)/eco2_rounds.txt; \
   test -s $(3)/eco2_check_blockages.txt || break; \
   test $$round -lt 3 || { tail -n 1 $(3)/eco2_route_check.log; exit 1; }; \
   cat $(3)/eco2_check_blockages.txt >> $(3)/eco2_blockages.txt; \
 done; \
+cat $(3)/eco2_rounds.txt >> $(3)/reports/eco2_route.txt; \
+cp $(3)/eco2_round_nets.txt $(6)/eco2_routed_nets.txt; cp $(3)/eco2_released.txt $(6)/eco2_released_nets.txt; \
 cp $(3)/reports/eco2_route.txt $(3)/reports/eco2_route_nets.txt $(3)/reports/eco2_route_check.rpt $(6)/
 endef
 
@@ -63,11 +82,11 @@ eco2-route: eco2-edit
 	@$(ECO2_STAGE) eco2-route --inputs $(FLOW_DIR)/eco2_route.tcl scripts/def_splice.py $(KIT_TCL) $(ECO2_TECH_LEF) \
 	  $(ECO2_CELL_LEFS) $(ECO2_EDIT_ODB) $(ECO2_NETS) $(ECO2_REFERENCE_DEF) --env GRT_ADJUSTMENT \
 	  --outputs $(ECO2_EDIT_DEF) $(ECO2_SPLICED_DEF) $(ECO2_DIR)/reports/eco2_pins.txt $(ECO2_DIR)/reports/eco2_route.txt \
-	  $(ECO2_DIR)/reports/eco2_splice.txt $(ECO2_DIR)/reports/eco2_route_compare.txt \
-	  -- sh -c 'echo "read_db $(ECO2_EDIT_ODB); write_def $(ECO2_EDIT_DEF)" | $(OPENROAD) && \
+	  $(ECO2_DIR)/reports/eco2_splice.txt $(ECO2_DIR)/reports/eco2_route_compare.txt $(ECO2_ROUTED_NETS) \
+	  $(ECO2_RELEASED_NETS) -- sh -c 'echo "read_db $(ECO2_EDIT_ODB); write_def $(ECO2_EDIT_DEF)" | $(OPENROAD) && \
 	  $(call eco2_route,$(ECO2_EDIT_DEF),$(ECO2_NETS),$(ECO2_ROUTE_DIR),$(ECO2_ROUTED_DEF),$(ECO2_SPLICED_DEF),\
 	  $(ECO2_DIR)/reports) && \
-	  $(DEF_SPLICE) compare $(ECO2_REFERENCE_DEF) $(ECO2_SPLICED_DEF) --nets $(ECO2_NETS) \
+	  $(DEF_SPLICE) compare $(ECO2_REFERENCE_DEF) $(ECO2_SPLICED_DEF) --nets $(ECO2_ROUTED_NETS) \
 	  --report $(ECO2_DIR)/reports/eco2_route_compare.txt $(DEF_COMPARE_LISTS)'
 	@tail -n 2 $(ECO2_DIR)/reports/eco2_pins.txt
 	@cat $(ECO2_DIR)/reports/eco2_route.txt $(ECO2_DIR)/reports/eco2_splice.txt $(ECO2_DIR)/reports/eco2_route_compare.txt
@@ -75,10 +94,12 @@ eco2-route: eco2-edit
 # the edited database with the spliced wiring read into it; write_def must then give back the spliced DEF
 eco2-final: eco2-route
 	@$(ECO2_STAGE) eco2-final --inputs $(FLOW_DIR)/eco2_final.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing.tcl \
-	  $(FLOW_DIR)/summary.tcl $(KIT_TCL) $(ECO2_SDC_INPUTS) $(ECO2_EDIT_ODB) $(ECO2_NETS) $(ECO2_SPLICED_DEF) \
+	  $(FLOW_DIR)/summary.tcl $(KIT_TCL) $(ECO2_SDC_INPUTS) $(ECO2_EDIT_ODB) $(ECO2_ROUTED_NETS) $(ECO2_RELEASED_NETS) \
+	  $(ECO2_SPLICED_DEF) \
 	  --env FILL_CELLS RCX_RULES \
 	  --outputs $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.def $(ECO2_DIR)/final.v $(ECO2_DIR)/final.spef \
-	  -- sh -c 'env BUILD_DIR=$(ECO2_DIR) SDC_FILE=$(ECO2_SDC_FILE) ECO2_EDIT_ODB=$(ECO2_EDIT_ODB) ECO2_NETS=$(ECO2_NETS) \
+	  -- sh -c 'env BUILD_DIR=$(ECO2_DIR) SDC_FILE=$(ECO2_SDC_FILE) ECO2_EDIT_ODB=$(ECO2_EDIT_ODB) ECO2_NETS=$(ECO2_ROUTED_NETS) \
+	  ECO2_RELEASED=$(ECO2_RELEASED_NETS) \
 	  ECO2_SPLICED_DEF=$(ECO2_SPLICED_DEF) $(OPENROAD) $(FLOW_DIR)/eco2_final.tcl && \
 	  cmp $(ECO2_DIR)/final.def $(ECO2_SPLICED_DEF)'
 	@cat $(ECO2_DIR)/reports/final_summary.txt
@@ -108,7 +129,7 @@ eco2-masks: eco2-gds
 	@status=0; $(PYTHON_EXE) scripts/gds_layer_diff.py $(ECO2_REFERENCE_GDS) $(ECO2_DIR)/final.gds \
 	  --report $(ECO2_DIR)/reports/eco2_masks.txt $(GDS_LAYER_DIFF_LISTS) > $(ECO2_DIR)/logs/eco2_masks.log 2>&1 \
 	  || status=1; grep -v ": unchanged" $(ECO2_DIR)/reports/eco2_masks.txt || tail -n 5 $(ECO2_DIR)/logs/eco2_masks.log; \
-	  $(DEF_SPLICE) compare $(ECO2_REFERENCE_DEF) $(ECO2_DIR)/final.def --nets $(ECO2_NETS) \
+	  $(DEF_SPLICE) compare $(ECO2_REFERENCE_DEF) $(ECO2_DIR)/final.def --nets $(ECO2_ROUTED_NETS) \
 	  --report $(ECO2_DIR)/reports/eco2_wiring.txt $(DEF_COMPARE_LISTS) > $(ECO2_DIR)/logs/eco2_wiring.log 2>&1 \
 	  || status=1; \
 	  cat $(ECO2_DIR)/reports/eco2_wiring.txt 2>/dev/null || tail -n 5 $(ECO2_DIR)/logs/eco2_wiring.log; \
@@ -134,7 +155,7 @@ ECO2_FINISH_TEST_DIR ?= $(F3_DIR)/eco2
 ECO2_TEST_DEF ?= $(ECO2_DIR)/final.def
 ECO2_TEST_ROUTED_DEF ?= $(ECO2_ROUTED_DEF)
 ECO2_TEST_EDIT_DEF ?= $(ECO2_EDIT_DEF)
-ECO2_TEST_NETS ?= $(ECO2_NETS)
+ECO2_TEST_NETS ?= $(ECO2_ROUTED_NETS)
 
 test-eco2-route:
 	@mkdir -p $(ECO2_FINISH_TEST_DIR)

@@ -291,6 +291,38 @@ if {![llength $counts]} {
 }
 set violations [lindex $counts end]
 
+# a violation between a changed net and a held one is left when the held wire blocks every legal shape of the
+# changed net, so the held net is written out for the next round to route with the changed nets
+set release {}
+if {$violations} {
+  set handle [open $drc]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {srcs:(.*)} $line -> words]} {
+      continue
+    }
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $words] {set name}]
+    set held {}
+    foreach name $names {
+      if {![dict exists $changed $name]} {
+        lappend held $name
+      }
+    }
+    if {[llength $held] == [llength $names]} {
+      continue
+    }
+    foreach name $held {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $release} {
+        lappend release $name
+      }
+    }
+  }
+  close $handle
+}
+set handle [open $reports/eco2_route_release.txt w]
+puts -nonewline $handle [join [lmap name $release {string cat $name "\n"}] ""]
+close $handle
+
 # layers of each routed net
 set lines {}
 set unrouted {}
@@ -342,7 +374,7 @@ close $handle
 set summary [list "stage eco2_route" "nets_changed [dict size $changed]" \
   "cells_on_pin_masters [expr {[llength $swapped] / 2}]" "blockages $blockages" "nets_held $held" \
   "held_shapes $held_shapes" "drc $violations" "unrouted [llength $unrouted]" "hold_s $hold_s" \
-  "global_route_s $global_s" "detailed_route_s $detail_s"]
+  "global_route_s $global_s" "detailed_route_s $detail_s" "held_nets_in_violations [llength $release]"]
 set handle [open $reports/eco2_route.txt w]
 puts $handle [join $summary \n]
 close $handle

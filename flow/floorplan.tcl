@@ -30,7 +30,7 @@ set root [expr {sqrt(pow(2.0 * $margin * (1.0 + $aspect), 2) - 4.0 * $aspect * (
 set die_width [expr {(2.0 * $margin * (1.0 + $aspect) + $root) / (2.0 * $aspect)}]
 set die_height [expr {$aspect * $die_width}]
 
-# a speed grade keeps the die of the release, whatever its own netlist's area
+# a fixed die, kept whatever the netlist's area
 if {[info exists ::env(DIE_SIZE_UM)] && $::env(DIE_SIZE_UM) ne ""} {
   lassign $::env(DIE_SIZE_UM) die_width die_height
 }

@@ -10,8 +10,7 @@ RTL_FILES = $(GRADE_DIR)/src/rtl/hde_pkg.sv $(filter-out %/hde_pkg.sv,$(sort $(s
 # synthesis
 CLOCK_PERIOD_PS = 1066.7
 
-# floorplan: release 1.1's die, so that the pins and macros land where they are in release 1.1
-DIE_SIZE_UM = 114.696 183.6
+# floorplan: release 1.1's die, from flow/config.mk, at a higher starting utilisation
 START_UTILISATION_MAX_PCT = 56
 export START_UTILISATION_MAX_PCT
 include $(FLOW_DIR)/hde_937_pdn.mk

@@ -104,8 +104,9 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M6", "V6", "M7"]
 reason = "ECO 2 rewires spare gates of the grade in metal alone, so every cell and the fill stay where the grade placed them, and its nets are routed on M2 to M5 with every other wire held"
 
-# the edit lists 48 changed nets in build/eco2/reports/eco2_nets.txt: 20 new, the 15 register outputs and the old D
-# net that the patch joins, and the 12 tie nets of the spares that it takes
+# the edit lists 47 changed nets in build/eco2/reports/eco2_nets.txt: 20 new, the 15 register outputs and the old D
+# net that the patch joins, and the 11 tie nets of the spares that it takes; routing adds the held net that it
+# releases, net258 (scan enable of the APB registers), so build/eco2/reports/eco2_routed_nets.txt lists 48
 [[goal]]
 figure = "cells_added"
 max = 0
