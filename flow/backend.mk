@@ -94,8 +94,8 @@ rm -f $(1)/reports/eco_access.txt; for attempt in 1 2 3; do BUILD_DIR=$(1) $(2) 
 endef
 
 eco: route
-	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_cells.tcl $(BUILD_DIR)/10_route.odb --env RCX_RULES DONT_USE_CELLS HOLD_CELLS \
-	  ECO_HOLD_MARGIN_PS ECO_ROUNDS HOLD_BUFFER_PCT \
+	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_cells.tcl $(BUILD_DIR)/10_route.odb \
+	  --env RCX_RULES DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_ROUNDS HOLD_BUFFER_PCT PORT_HOLD_CELL \
 	  --outputs $(BUILD_DIR)/11_eco.odb -- sh -c '$(call eco_attempts,$(BUILD_DIR))'
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
 	@grep -v _names $(BUILD_DIR)/reports/eco_hold_cells.txt

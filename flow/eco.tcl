@@ -163,6 +163,31 @@ while 1 {
     dict set pins [$net getName] [pin_names $net]
   }
   global_route -start_incremental
+
+  # an input port that reaches an endpoint under the margin gets a delay cell in front of it while the extracted
+  # parasitics still stand, because repair_timing estimates its own and can see the endpoint clean (rsp_ready to
+  # rsp_valid_reg at FF in run 33: -0.3 ps extracted, +2.7 ps to the repair); the next round extracts the cell
+  if {$hold < $hold_margin} {
+    set index 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $hold_margin] {
+      set origin [get_property $path startpoint]
+      if {$origin eq "NULL" || ![llength [get_ports -quiet [get_full_name $origin]]]} {
+        continue
+      }
+      set pin [get_property $path endpoint]
+      set owner [get_cells -quiet -of_objects $pin]
+      if {![llength $owner]} {
+        continue
+      }
+      lassign [[sta::sta_to_db_inst $owner] getLocation] x y
+      insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name hold_port_eco${round}_$index -net_name hold_port_eco_net${round}_$index
+      incr index
+    }
+    puts "eco: round $round, $index delay cells in front of port endpoints"
+  }
   if {$drv} {
     repair_design -verbose
   }
