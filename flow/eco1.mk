@@ -84,7 +84,7 @@ ECO1_ECO_ATTEMPTS := rm -f $(ECO_DIR)/reports/eco_access.txt; for attempt in 1 2
 
 eco1-eco: eco1-route
 	@$(ECO_STAGE) eco1-eco --inputs $(ECO_TCL) $(FLOW_DIR)/eco1_eco.tcl $(FLOW_DIR)/hold_cells.tcl $(ECO_DIR)/eco1_route.odb \
-	  --env RCX_RULES DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_ROUNDS HOLD_BUFFER_PCT \
+	  --env RCX_RULES DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_ROUNDS HOLD_BUFFER_PCT PORT_HOLD_CELL \
 	  --outputs $(ECO_DIR)/11_eco.odb $(ECO_DIR)/reports/eco1_eco.txt -- sh -c '$(ECO1_ECO_ATTEMPTS)'
 	@cat $(ECO_DIR)/reports/eco_summary.txt $(ECO_DIR)/reports/eco1_eco.txt
 	@grep -v _names $(ECO_DIR)/reports/eco_hold_cells.txt

@@ -177,6 +177,26 @@ while 1 {
   }
   hold_release_nets $block 0
 
+  # a scan link that ends at a release flop keeps its net fixed through the repair, so each scan input still under
+  # the margin gets a delay cell in front of it (front_hash[1]_reg to read_index[10]_reg/SI at FF in run 33: -4.0 ps
+  # after ECO 1's new sinks joined the leaves)
+  if {$hold < $hold_margin} {
+    set index 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $hold_margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] ne "SI"} {
+        continue
+      }
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name hold_scan_eco${round}_$index -net_name hold_scan_eco_net${round}_$index
+      incr index
+    }
+    puts "eco: round $round, $index delay cells in front of scan inputs"
+  }
+
   # legalise the new and resized cells around the rest; the release cells are locked throughout
   set new 0
   foreach inst [$block getInsts] {
