@@ -15,7 +15,7 @@ Figures marked "placement build" come from that ``make place`` (reports ``synth_
 Outline
 -------
 
-The core area follows from the standard-cell area of the synthesised netlist and the nine macros at a starting utilisation of 53%. The die is the core plus a margin of 2.16 um on every side for the pins, with its height 1.6 times its width. The die width that satisfies both is 114.75 um. The core width is then rounded down to whole sites (0.054 um) and the core height to the nearest whole row (0.27 um).
+The core area follows from the standard-cell area of the synthesised netlist and the nine macros at a starting utilisation of 53%. The die is the core plus a margin of 2.16 um on every side for the pins, with its height 1.6 times its width. The die width that satisfies both is 114.75 um. The core width is then rounded down to whole sites (0.054 um) and the core height to the nearest whole row (0.27 um). Release 1.1's netlist gave the die of 114.696 by 183.60 um, and every later build keeps it (``DIE_SIZE_UM`` in ``flow/config.mk``), so that the pins and macros of every configuration stay in one footprint; the starting utilisation then follows the netlist (53.6% in run 33), and the floorplan check holds it within 1.5% of 53%.
 
 .. list-table:: Outline of the frozen netlist (placement build)
    :header-rows: 1
@@ -275,7 +275,7 @@ Synthesis maps every flip-flop to ``DFFHQN``, and ``scripts/scan.py`` swaps each
 937.5 MHz speed grade
 ---------------------
 
-The speed grade ``hde_937`` runs ``clk_core`` at 1.0667 ns and is built by the same stages into ``build/hde_937``. It keeps release 1.1's die (``DIE_SIZE_UM``), so the rows, macro places, channel blockages and pins come out as in release 1.1. Its grid is release 1.1's grid with a regional grid added over and east of the log SRAM. The settings of the grid and of the static drop analysis are in ``flow/hde_937_pdn.mk``.
+The speed grade ``hde_937`` runs ``clk_core`` at 1.0667 ns and is built by the same stages into ``build/hde_937``. It keeps release 1.1's die like every build, so the rows, macro places, channel blockages and pins come out as in release 1.1. Its grid is release 1.1's grid with a regional grid added over and east of the log SRAM. The settings of the grid and of the static drop analysis are in ``flow/hde_937_pdn.mk``.
 
 ``scripts/check_floorplan.py`` holds the grade to three rules beyond those of release 1.1:
 

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is one commit, built by ``make signoff`` from a clean clone with the locked limits and testbench beside it and then judged by ``signoff run --release`` on the same build. Release 1.1.1 is the block as delivered without ECO 1, release 1.2 adds ECO 1 on its final database, release 1.3 adds the 937.5 MHz speed grade ``hde_937``, and release 1.4 adds spare cells to the grade and ECO 2 on the grade's final database (``hde_937_eco2``). Every run named here has a record in ``runs/`` and a row in ``runs/runs.csv``.
+Each release is one commit, built by ``make signoff`` from a clean clone with the locked limits and testbench beside it and then judged by ``signoff run --release`` on the same build; release 1.5 was built in the working folder (section Release 1.5). Release 1.1.1 is the block as delivered without ECO 1, release 1.2 adds ECO 1 on its final database, release 1.3 adds the 937.5 MHz speed grade ``hde_937``, release 1.4 adds spare cells to the grade and ECO 2 on the grade's final database (``hde_937_eco2``), and release 1.5 builds all four again with error injection decided at the grant. Every run named here has a record in ``runs/`` and a row in ``runs/runs.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -11,6 +11,11 @@ Each release is one commit, built by ``make signoff`` from a clean clone with th
      - Run
      - Configurations
      - ``--release``
+   * - 1.5
+     - f4b20c2
+     - 33
+     - ``hde``, ``hde_eco1``, ``hde_937``, ``hde_937_eco2``
+     - PASS on ``hde_937`` and ``hde_937_eco2``, FAIL on ``hde`` and ``hde_eco1`` (clocks); not signed off (own clock report on all four)
    * - 1.4
      - 3e33457
      - 32
@@ -41,6 +46,115 @@ Each release is one commit, built by ``make signoff`` from a clean clone with th
      - 17
      - ``hde``
      - PASS, before the limits were locked
+
+Release 1.5
+-----------
+
+Release 1.5 is commit f4b20c2, built and judged by run 33 (record in ``runs/33-release-1.5.rst``) in the working folder with the locked limits and testbench beside it. Unlike earlier releases it was not built from a clean clone; CI passed on a clean clone of the same commit with an empty home in 956 s. All four configurations were built again: ``hde`` and the grade from synthesis, ECO 1 on ``hde``'s new final database and ECO 2 on the grade's. Release 1.5 is not signed off: sign-off fails ``hde`` and ``hde_eco1`` on the clock-pin slew of the replay queue's gated branches, and the own clock report finds the skew of ``hde`` and ``hde_eco1`` and the insertion delay of the grade and ECO 2 over their limits (section Status and known weaknesses, first row). Release 1.4 stays the last signed-off release.
+
+::
+
+  signoff --release: SIGNOFF FAIL hde (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, faults
+                     SIGNOFF FAIL hde_eco1 (not signed off): 31 passed; failed: clocks; not applicable: antenna, levels
+                     SIGNOFF PASS hde_937: 31 passed; not applicable: frozen, antenna, levels
+                     SIGNOFF PASS hde_937_eco2: 32 passed; not applicable: antenna, levels
+
+What changed from release 1.4:
+
+- Error injection is decided and the arm is cleared at the edge at which the word is granted, as the hde specification (section Error injection) and the interface document state. The split engine keeps the clean word in its write register, XORs the mask into it on the way to the bank while ``INJECT_CTRL`` is armed, and reports the grant of an armed write, so an APB write at the grant edge wins and only an arm set before that edge reaches the word. Release 1.4 lost an arm written at the first grant of a split, left one written at the second unable to act, and put an arm sampled at a grant on the word after next. This is the only change of ``rtl/`` since commit 257960a.
+- The testbench additions in ``tb/hde_tb.patch`` are applied to the locked testbench in every configuration. The ``apb`` run writes ``INJECT_CTRL`` at every edge from two after the last grant of a split to three before its first, with and without an arm set before it, and fails on the engine of release 1.4. The request driver takes scripted keys by index, because Verilator 5.046 loses a 256-bit element popped in one arm of a condition, and in earlier releases it sent random keys wherever a test scripted its lookups.
+- ``flow/config.mk`` fixes release 1.1's die for every build. The mended engine's netlist is smaller, and the die derived from 53% would have been one site column narrower. Every LEF abstract equals release 1.1's byte for byte.
+- The repair on the routed database puts a delay cell in front of each port endpoint that extraction holds under its margin before ``repair_timing``, which times on its own estimate and had seen ``rsp_ready`` to ``rsp_valid_reg`` clean at -0.3 ps of hold.
+- ECO 1's repair puts a delay cell in front of each release flop's scan input that stays under the hold margin, since it keeps every net with a pin on a release cell fixed (one cell in run 33, from -4.0 to +4.2 ps at sign-off).
+- ECO 2's routing loop releases a held net that the router leaves in a violation with a changed net and routes it with them in the next round. On the new grade it released the scan enable ``net258``, so ECO 2 reroutes 48 nets, 47 of the edit and that one, within the goal of 48.
+
+.. list-table:: Sign-off of run 33 (``report.json`` of each run)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``hde``
+     - ``hde_eco1``
+     - ``hde_937``
+     - ``hde_937_eco2``
+   * - ``clk_core`` setup at SS, ``func``
+     - 0 ps slack
+     - +113.6 ps
+     - +113.9 ps
+     - +39.3 ps
+     - +36.7 ps
+   * - Hold at SS, TT and FF, every mode
+     - 0 ps slack
+     - +4.4 ps (FF)
+     - +4.2 ps (FF)
+     - +8.2 ps (FF)
+     - +8.2 ps (FF)
+   * - Shift and capture, setup at SS
+     - 0 ps slack
+     - +530.0, +213.7 ps
+     - +532.7, +213.0 ps
+     - +367.4, +310.7 ps
+     - +300.1, +308.6 ps
+   * - ``clk_core`` insertion and skew at SS, own clock report
+     - at most 350 and 80 ps
+     - 340.1, 80.3 ps (miss)
+     - 340.3, 80.0 ps (miss)
+     - 351.9 (miss), 79.0 ps
+     - 352.0 (miss), 79.1 ps
+   * - ``clk_core`` insertion and skew at FF, own clock report
+     - at most 80 ps of skew
+     - 216.0, 62.9 ps
+     - 216.1, 62.9 ps
+     - 208.3, 45.5 ps
+     - 208.3, 45.5 ps
+   * - Clock-pin slew at TT, sign-off ``clocks``
+     - at most 60 ps
+     - 64.4 ps, 9 pins over (fail)
+     - 64.4 ps, 9 pins over (fail)
+     - 39.4 ps
+     - 39.4 ps
+   * - Static IR drop, VDD and VSS
+     - at most 3% per rail
+     - 2.66%, 1.96%
+     - 2.66%, 1.99%
+     - 2.62%, 2.32%
+     - 2.62%, 2.32%
+   * - Placed cells, cell area
+     -
+     - 36,141, 5,605.2 um2
+     - 36,552, 5,666.5 um2
+     - 38,213, 5,913.7 um2
+     - 38,213, 5,913.7 um2
+   * - Cells added, removed, moved, resized; nets rerouted
+     -
+     -
+     - 559, 148, 0, 0; 1,317
+     -
+     - 0, 0, 0, 0; 48
+   * - Equivalence, registers' next states
+     - proved
+     - 6,807 of 6,807
+     - 6,867 of 6,867, spliced reference
+     - 6,924 of 6,924
+     - 6,924 of 6,924, spliced reference
+   * - Coverage, lines and branches
+     - at least 90%
+     - 99.74%, 98.41%
+     - 99.75%, 98.44%
+     - 99.75%, 98.45%
+     - 99.75%, 98.45%
+   * - Mutants caught, all and control
+     -
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Power, workload at TT (estimate)
+     -
+     - 57.2 mW
+     - 57.3 mW
+     - 68.1 mW
+     - 68.1 mW
 
 Release 1.4
 -----------
@@ -535,24 +649,34 @@ Release 1.1's figures stand in the 1.1 column of the targets table above, and it
 Status and known weaknesses
 ---------------------------
 
-The RTL is frozen at commit 257960a, and nothing under ``rtl/`` has changed since. ECO 1 changes the RTL only through ``eco/eco1.patch``, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the ``func``, ``shift`` and ``capture`` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence (on the ECO databases against spliced references from release 1.4) and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
+The RTL under ``rtl/`` last changed at commit d30c92a, where error injection moved to the grant (release 1.5); before that it was frozen at commit 257960a. ECO 1 changes the RTL only through ``eco/eco1.patch``, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the ``func``, ``shift`` and ``capture`` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence (on the ECO databases against spliced references from release 1.4) and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
 
-Known weaknesses and open items. No row fails a sign-off check or an own check. The rows from Grade response queue on are the grade's and ECO 2's:
+Known weaknesses and open items. The first rows are the misses of release 1.5, each in ``signoff/pending``; no other row fails a sign-off check or an own check. The rows from Grade response queue on are the grade's and ECO 2's:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - What stands
+   * - Clock tree of release 1.5
+     - misses of run 33 on the replay queue's gated branches. In ``hde`` the net below the gate of replay entry 13 reaches its far leaf buffer 94 ps after the buffer that drives it, so the latest sink arrives at 340.1 ps at SS against an earliest of 259.8 ps (80.3 ps of skew, own clock report), and nine clock pins of replay entries reach 64.4 ps of slew at TT, over sign-off's 60 ps. In the grade the latest sink arrives at 351.9 ps (352.0 ps with ECO 2) behind a gate copy of replay entry 11 that a balancing delay buffer precedes, over the 350 ps limit. Release 1.4's trees met all three (``hde`` 327.9 and 72.4 ps, the grade 336.0 and 71.2 ps). A trial of the release tree with the grade's rule of one gate copy for each 120 um of a gate's span (``CTS_GATE_SPAN_UM``) gave 323.3 ps of insertion and 58.6 ps of skew at SS on placement parasitics after global routing, against 335.8 and 65.1 ps without it; it was not routed
+   * - Spare buffer test on the grade of release 1.5
+     - ``make test-eco2-buffer`` fails on run 33's grade: at its forced margin of 30% no new net of ECO 2 exceeds its spare driver, and the edit stops on the existing nets ``_01462_`` and ``_01496_``, which the new gates load past their drivers' capacity (the row Spare buffer rule below); the margin at which a new net and no existing one is over was not searched
+   * - Scripted lookups before release 1.5
+     - the locked testbench's request driver pops a 256-bit key in one arm of a condition, which Verilator 5.046 miscompiles, so every lookup that a test scripted went out with a random key in every release up to 1.4; the responses were still checked against the model, but the directed lookups of the ``ecc``, ``apb``, ``opening`` and ``stale`` runs did not reach the entries that they name. ``tb/hde_tb.patch`` takes the key by index from release 1.5
+   * - Arm trials
+     - the bench cannot see the edge at which an ``INJECT_CTRL`` write is sampled, so it compares each delay with and without an earlier arm and requires one word for each edge; an engine that put every arm one word late in both cases alike would pass it. The trials run in the ``apb`` run at the bench's clock only
+   * - ECO 2 held net
+     - from release 1.5 the routing session can release a held net that blocks a changed one; on run 33's grade it released the scan enable ``net258``, so ECO 2 reroutes a net that its edit did not change, and 48 nets in all, the goal's bound
    * - Cell count
-     - 36,441 placed cells (36,850 with ECO 1, 38,360 in the grade with its spares) against the planned 50,000, with ``REPLAY_DEPTH`` at its maximum
+     - 36,141 placed cells in run 33 (36,552 with ECO 1, 38,213 in the grade with its spares) against the planned 50,000, with ``REPLAY_DEPTH`` at its maximum
    * - Mutant in the initialization sweep
      - survives: it writes wrong words only at or above 2^G0, and every doubling rewrites them before a lookup can read them
    * - Mutant on bit 13 of an engine read's hash
      - survives: nothing reads that bit for an engine read
    * - RTL comparison
      - 6,147 of 6,814 register next states proved; the rest rest on 64 random runs of 20,000 cycles
-   * - Clock skew
+   * - Clock skew up to release 1.4
      - 72.4 ps at SS and 60.3 ps at FF after the gated trees were rebuilt, against 61.3 and 38.8 ps before, within the flow's 80 ps; hold at FF is +5.4 ps
    * - Repair on the routed database
      - routes only the nets that it changes, but its hold repair times the nets that ``repair_design`` has just made without parasitics until the next round extracts them; in run 18 it mended 22 slew and capacitance misses with one cell and 3 rerouted nets in one round, after one restart of the router on DRT-1231, and a second routing round has not been needed in any run
@@ -587,7 +711,7 @@ Known weaknesses and open items. No row fails a sign-off check or an own check. 
    * - Spare buffer rule
      - the design review's case of a weak spare gate driving the long net to the crossing (386 ps at SS) was not reproduced: the spares are x1 gates, and the longest new net of ECO 2 was estimated at 236 ps and timed at 174 ps on placement estimates, so the rule of ``scripts/eco2_edit.py`` has not added a buffer in any real run. ``make test-eco2-buffer`` (added after release 1.4, run on run 32's build) forces it with a margin of 30% below the slew limit: the 72.6 um net from ``spare_g36_nor2_1`` (14.7 fF over the 13.5 fF of its ``NOR2x1``) then goes through ``spare_g31_buf_0``, no cell is added, removed or moved, and the buffered edit proves against the patched cone. At a margin of 60% the edit buffers three nets and then stops on an existing net, the output of ``access_addr[11]_reg``, which the new gates load past its capacity: the rule buffers only new nets, and an existing driver that an ECO overloads stops the edit instead
    * - ECO 2 routing session
-     - the held nets are turned into special wiring from the router's patch opcodes, which only the clean route and sign-off's ``routing`` confirm; the spacing check against held wires also reports 46 violations among the held nets alone, which it counts and does not fail on, since sign-off's ``routing`` passes on the same database; the temporary pin masters' two refusals, a pin with two vias in the grade and a pin too short for a pad, have a failing test, ``make test-eco2-pins``, added after release 1.4 and run on run 32's build, not yet in a release run
+     - the held nets are turned into special wiring from the router's patch opcodes, which only the clean route and sign-off's ``routing`` confirm; the spacing check against held wires also reports violations among the held nets alone (46 in run 32, 56 in run 33), which it counts and does not fail on, since sign-off's ``routing`` passes on the same database; the temporary pin masters' two refusals, a pin with two vias in the grade and a pin too short for a pad, have a failing test, ``make test-eco2-pins``
 
 
 Building, own checks and CI

@@ -42,3 +42,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 30,3198f92,signoff,46.8,0.0,4.9,0,0,5919.1,38360,"grade with 44 spare groups built from its placed database; SIGNOFF PASS 31 passed; own clock report 336.0 ps and 71.2 ps at SS; IR 2.61%; every own check passes, spare check included"
 31,ca9c261,signoff,45.1,0.0,4.8,0,0,5919.1,38360,"ECO 2 on the grade's spares: 20 spares rewired, 48 nets routed on M2 to M5 in a scratch session and spliced; first route changed M1 by 0.0116 um2 of via pads, pins cut to the grade's pads left M1 unchanged; SIGNOFF PASS 31 passed with --record, frozen and goals 0 cells changed, 48 nets rerouted"
 32,3e33457,release,45.1,0.0,4.8,0,0,5919.1,38360,"release 1.4: clean clone with the locked limits and testbench beside it; make signoff in 8117 s builds the four configurations (hde, hde_eco1, hde_937 with spares, hde_937_eco2) and all four give SIGNOFF PASS, every own check passes on the four databases, make clock-ratios 60 of 60 as expected; release and ECO 1 DEF and netlist equal to run 28, grade and ECO 2 views equal to runs 30 and 31; --release: PASS on all four"
+33,f4b20c2,release,113.6,0.0,4.4,0,0,5605.2,36141,"release 1.5 in the working folder: error injection at the grant in all four configurations, each built again (hde and the grade from synthesis at release 1.1's die, ECO 1 and ECO 2 on their new final databases); SIGNOFF PASS on hde_937 and hde_937_eco2, FAIL on hde and hde_eco1 (clock-pin slew 64.4 ps at TT on the replay gated branches); own clock report over its limits on all four (skew 80.3 and 80.0 ps, insertion 351.9 and 352.0 ps); the misses in signoff/pending"
