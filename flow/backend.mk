@@ -6,8 +6,10 @@ PORT_BUFFER = BUFx2_ASAP7_75t_L
 CTS_BALANCE_PS = 20
 # gated branches later than this behind the free registers get the widest buffer ahead of their gates (empty: none)
 CTS_LATE_GATE_PS =
-# clock gates whose flops span more than this (width plus height, um) get a copy for each part (empty: none)
-CTS_GATE_SPAN_UM =
+# clock gates whose flops span more than this (width plus height, um) get a copy for each part: a replay entry's
+# flops cover the core, and the far leaves of its gate's first-level net reached 64.4 ps of clock-pin slew at TT
+# (run 33, over sign-off's 60 ps) and 94 ps of wire delay
+CTS_GATE_SPAN_UM = 120
 # the buffer that each SRAM clock pin of 25 fF gets on the register tree
 CTS_SRAM_BUFFER = BUFx12_ASAP7_75t_L
 # clock gates: the tree builder clusters them as macros, four to a leaf by default, which gave the trunk to the gates

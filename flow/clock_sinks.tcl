@@ -122,10 +122,16 @@ proc speed_late_gates {clock tolerance buffer} {
   estimate_parasitics -placement
 }
 
-# sinks that the tree builder hung on a trunk net arrive a level early: give them a buffer of their own
-proc balance_early_sinks {clock tolerance buffer} {
+# sinks that the tree builder hung on a trunk net arrive a level early: give them a buffer of their own. A delay
+# buffer adds 25 to 90 ps at SS, the more the heavier its load (an SRAM clock pin), so a buffer that leaves its sinks
+# later than the mean by more than they were early takes the next size of the ladder, and is taken out if none
+# serves; the grade's tree of run 33, which kept every such buffer at its 10 ps tolerance, ended 28 ps late there
+proc balance_early_sinks {clock tolerance buffer ladder} {
   set block [ord::get_db_block]
   set index 0
+  set left_early {}
+  set undone 0
+  set sizes [lrange $ladder [lsearch -exact $ladder $buffer] end]
   for {set round 0} {$round < 4} {incr round} {
     set sinks {}
     foreach iterm [clock_sinks_below [$block findNet $clock]] {
@@ -140,27 +146,84 @@ proc balance_early_sinks {clock tolerance buffer} {
     set early {}
     foreach iterm $sinks {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$mean - [get_property $pin arrival_max_rise] > $tolerance} {
+      set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {$mean - [get_property $pin arrival_max_rise] > $tolerance && ![dict exists $left_early $key]} {
         dict lappend early [[$iterm getNet] getName] $iterm
       }
     }
     if {![dict size $early]} {
-      return
+      break
     }
+
+    # one delay buffer a net, found again from its loads, since insert_buffer appends a number to the names
+    set trials {}
     dict for {net iterms} $early {
       set pins {}
       foreach iterm $iterms {
         lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
+      set before [mean_arrival $iterms]
       lassign [[[lindex $iterms 0] getInst] getLocation] x y
       insert_buffer -buffer_cell $buffer -load_pins $pins \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clkbuf_early_$index -net_name clknet_early_$index
-      puts "cts: [llength $pins] early sinks on $net behind one $buffer"
+      lappend trials [list $iterms $net $before]
       incr index
+    }
+
+    # sizes up the ladder until each buffer brings its sinks nearer the mean
+    foreach size $sizes {
+      estimate_parasitics -placement
+      set over {}
+      foreach trial $trials {
+        lassign $trial iterms net before
+        set after [mean_arrival $iterms]
+        if {abs($after - $mean) < $mean - $before} {
+          puts [format "cts: %d early sinks on %s behind one %s, %.1f ps to %+.1f ps of the mean" [llength $iterms] \
+            $net $size [expr {$before - $mean}] [expr {$after - $mean}]]
+        } else {
+          lappend over $trial
+        }
+      }
+      set trials $over
+      if {![llength $trials] || $size eq [lindex $sizes end]} {
+        break
+      }
+      set next [[ord::get_db] findMaster [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]]
+      foreach trial $trials {
+        set output [[lindex [lindex $trial 0] 0] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isOutputSignal]} {
+            [$iterm getInst] swapMaster $next
+          }
+        }
+      }
+    }
+
+    # no size serves: the sinks stay early
+    foreach trial $trials {
+      lassign $trial iterms net before
+      set output [[lindex $iterms 0] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $input
+        dict set left_early [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+      }
+      odb::dbNet_destroy $output
+      puts [format "cts: %d early sinks on %s left %.1f ps early, no delay buffer of the ladder brings them nearer" \
+        [llength $iterms] $net [expr {$before - $mean}]]
+      incr undone
     }
     estimate_parasitics -placement
   }
+  puts "cts: $index early-sink buffers tried, $undone taken out again"
 }
 
 # leaf nets of the tree whose slowest clock pin is over a slew limit at the slow corner: each is split in two by

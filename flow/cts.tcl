@@ -128,10 +128,14 @@ balance_gated_branches clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER)
 if {$::env(CTS_LATE_GATE_PS) ne ""} {
   speed_late_gates clk_core $::env(CTS_LATE_GATE_PS) $::env(CTS_WIDE_BUFFER)
 }
-balance_early_sinks clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER)
+balance_early_sinks clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER) $::env(CTS_BUFFER_LADDER)
 foreach clock {clk_core pclk} {
   split_slow_leaves $clock $::env(CTS_LEAF_SLEW_PS)
 }
+widen_slow_clock_buffers clk_core $::env(CTS_BUFFER_SLEW_PS) $::env(CTS_BUFFER_LADDER)
+# the widened buffers leave their sinks early again (31 ps on the grade): one more round of delay buffers, and of
+# widening for the slew of those
+balance_early_sinks clk_core $::env(CTS_BALANCE_PS) $::env(CTS_DELAY_BUFFER) $::env(CTS_BUFFER_LADDER)
 widen_slow_clock_buffers clk_core $::env(CTS_BUFFER_SLEW_PS) $::env(CTS_BUFFER_LADDER)
 report_gated_branches clk_core $reports/cts_gated_branches.txt
 
