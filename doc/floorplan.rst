@@ -219,9 +219,11 @@ Clock tree
 
 ``clk_core`` enters at the middle of the west edge and ``pclk`` on the north edge. A BUFx12 input buffer stands at the ``clk_core`` pin, so that the port's driver sees one cell in place of the trunk to both roots. The tree is built by ``clock_tree_synthesis`` with BUFx12 at the root, BUFx4 to BUFx12 below it and the wire estimate of M5, where most of the tree runs. The builder treats the 53 clock gates as macros and clusters them eight to a leaf within 150 um, which gives the trunk to the gates two levels below the root. Below each gate it builds a tree of its own, splitting the gate's region until 15 sinks are left. The 24 replay entries and 16 response entries have 83 to 121 flip-flops each, spread over most of the block's height, so each of their gates drove three or four levels of buffers, and the builder put three delay buffers ahead of the register tree to match them.
 
+Before the tree is built, each clock gate whose flops span more than ``CTS_GATE_SPAN_UM`` (120 um, width plus height) is copied for each part of at most that span. ``clone_spread_gates`` in ``flow/clock_sinks.tcl`` halves the gate's flops at the median of the longer side of their box until each part spans at most 120 um, and gives every part after the first a copy of the gate, with the same clock, enable and test-enable nets, at the part's centre. The original gate moves to the centre of the first part. A copy takes the enable of its original and leaves the function unchanged. The limit is the span of a response entry's flops (at most 109 um), whose gates were on time in every run. On the placed database 25 gates are split, 23 replay entries, the replay head and the third request stage, into 48 copies in the release and 49 in the grade. Without the copies the net below a replay entry's gate reaches leaves over most of the core: in run 33 the release's far leaves switched up to 94 ps after the near ones and reached 64.4 ps of clock-pin slew at TT.
+
 ``flow/cts.tcl`` therefore rebuilds the gated trees after the builder. The buffers between the first buffer below each gate and the leaf buffers are removed, every leaf hangs on the nearest first-level buffer, and a first-level buffer with more than ten leaves becomes a BUFx24. The builder's delay buffers are removed too, and every tree buffer whose output slew at SS is over 45 ps takes the next size, up to BUFx24. The nine SRAM clock pins leave the clock net before the tree is built and are then hung on the register tree, each behind a BUFx12 of its own fed a level above the nearest leaf buffer, since the builder would otherwise give the macros a tree of their own that arrives far from the registers, and the SRAM's own buffer takes about a level's delay more than a leaf.
 
-The branches are then balanced at SS with BUFx2 delay buffers. The register tree is delayed as a whole while the gated registers arrive more than 20 ps after it, clock gates whose registers arrive more than 20 ps before the free registers are delayed, and sinks that the builder hung on a trunk net get a buffer of their own. Each leaf whose slowest clock pin is over 55 ps at SS is split in two by distance, the far half on a copy of the leaf buffer fed from the same net. The last step is there for sign-off's 60 ps clock-pin slew at TT, since the SS slew of a leaf is 1.06 to 1.5 times its TT slew on this tree.
+The branches are then balanced at SS with BUFx2 delay buffers, to a tolerance of ``CTS_BALANCE_PS`` (20 ps, 10 ps in the grade). The register tree is delayed as a whole while the gated registers arrive later than it by more than the tolerance, clock gates whose registers arrive earlier than the free registers by more than the tolerance are delayed, and sinks that arrive earlier than the mean of all sinks by more than the tolerance get a buffer of their own on their leaf net. Such a buffer adds 25 to 90 ps at SS, the more the heavier its load, so it can leave its sinks later than the mean by more than they were early. A sink buffer that does so takes the next size of the buffer ladder, up to BUFx24, and is taken out again when no size brings its sinks nearer the mean; those sinks then stay early. Each leaf whose slowest clock pin is over 55 ps at SS (45 ps in the grade) is split in two by distance, the far half on a copy of the leaf buffer fed from the same net. This step is there for sign-off's 60 ps clock-pin slew at TT, since the SS slew of a leaf is 1.06 to 1.5 times its TT slew on this tree. Every tree buffer whose output slew is over 45 ps then takes the next size again. The wider buffers leave some sinks early once more (one by 31 ps on the grade), so the sink buffers and the widening run a second time.
 
 ``scripts/clock_report.tcl`` measures the latest arrival at every register and SRAM clock pin of ``clk_core`` from the ``clk_core`` port, through the input buffer, at SS and at FF, with the parasitics extracted from the routed database (limits 350 ps of insertion and 80 ps of skew).
 
@@ -255,6 +257,8 @@ Repair after routing
 --------------------
 
 The flow repairs slew, capacitance and fanout with placement and global-route estimates, and at global route it repairs slew to 20% below the Liberty limit of 320 ps. Detailed routing makes some nets longer than their estimate, such as the wire from the APB acknowledge synchroniser to ``scan_out[15]``, which reached 418 ps at SS in run 10. ``flow/eco.tcl`` therefore extracts the routed database and repairs it in rounds. In each round it extracts both corners, runs ``repair_design`` when a slew, capacitance or fanout limit is broken, and runs hold repair when the worst hold slack is below ``ECO_HOLD_MARGIN_PS`` (2 ps). The new and resized cells are legalised around the locked rest. Only the changed nets are routed again, with an incremental global route and a detailed route over the kept wires. A net is changed when a pin was added to it or removed from it, or when one of its cells is new, resized or moved. At most ``ECO_ROUNDS`` (3) rounds are routed, and a last extraction follows the last of them. When the first extraction shows no violation and hold at or above the margin, the database is written unchanged.
+
+Before the first round, ``flow/clock_leaves.tcl`` extracts the routed database and times it at TT alone, the corner of sign-off's clock-pin slew limit (60 ps). Each leaf net with a register or clock gate pin over ``ECO_CLOCK_SLEW_PS`` (57 ps) is split in the first round. Its sinks are halved along the longer side of their box, and the half whose centre lies farther from the leaf's buffer moves to a copy of that buffer, placed at the half's centre and fed from the same net. The slew of such a leaf lies in its wire: in run 34 the BUFx12 of a replay leaf switched with 21.7 ps at its output and reached its far pins with 60.5 ps. The stage measures the repaired database again and writes both lists (``eco_clock_leaves.txt`` and ``eco_clock_leaves_after.txt``).
 
 The margin is small because the nets that are not changed keep their wires, so their delays do not move. The hold repair reads the nets that ``repair_design`` has just made without parasitics (run 11 missed hold so), and the extraction of the next round checks them.
 
@@ -290,7 +294,7 @@ Clock tree of the grade
 
 The placement spreads the 83 flops behind the clock gate of each replay entry over up to 69 um of width and 167 um of height. With release 1.1's tree each such gate drives one BUFx24 whose net reaches about a dozen leaves over that area. In run 25 that net carried 67 fF, and the farthest leaf buffer below it switched 101 ps after the BUFx24, which made the replay flops the latest sinks of the block (354.4 ps at SS) and left 86.5 ps of skew. Widening the buffers ahead of the late gates and balancing the early branches (run 24) could not remove it, because the delay lies in the wire below the gate.
 
-The grade therefore copies a clock gate before the tree is built when its flops span more than ``CTS_GATE_SPAN_UM`` (120 um, width plus height). ``clone_spread_gates`` in ``flow/clock_sinks.tcl`` halves the gate's flops at the median of the longer side of their box until each part spans at most 120 um, and gives every part after the first a copy of the gate, with the same clock, enable and test-enable nets, at the part's centre. The original gate moves to the centre of the first part. The limit is the span of a response entry's flops (at most 109 um), whose gates were on time in every run. On the grade's placed database 25 gates are split, 23 replay entries, the replay head and the third request stage, into 42 copies, so the tree builder sees 95 gates. A copy takes the enable of its original and leaves the function unchanged. The enables of the replay gates had 190 ps or more of setup slack at SS in run 25, which covers the longer enable wires.
+The grade was the first to copy its gates (section Clock tree), from run 26 on. The enables of the replay gates had 190 ps or more of setup slack at SS in run 25, which covers the longer enable wires.
 
 .. list-table:: Grade clock tree at SS and FF, ``scripts/clock_report.tcl`` on the routed database
    :header-rows: 1

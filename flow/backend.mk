@@ -36,6 +36,9 @@ GRT_HOLD_MARGIN_PS = 15
 # the repair on the routed database routes only the nets it changed, and the next round extracts them again
 ECO_HOLD_MARGIN_PS = 2
 ECO_ROUNDS = 3
+# clock leaves whose pins the routed database holds over this at TT are split by the repair on the routed database:
+# sign-off allows 60 ps, and the split and the routes of the round move the leaf's neighbours by a few ps
+ECO_CLOCK_SLEW_PS = 57
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 HOLD_BUFFER_PCT = 40
 PORT_HOLD_CELL = HB4xp67_ASAP7_75t_L
@@ -58,7 +61,7 @@ PYTHON_EXE ?= python3
 
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LATE_GATE_PS CTS_GATE_SPAN_UM CTS_SRAM_BUFFER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_UM \
   CTS_WIDE_BUFFER CTS_WIDE_FANOUT CTS_BUFFER_SLEW_PS CTS_BUFFER_LADDER CTS_LEAF_SLEW_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS \
-  HOLD_BUFFER_PCT PORT_HOLD_CELL GRT_HOLD_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_ROUNDS GRT_ADJUSTMENT GRT_SLEW_MARGIN_PCT
+  HOLD_BUFFER_PCT PORT_HOLD_CELL GRT_HOLD_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_ROUNDS ECO_CLOCK_SLEW_PS GRT_ADJUSTMENT GRT_SLEW_MARGIN_PCT
 export FILL_CELLS RCX_RULES SLVT_SHARE_LIMIT_PCT
 
 CTS_ENV := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER PORT_BUFFER CTS_BALANCE_PS CTS_LATE_GATE_PS CTS_GATE_SPAN_UM CTS_SRAM_BUFFER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_UM \
@@ -95,10 +98,19 @@ rm -f $(1)/reports/eco_access.txt; for attempt in 1 2 3; do BUILD_DIR=$(1) $(2) 
   test -s $(1)/reports/eco_access.txt || exit 1; done; exit 1
 endef
 
+CLOCK_LEAVES = env KIT_TCL=$(KIT_TCL) FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) RCX_RULES=$(RCX_RULES) \
+  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) $(OPENROAD) $(FLOW_DIR)/clock_leaves.tcl
+
 eco: route
-	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_cells.tcl $(BUILD_DIR)/10_route.odb \
-	  --env RCX_RULES DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_ROUNDS HOLD_BUFFER_PCT PORT_HOLD_CELL \
-	  --outputs $(BUILD_DIR)/11_eco.odb -- sh -c '$(call eco_attempts,$(BUILD_DIR))'
+	@$(STAGE) eco --inputs $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/corner_libs.tcl \
+	  $(FLOW_DIR)/hold_cells.tcl $(BUILD_DIR)/10_route.odb \
+	  --env RCX_RULES DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_ROUNDS HOLD_BUFFER_PCT PORT_HOLD_CELL ECO_CLOCK_SLEW_PS \
+	  --outputs $(BUILD_DIR)/11_eco.odb -- sh -c 'CLOCK_LEAVES_DB=$(BUILD_DIR)/10_route.odb \
+	  CLOCK_LEAVES_REPORT=$(BUILD_DIR)/reports/eco_clock_leaves.txt $(CLOCK_LEAVES) && \
+	  ( $(call eco_attempts,$(BUILD_DIR),ECO_CLOCK_LEAVES=$(BUILD_DIR)/reports/eco_clock_leaves.txt) ) && \
+	  CLOCK_LEAVES_DB=$(BUILD_DIR)/11_eco.odb CLOCK_LEAVES_REPORT=$(BUILD_DIR)/reports/eco_clock_leaves_after.txt \
+	  $(CLOCK_LEAVES)'
+	@grep -h "^clock_leaves:" $(BUILD_DIR)/logs/eco.log
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
 	@grep -v _names $(BUILD_DIR)/reports/eco_hold_cells.txt
 

@@ -128,6 +128,81 @@ proc route_detail {log drc access} {
   error "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, written to $access for the next run"
 }
 
+# clock leaves over the slew margin at TT, measured on the routed database by flow/clock_leaves.tcl: each is split
+# in two along the longer side of its sinks' box, and the half farther from the driver moves to a copy of the driver
+# at its centre, fed from the same net, since the slew lies in the leaf's wire (run 34: the BUFx12 of a replay
+# leaf left its far pins at 60.5 ps at TT with 21.7 ps at its output)
+proc split_clock_leaf {block net_name slew} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no clock leaf $net_name"
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    error "eco: clock leaf $net_name at $slew ps has no buffer to copy or fewer than two sinks"
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set halves [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+  lassign [$driver getLocation] driver_x driver_y
+  set far ""
+  set best -1
+  foreach group $halves {
+    set x 0
+    set y 0
+    foreach sink $group {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $best} {
+      set best $distance
+      set far $group
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set index [llength [$block getInsts]]
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_leaf_$index]
+  set copy_net [odb::dbNet_create $block clknet_eco_leaf_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $far_x $far_y
+  $copy setPlacementStatus PLACED
+  puts [format "eco: clock leaf %s at %.1f ps split, %d sinks on clkbuf_eco_leaf_%d %.1f um from %s" $net_name $slew \
+    [llength $far] $index [ord::dbu_to_microns $best] [$driver getName]]
+}
+
+set leaves {}
+if {[info exists ::env(ECO_CLOCK_LEAVES)]} {
+  foreach line [split [string trim [read [open $::env(ECO_CLOCK_LEAVES)]]] "\n"] {
+    if {$line ne ""} {
+      lassign [split $line " "] name slew
+      dict set leaves $name $slew
+    }
+  }
+}
+
 # rounds of extraction, repair and incremental routing
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set rounds $::env(ECO_ROUNDS)
@@ -152,7 +227,7 @@ while 1 {
   puts "eco: $line"
   puts $record $line
   flush $record
-  if {($drv == 0 && $hold >= $hold_margin) || $round > $rounds} {
+  if {($drv == 0 && $hold >= $hold_margin && ($round > 1 || ![dict size $leaves])) || $round > $rounds} {
     restore_wires $block {}
     break
   }
@@ -163,6 +238,11 @@ while 1 {
     dict set pins [$net getName] [pin_names $net]
   }
   global_route -start_incremental
+  if {$round == 1} {
+    dict for {name slew} $leaves {
+      split_clock_leaf $block $name $slew
+    }
+  }
 
   # an input port that reaches an endpoint under the margin gets a delay cell in front of it while the extracted
   # parasitics still stand, because repair_timing estimates its own and can see the endpoint clean (rsp_ready to
