@@ -106,7 +106,8 @@ reason = "ECO 2 rewires spare gates of the grade in metal alone, so every cell a
 
 # the edit lists 47 changed nets in build/eco2/reports/eco2_nets.txt: 20 new, the 15 register outputs and the old D
 # net that the patch joins, and the 11 tie nets of the spares that it takes; routing adds the held net that it
-# releases, net258 (scan enable of the APB registers), so build/eco2/reports/eco2_routed_nets.txt lists 48
+# releases, _10564_ (a two-pin logic net beside the changed cells), so build/eco2/reports/eco2_routed_nets.txt
+# lists 48
 [[goal]]
 figure = "cells_added"
 max = 0
