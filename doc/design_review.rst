@@ -213,9 +213,9 @@ The plan of the speed grade ``hde_937``, which runs ``clk_core`` at 1.0667 ns in
    * - G6
      - The 83 flops behind each replay entry's clock gate are placed over 160 to 236 um of width plus height, and one BUFx24 below the gate drives all its leaves, so the far leaf switches 101 ps after that buffer and the grade's tree reaches 354.4 ps of insertion and 86.5 ps of skew at SS.
      - serious
-     - Each clock gate whose flops span more than 120 um is copied for each part of at most that span, before the tree is built (``CTS_GATE_SPAN_UM``, hde floorplan, section Clock tree of the grade).
+     - Each clock gate whose flops span more than 120 um is copied for each part of at most that span, before the tree is built (``CTS_GATE_SPAN_UM``, hde floorplan, section Clock tree). From release 1.6 the release's tree copies its gates too.
      - the own clock report on the routed grade and sign-off ``equiv`` on the copies
-     - passes (run 26: 333.8 ps and 72.8 ps at SS)
+     - passes (run 26: 333.8 ps and 72.8 ps at SS; run 34: 328.0 ps and 63.8 ps); run 33 missed insertion by 1.9 ps, on a delay buffer for early sinks (release 1.6 in the releases document)
 
 Review of release 1.4
 ---------------------

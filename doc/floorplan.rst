@@ -219,7 +219,7 @@ Clock tree
 
 ``clk_core`` enters at the middle of the west edge and ``pclk`` on the north edge. A BUFx12 input buffer stands at the ``clk_core`` pin, so that the port's driver sees one cell in place of the trunk to both roots. The tree is built by ``clock_tree_synthesis`` with BUFx12 at the root, BUFx4 to BUFx12 below it and the wire estimate of M5, where most of the tree runs. The builder treats the 53 clock gates as macros and clusters them eight to a leaf within 150 um, which gives the trunk to the gates two levels below the root. Below each gate it builds a tree of its own, splitting the gate's region until 15 sinks are left. The 24 replay entries and 16 response entries have 83 to 121 flip-flops each, spread over most of the block's height, so each of their gates drove three or four levels of buffers, and the builder put three delay buffers ahead of the register tree to match them.
 
-Before the tree is built, each clock gate whose flops span more than ``CTS_GATE_SPAN_UM`` (120 um, width plus height) is copied for each part of at most that span. ``clone_spread_gates`` in ``flow/clock_sinks.tcl`` halves the gate's flops at the median of the longer side of their box until each part spans at most 120 um, and gives every part after the first a copy of the gate, with the same clock, enable and test-enable nets, at the part's centre. The original gate moves to the centre of the first part. A copy takes the enable of its original and leaves the function unchanged. The limit is the span of a response entry's flops (at most 109 um), whose gates were on time in every run. On the placed database 25 gates are split, 23 replay entries, the replay head and the third request stage, into 48 copies in the release and 49 in the grade. Without the copies the net below a replay entry's gate reaches leaves over most of the core: in run 33 the release's far leaves switched up to 94 ps after the near ones and reached 64.4 ps of clock-pin slew at TT.
+Before the tree is built, each clock gate whose flops span more than ``CTS_GATE_SPAN_UM`` (120 um, width plus height) is copied for each part of at most that span. ``clone_spread_gates`` in ``flow/clock_sinks.tcl`` halves the gate's flops at the median of the longer side of their box until each part spans at most 120 um, and gives every part after the first a copy of the gate, with the same clock, enable and test-enable nets, at the part's centre. The original gate moves to the centre of the first part. A copy takes the enable of its original and leaves the function unchanged. The limit is the span of a response entry's flops (at most 109 um), whose gates were on time in every run. On the placed database 25 gates are split, 23 replay entries, the replay head and the third request stage, into 48 copies in the release and 49 in the grade. Without the copies the net below a replay entry's gate reaches leaves over most of the core: in run 33 the release's farthest leaf buffer switched 94 ps after the buffer that drives it, and nine replay flops reached 64.4 ps of clock-pin slew at TT.
 
 ``flow/cts.tcl`` therefore rebuilds the gated trees after the builder. The buffers between the first buffer below each gate and the leaf buffers are removed, every leaf hangs on the nearest first-level buffer, and a first-level buffer with more than ten leaves becomes a BUFx24. The builder's delay buffers are removed too, and every tree buffer whose output slew at SS is over 45 ps takes the next size, up to BUFx24. The nine SRAM clock pins leave the clock net before the tree is built and are then hung on the register tree, each behind a BUFx12 of its own fed a level above the nearest leaf buffer, since the builder would otherwise give the macros a tree of their own that arrives far from the registers, and the SRAM's own buffer takes about a level's delay more than a leaf.
 
@@ -227,7 +227,7 @@ The branches are then balanced at SS with BUFx2 delay buffers, to a tolerance of
 
 ``scripts/clock_report.tcl`` measures the latest arrival at every register and SRAM clock pin of ``clk_core`` from the ``clk_core`` port, through the input buffer, at SS and at FF, with the parasitics extracted from the routed database (limits 350 ps of insertion and 80 ps of skew).
 
-.. list-table:: ``clk_core`` arrivals from the ``clk_core`` port at its 6,744 register and SRAM clock pins, run 16
+.. list-table:: ``clk_core`` arrivals from the ``clk_core`` port at the release's 6,740 register and SRAM clock pins, run 34
    :header-rows: 1
 
    * - Figure
@@ -235,23 +235,23 @@ The branches are then balanced at SS with BUFx2 delay buffers, to a tolerance of
      - FF
      - Source
    * - Insertion delay (latest arrival)
-     - 328.3 ps
-     - 210.9 ps
+     - 316.0 ps
+     - 201.6 ps
      - ``scripts/clock_report.tcl``
    * - Skew (latest minus earliest arrival)
-     - 72.5 ps
-     - 60.3 ps
+     - 51.6 ps
+     - 44.1 ps
      - ``scripts/clock_report.tcl``
    * - Mean arrival
-     - 285.1 ps
-     - 171.4 ps
+     - 287.1 ps
+     - 172.6 ps
      - ``scripts/clock_report.tcl``
    * - Mean arrival
-     - 264.4 ps
-     - 159.6 ps
+     - 266.4 ps
+     - 160.7 ps
      - sign-off, ``clock_arrival_clk_core_func_SS_ns`` and ``_FF_ns``
 
-The latest pins are replay-entry flip-flops at SS and an SRAM clock pin at FF, and the earliest are the AXI write data registers behind their clock gate. With the builder's gated trees (run 12) the same script gives 375.4 ps of insertion, 61.3 ps of skew and a mean of 335.8 ps at SS.
+The latest and earliest pins at SS are replay-entry flip-flops (``u_replay.entries[344]_reg`` and ``u_replay.entries[1437]_reg``), and at FF the latest is the clock pin of SRAM bank 3. The grade's tree gives 328.0 ps of insertion and 63.8 ps of skew at SS in the same run. With the builder's gated trees (run 12) the same script gives 375.4 ps of insertion, 61.3 ps of skew and a mean of 335.8 ps at SS.
 
 Repair after routing
 --------------------

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is one commit, built by ``make signoff`` from a clean clone with the locked limits and testbench beside it and then judged by ``signoff run --release`` on the same build; release 1.5 was built in the working folder (section Release 1.5). Release 1.1.1 is the block as delivered without ECO 1, release 1.2 adds ECO 1 on its final database, release 1.3 adds the 937.5 MHz speed grade ``hde_937``, release 1.4 adds spare cells to the grade and ECO 2 on the grade's final database (``hde_937_eco2``), and release 1.5 builds all four again with error injection decided at the grant. Every run named here has a record in ``runs/`` and a row in ``runs/runs.csv``.
+Each release is one commit, built by ``make signoff`` from a clean clone with the locked limits and testbench beside it and then judged by ``signoff run --release`` on the same build; releases 1.5 and 1.6 were built in the working folder (sections Release 1.6 and Release 1.5). Release 1.1.1 is the block as delivered without ECO 1, release 1.2 adds ECO 1 on its final database, release 1.3 adds the 937.5 MHz speed grade ``hde_937``, release 1.4 adds spare cells to the grade and ECO 2 on the grade's final database (``hde_937_eco2``), release 1.5 builds all four again with error injection decided at the grant, and release 1.6 builds their clock trees by new rules. Every run named here has a record in ``runs/`` and a row in ``runs/runs.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -11,6 +11,11 @@ Each release is one commit, built by ``make signoff`` from a clean clone with th
      - Run
      - Configurations
      - ``--release``
+   * - 1.6
+     - 9d122a2
+     - 34
+     - ``hde``, ``hde_eco1``, ``hde_937``, ``hde_937_eco2``
+     - PASS on all four
    * - 1.5
      - f4b20c2
      - 33
@@ -47,10 +52,118 @@ Each release is one commit, built by ``make signoff`` from a clean clone with th
      - ``hde``
      - PASS, before the limits were locked
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 9d122a2, built and judged by run 34 (record in ``runs/34-release-1.6.rst``) in the working folder with the locked limits and testbench beside it. Like release 1.5 it was not built by ``make signoff`` from a clean clone; CI passed on a clean clone of the same commit with an empty home in 672 s. All four configurations were built again from the scan databases of run 33 with new clock tree rules: ``hde`` and the grade from the clock tree stage on, ECO 1 on ``hde``'s new final database and ECO 2 on the grade's. The RTL, constraints, patches and testbench are those of release 1.5, so the function is release 1.5's.
+
+::
+
+  signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                     SIGNOFF PASS hde_eco1: 32 passed; not applicable: antenna, levels
+                     SIGNOFF PASS hde_937: 31 passed; not applicable: frozen, antenna, levels
+                     SIGNOFF PASS hde_937_eco2: 32 passed; not applicable: antenna, levels
+
+What changed from release 1.5:
+
+- The release's tree copies each clock gate whose flops span more than 120 um for each part of at most that span, as the grade's did (``CTS_GATE_SPAN_UM``). The 25 gates of the replay entries, the replay head and the third request stage get 48 copies.
+- A delay buffer that the tree stage puts ahead of early sinks stays only where it brings them nearer the mean arrival. Otherwise it takes the next size of the buffer ladder, and it is taken out when no size serves. The sink buffers and the widening for slew run a second time after the leaf split. In release 1.5's grade such a BUFx2, copied by the leaf split, made the latest sink, 28.6 ps after the mean of its branch.
+- The repair on the routed database splits each clock leaf whose pins extraction holds over 57 ps at TT (``flow/clock_leaves.tcl``, ``ECO_CLOCK_SLEW_PS``). It split one leaf in ``hde`` (60.5 to 52.3 ps) and two in the grade (64.1 to 51.7 ps).
+
+.. list-table:: Sign-off of run 34 (``report.json`` of each ``--record`` run)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``hde``
+     - ``hde_eco1``
+     - ``hde_937``
+     - ``hde_937_eco2``
+   * - ``clk_core`` setup at SS, ``func``
+     - 0 ps slack
+     - +163.2 ps
+     - +161.4 ps
+     - +43.5 ps
+     - +42.1 ps
+   * - Hold at SS, TT and FF, every mode
+     - 0 ps slack
+     - +9.0 ps (FF)
+     - +6.3 ps (FF)
+     - +4.1 ps (FF)
+     - +4.1 ps (FF)
+   * - Shift and capture, setup at SS
+     - 0 ps slack
+     - +525.4, +252.3 ps
+     - +530.2, +248.6 ps
+     - +374.3, +339.8 ps
+     - +295.5, +338.1 ps
+   * - ``clk_core`` insertion and skew at SS, own clock report
+     - at most 350 and 80 ps
+     - 316.0, 51.6 ps
+     - 316.1, 51.6 ps
+     - 328.0, 63.8 ps
+     - 328.0, 63.8 ps
+   * - ``clk_core`` insertion and skew at FF, own clock report
+     - at most 80 ps of skew
+     - 201.6, 44.1 ps
+     - 201.6, 44.1 ps
+     - 210.8, 50.7 ps
+     - 210.8, 50.7 ps
+   * - Clock-pin slew at TT, sign-off ``clocks``
+     - at most 60 ps
+     - 52.3 ps
+     - 52.3 ps
+     - 51.7 ps
+     - 51.7 ps
+   * - Static IR drop, VDD and VSS
+     - at most 3% per rail
+     - 2.66%, 1.98%
+     - 2.66%, 2.00%
+     - 2.62%, 2.31%
+     - 2.62%, 2.31%
+   * - Placed cells, cell area
+     -
+     - 36,176, 5,613.3 um2
+     - 36,586, 5,674.5 um2
+     - 37,637, 5,912.9 um2
+     - 37,637, 5,912.9 um2
+   * - Cells added, removed, moved, resized; nets rerouted
+     -
+     -
+     - 557, 147, 0, 0; 1,355
+     -
+     - 0, 0, 0, 0; 48
+   * - Equivalence, registers' next states
+     - proved
+     - 6,807 of 6,807
+     - 6,867 of 6,867, spliced reference
+     - 6,924 of 6,924
+     - 6,924 of 6,924, spliced reference
+   * - Coverage, lines and branches
+     - at least 90%
+     - 99.74%, 98.41%
+     - 99.75%, 98.44%
+     - 99.75%, 98.45%
+     - 99.75%, 98.45%
+   * - Mutants caught, all and control
+     -
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Power, workload at TT (estimate)
+     -
+     - 57.2 mW
+     - 57.4 mW
+     - 67.8 mW
+     - 67.8 mW
+
+The own checks ran on the four databases as ``make signoff`` runs them, and all passed but ``make test-eco2-buffer``, which fails on the new grade as on run 33's (section Status and known weaknesses). ECO 2 changes V1 to V4 and M2 to M5 of the grade's GDS and leaves M1, V5, M6, V6 and M7 as they are (``make eco2-masks``). Its routing released the held net ``_10564_``, a two-pin logic net, so ECO 2 reroutes 48 nets, 47 of its edit and that one. ``make clock-ratios`` passes 60 of 60.
+
 Release 1.5
 -----------
 
-Release 1.5 is commit f4b20c2, built and judged by run 33 (record in ``runs/33-release-1.5.rst``) in the working folder with the locked limits and testbench beside it. Unlike earlier releases it was not built from a clean clone; CI passed on a clean clone of the same commit with an empty home in 956 s. All four configurations were built again: ``hde`` and the grade from synthesis, ECO 1 on ``hde``'s new final database and ECO 2 on the grade's. Release 1.5 is not signed off: sign-off fails ``hde`` and ``hde_eco1`` on the clock-pin slew of the replay queue's gated branches, and the own clock report finds the skew of ``hde`` and ``hde_eco1`` and the insertion delay of the grade and ECO 2 over their limits (section Status and known weaknesses, first row). Release 1.4 stays the last signed-off release.
+Release 1.5 is commit f4b20c2, built and judged by run 33 (record in ``runs/33-release-1.5.rst``) in the working folder with the locked limits and testbench beside it. Unlike earlier releases it was not built from a clean clone; CI passed on a clean clone of the same commit with an empty home in 956 s. All four configurations were built again: ``hde`` and the grade from synthesis, ECO 1 on ``hde``'s new final database and ECO 2 on the grade's. Release 1.5 is not signed off: sign-off fails ``hde`` and ``hde_eco1`` on the clock-pin slew of the replay queue's gated branches, and the own clock report finds the skew of ``hde`` and ``hde_eco1`` and the insertion delay of the grade and ECO 2 over their limits (section Status and known weaknesses, first row). Release 1.6 builds the same function with a tree that meets those targets.
 
 ::
 
@@ -651,25 +764,25 @@ Status and known weaknesses
 
 The RTL under ``rtl/`` last changed at commit d30c92a, where error injection moved to the grant (release 1.5); before that it was frozen at commit 257960a. ECO 1 changes the RTL only through ``eco/eco1.patch``, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the ``func``, ``shift`` and ``capture`` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence (on the ECO databases against spliced references from release 1.4) and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
 
-Known weaknesses and open items. The first rows are the misses of release 1.5, each in ``signoff/pending``; no other row fails a sign-off check or an own check. The rows from Grade response queue on are the grade's and ECO 2's:
+Known weaknesses and open items. The first row is the one open item of release 1.6, in ``signoff/pending``; no other row fails a sign-off check or an own check. The rows from Grade response queue on are the grade's and ECO 2's:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - What stands
-   * - Clock tree of release 1.5
-     - misses of run 33 on the replay queue's gated branches. In ``hde`` the net below the gate of replay entry 13 reaches its far leaf buffer 94 ps after the buffer that drives it, so the latest sink arrives at 340.1 ps at SS against an earliest of 259.8 ps (80.3 ps of skew, own clock report), and nine clock pins of replay entries reach 64.4 ps of slew at TT, over sign-off's 60 ps. In the grade the latest sink arrives at 351.9 ps (352.0 ps with ECO 2) behind a gate copy of replay entry 11 that a balancing delay buffer precedes, over the 350 ps limit. Release 1.4's trees met all three (``hde`` 327.9 and 72.4 ps, the grade 336.0 and 71.2 ps). A trial of the release tree with the grade's rule of one gate copy for each 120 um of a gate's span (``CTS_GATE_SPAN_UM``) gave 323.3 ps of insertion and 58.6 ps of skew at SS on placement parasitics after global routing, against 335.8 and 65.1 ps without it; it was not routed
-   * - Spare buffer test on the grade of release 1.5
-     - ``make test-eco2-buffer`` fails on run 33's grade: at its forced margin of 30% no new net of ECO 2 exceeds its spare driver, and the edit stops on the existing nets ``_01462_`` and ``_01496_``, which the new gates load past their drivers' capacity (the row Spare buffer rule below); the margin at which a new net and no existing one is over was not searched
+   * - Spare buffer test on the grade from release 1.5
+     - ``make test-eco2-buffer`` fails on the grades of runs 33 and 34: at its forced margin of 30% no new net of ECO 2 exceeds its spare driver, and the edit stops on the existing nets ``_01462_`` and ``_01496_``, which the new gates load past their drivers' capacity (the row Spare buffer rule below); the margin at which a new net and no existing one is over was not searched
+   * - Clock tree
+     - the tree stage balances on placement estimates, and routing moves the arrivals: in run 34 the release's insertion and skew at SS went from 315.4 and 45.4 ps after the tree to 316.0 and 51.6 ps extracted, and the grade's from 330.9 and 58.9 ps to 328.0 and 63.8 ps. The leaf split on the routed database acts once, in the first round, so a leaf that the later rounds push over 57 ps at TT is not split again; the stage measures the repaired database and lists such leaves (none in run 34). A sink buffer that no size of the ladder brings nearer the mean is taken out and its sinks stay early (32 sets of sinks in the release, 147 and 37 in the grade's two rounds)
    * - Scripted lookups before release 1.5
      - the locked testbench's request driver pops a 256-bit key in one arm of a condition, which Verilator 5.046 miscompiles, so every lookup that a test scripted went out with a random key in every release up to 1.4; the responses were still checked against the model, but the directed lookups of the ``ecc``, ``apb``, ``opening`` and ``stale`` runs did not reach the entries that they name. ``tb/hde_tb.patch`` takes the key by index from release 1.5
    * - Arm trials
      - the bench cannot see the edge at which an ``INJECT_CTRL`` write is sampled, so it compares each delay with and without an earlier arm and requires one word for each edge; an engine that put every arm one word late in both cases alike would pass it. The trials run in the ``apb`` run at the bench's clock only
    * - ECO 2 held net
-     - from release 1.5 the routing session can release a held net that blocks a changed one; on run 33's grade it released the scan enable ``net258``, so ECO 2 reroutes a net that its edit did not change, and 48 nets in all, the goal's bound
+     - from release 1.5 the routing session can release a held net that blocks a changed one; on run 33's grade it released the scan enable ``net258`` and on run 34's the logic net ``_10564_``, so ECO 2 reroutes a net that its edit did not change, and 48 nets in all, the goal's bound
    * - Cell count
-     - 36,141 placed cells in run 33 (36,552 with ECO 1, 38,213 in the grade with its spares) against the planned 50,000, with ``REPLAY_DEPTH`` at its maximum
+     - 36,176 placed cells in run 34 (36,586 with ECO 1, 37,637 in the grade with its spares) against the planned 50,000, with ``REPLAY_DEPTH`` at its maximum
    * - Mutant in the initialization sweep
      - survives: it writes wrong words only at or above 2^G0, and every doubling rewrites them before a lookup can read them
    * - Mutant on bit 13 of an engine read's hash

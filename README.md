@@ -2,44 +2,44 @@
 
 hde is the extendible-hash directory engine of a key-value SSD controller. It hashes each 256-bit host key, returns the bucket pointer from a directory of 4,096 entries in eight SRAM banks, and rewrites and doubles that directory on split commands while logging every change to DRAM over AXI4. The block is closed flat as one level, `hde`, on ASAP7 with the metal stack cut to M1 through M7, at 800 MHz and as a 937.5 MHz speed grade.
 
-<img src="runs/hde_routed.png" alt="Routed layout of hde, run 33" width="320">
+<img src="runs/hde_routed.png" alt="Routed layout of hde, run 34" width="320">
 
-The last signed-off release is 1.4 (commit 3e33457, run 32, `runs/32-release-1.4.rst`), and it carries a fault of error injection: an `INJECT_CTRL` write at or just after the grant that consumes the arm is lost or leaves an arm that never acts. The mended design is release 1.5, built and judged by run 33 in the working folder (`runs/33-release-1.5.rst`). **Release 1.5 is not signed off.** Sign-off passes on the grade and ECO 2, but the `clk_core` tree misses its targets: the clock-pin slew of `hde` and `hde_eco1` at TT fails sign-off, and the own clock report finds the skew of `hde` and `hde_eco1` and the insertion delay of the grade and ECO 2 over their limits. Release 1.5 is commit f4b20c2, and CI passed on a clean clone of it. The four configurations keep one footprint, with the same die, pins and SRAM places:
+The current release is 1.6, commit 9d122a2, built and judged by run 34 in the working folder (`runs/34-release-1.6.rst`). `signoff run --release` gives SIGNOFF PASS on all four configurations, and the project's own checks pass but one, `make test-eco2-buffer`, which stays open. Release 1.6 was not rebuilt by `make signoff` from a clean clone; CI passed on a clean clone of the same commit. It keeps the function of release 1.5, which mended error injection, and builds the `clk_core` tree by new rules that meet the clock-pin slew, skew and insertion targets that release 1.5 missed. Releases up to 1.4 carry a fault of error injection: an `INJECT_CTRL` write at or just after the grant that consumes the arm is lost or leaves an arm that never acts. The four configurations keep one footprint, with the same die, pins and SRAM places:
 
-| Configuration | What it is | Sign-off of release 1.5 (run 33) |
+| Configuration | What it is | Sign-off of release 1.6 (run 34) |
 |---|---|---|
-| `hde` | the block at 800 MHz | SIGNOFF FAIL with `--release` on `clocks` (clock-pin slew at TT, listed as open); own clock report over its skew limit |
-| `hde_eco1` | `hde` with ECO 1, the register `ECC_ERROR`, applied to its final database | SIGNOFF FAIL with `--release` on `clocks` (clock-pin slew at TT, listed as open); own clock report over its skew limit |
-| `hde_937` | `hde_eco1`'s function at 937.5 MHz, with the AXI B channel registered at the port and 44 spare cell groups, built from synthesis | SIGNOFF PASS with `--release`; own clock report over its insertion limit |
-| `hde_937_eco2` | the grade with ECO 2, the drain idle bit `STATUS[5]`, made from its spares in metal alone | SIGNOFF PASS with `--release`; own clock report over its insertion limit, `test-eco2-buffer` fails |
+| `hde` | the block at 800 MHz | SIGNOFF PASS with `--release` |
+| `hde_eco1` | `hde` with ECO 1, the register `ECC_ERROR`, applied to its final database | SIGNOFF PASS with `--release` |
+| `hde_937` | `hde_eco1`'s function at 937.5 MHz, with the AXI B channel registered at the port and 44 spare cell groups, built from synthesis | SIGNOFF PASS with `--release` |
+| `hde_937_eco2` | the grade with ECO 2, the drain idle bit `STATUS[5]`, made from its spares in metal alone | SIGNOFF PASS with `--release`; `make test-eco2-buffer` fails |
 
 ## Targets and results
 
-Every figure is from run 33 at commits d30c92a to f4b20c2, in the working folder. SRAM timing and power rest on the typical-only `fakeram_256x64` view, so those figures are estimates. A figure in bold misses its target.
+Every figure is from run 34 at commits 96e5d0f to 9d122a2, in the working folder. SRAM timing and power rest on the typical-only `fakeram_256x64` view, so those figures are estimates. A figure in bold misses its target.
 
 | Target | Limit | `hde` | `hde_eco1` | `hde_937` | `hde_937_eco2` |
 |---|---|---|---|---|---|
 | `clk_core` period | 1.25 ns; grade 1.0667 ns | 1.25 ns | 1.25 ns | 1.0667 ns | 1.0667 ns |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 0 ps slack | +113.6 ps | +113.9 ps | +39.3 ps | +36.7 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty, every mode | 0 ps slack | +4.4 ps (FF) | +4.2 ps (FF) | +8.2 ps (FF) | +8.2 ps (FF) |
-| Shift and capture modes, setup at SS | 0 ps slack | +530.0, +213.7 ps | +532.7, +213.0 ps | +367.4, +310.7 ps | +300.1, +308.6 ps |
-| `clk_core` insertion delay at SS from the port | at most 350 ps | 340.1 ps | 340.3 ps | **351.9 ps** | **352.0 ps** |
-| `clk_core` skew at SS and FF | at most 80 ps | **80.3**, 62.9 ps | **80.0**, 62.9 ps | 79.0, 45.5 ps | 79.1, 45.5 ps |
-| Clock-pin slew at TT | at most 60 ps | **64.4 ps** | **64.4 ps** | 39.4 ps | 39.4 ps |
-| Port register skew, `clk_core` at SS | 62.5 ps; grade 53.3 ps | 21.4 ps | 21.4 ps | 24.0 ps | 24.0 ps |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 0 ps slack | +163.2 ps | +161.4 ps | +43.5 ps | +42.1 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty, every mode | 0 ps slack | +9.0 ps (FF) | +6.3 ps (FF) | +4.1 ps (FF) | +4.1 ps (FF) |
+| Shift and capture modes, setup at SS | 0 ps slack | +525.4, +252.3 ps | +530.2, +248.6 ps | +374.3, +339.8 ps | +295.5, +338.1 ps |
+| `clk_core` insertion delay at SS from the port | at most 350 ps | 316.0 ps | 316.1 ps | 328.0 ps | 328.0 ps |
+| `clk_core` skew at SS and FF | at most 80 ps | 51.6, 44.1 ps | 51.6, 44.1 ps | 63.8, 50.7 ps | 63.8, 50.7 ps |
+| Clock-pin slew at TT | at most 60 ps | 52.3 ps | 52.3 ps | 51.7 ps | 51.7 ps |
+| Port register skew, `clk_core` at SS | 62.5 ps; grade 53.3 ps | 15.6 ps | 16.1 ps | 17.0 ps | 17.0 ps |
 | Port budgets, slew, capacitance, fanout | met | met | met | met | met |
-| Static IR drop per rail | at most 3% | 2.66% VDD, 1.96% VSS | 2.66%, 1.99% | 2.62%, 2.32% | 2.62%, 2.32% |
+| Static IR drop per rail | at most 3% | 2.66% VDD, 1.98% VSS | 2.66%, 2.00% | 2.62%, 2.31% | 2.62%, 2.31% |
 | M7 tracks taken by power straps | at most 25% | 3.3% | 3.3% | 3.3% | 3.3% |
-| SLVT share of cells | at most 35% | 4.9% | 5.1% | 2.1% | 2.1% |
+| SLVT share of cells | at most 35% | 4.9% | 5.1% | 2.0% | 2.0% |
 | Outline | 1.6:1, 53% starting utilisation; grade at most 56% | 114.7 x 183.6 um, 53.6% | the same die | the same die, 53.7% (54.09% with the spares) | the same die |
-| Placed standard cells | about 50,000 | 36,141 | 36,552 | 38,213, 616 of them spares | 38,213, 20 spares used |
-| Cells added, removed, moved, resized by the ECO | 0 for a metal-only change | | 559, 148, 0, 0; 1,317 nets rerouted | | 0, 0, 0, 0; 48 nets rerouted |
+| Placed standard cells | about 50,000 | 36,176 | 36,586 | 37,637, 616 of them spares | 37,637, 20 spares used |
+| Cells added, removed, moved, resized by the ECO | 0 for a metal-only change | | 557, 147, 0, 0; 1,355 nets rerouted | | 0, 0, 0, 0; 48 nets rerouted |
 | Lookups a cycle without and during splits | 100%, at least 75% | 100%, 87.8% | 100%, 87.8% | 100%, 88.4% | 100%, 88.4% |
 | Lookup latency without hazard | at most 8 cycles | 8 | 8 | 8 | 8 |
 | Coverage, lines and branches | at least 90% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | 28, 20 | 28, 19 | 28, 19 |
-| Power, workload at TT (estimate) | | 57.2 mW | 57.3 mW | 68.1 mW | 68.1 mW |
-| GDS layers | M1 to M7 only | met | met | met | met; only V1 and M2 to M5 differ from the grade |
+| Power, workload at TT (estimate) | | 57.2 mW | 57.4 mW | 67.8 mW | 67.8 mW |
+| GDS layers | M1 to M7 only | met | met | met | met; only V1 to V4 and M2 to M5 differ from the grade |
 | DRC, routing, LVS, crossings | no violation | pass | pass | pass | pass |
 | Equivalence | proved | pass | pass, against a spliced reference | pass | pass, against a spliced reference |
 
@@ -49,12 +49,12 @@ The planned 50,000 cells are not reached: `REPLAY_DEPTH` is at 24, the top of it
 
 | Configuration | Closed | Open |
 |---|---|---|
-| `hde` | error injection at the grant; every target and sign-off check but the clock tree's | clock-pin slew 64.4 ps at TT (sign-off `clocks`) and skew 80.3 ps at SS (own clock report), both on the replay queue's gated branches |
-| `hde_eco1` | error injection at the grant; every target and sign-off check but the clock tree's, with no release cell moved or resized | clock-pin slew 64.4 ps at TT and skew 80.0 ps at SS, from the release tree that it keeps |
-| `hde_937` | every sign-off check, and every own check but one | insertion delay 351.9 ps at SS (own clock report), behind a replay gate copy and a balancing delay buffer |
-| `hde_937_eco2` | every sign-off check; no cell added, removed, moved or resized, 48 nets rerouted on M2 to M5; M1, V5, M6, V6 and M7 unchanged | insertion delay 352.0 ps at SS, as the grade's; `make test-eco2-buffer` fails on this database |
+| `hde` | error injection at the grant; every target and sign-off check | none |
+| `hde_eco1` | error injection at the grant; every target and sign-off check, with no release cell moved or resized | none |
+| `hde_937` | every target, sign-off check and own check | none |
+| `hde_937_eco2` | every target and sign-off check; no cell added, removed, moved or resized, 48 nets rerouted on M2 to M5; M1, V5, M6, V6 and M7 unchanged | `make test-eco2-buffer` fails on this grade: at its forced margin the edit stops on existing nets that the new gates overload |
 
-Each miss stands in `signoff/pending`. A trial of the release tree with the grade's rule of one clock gate copy for each 120 um of its flops' span gave 323.3 ps of insertion and 58.6 ps of skew at SS on placement parasitics after global routing, against 335.8 and 65.1 ps without it (run 33, `runs/33-release-1.5.rst`), and is the next work. Known weaknesses, such as the two mutants that survive in every draw, the timing models' range and the bench's window for reads of the drain idle bit, are listed in `doc/releases.rst`, section Status and known weaknesses.
+The open item stands in `signoff/pending`. Known weaknesses, such as the two mutants that survive in every draw, the timing models' range and the bench's window for reads of the drain idle bit, are listed in `doc/releases.rst`, section Status and known weaknesses.
 
 ## Tools
 
