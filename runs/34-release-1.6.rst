@@ -175,6 +175,16 @@ checks and ``make clock-ratios`` (60 runs, each ending as expected), and ECO 2's
 ``test-eco2-buffer`` stops at its forced margin of 30% on the existing nets ``_01462_`` and ``_01496_``, as on run
 33's grade, and stays listed.
 
+The planted case of the repair on the routed database (``make eco-planted``, outside ``make signoff``) first
+stopped on run 34's database::
+
+  Error: eco_hold_miss.tcl, 48 plant: no hold buffer on the 50 worst hold paths
+
+The plant now searches the 1,000 worst hold paths at FF. It removed ``hold5199`` (HB4xp67) in front of
+``u_replay.entries[615]_reg/SI``, which took hold from -9.2 to -25.7 ps, and the stage met it in one round with 8
+nets routed again (+9.0 ps of hold, +152.6 ps of setup); ``make test-eco-planted`` fails as it must with no round
+allowed.
+
 What was not done
 -----------------
 

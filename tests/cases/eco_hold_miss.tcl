@@ -29,7 +29,7 @@ foreach net $routed {
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 set buffer NULL
-foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1] {
   foreach pin [[$end path] pins] {
     set name [get_full_name $pin]
     set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
@@ -44,7 +44,7 @@ foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 50
   }
 }
 if {$buffer eq "NULL"} {
-  error "plant: no hold buffer on the 50 worst hold paths"
+  error "plant: no hold buffer on the 1000 worst hold paths"
 }
 
 set kept [[$buffer findITerm A] getNet]
