@@ -183,7 +183,7 @@ stopped on run 34's database::
 The plant now searches the 1,000 worst hold paths at FF. It removed ``hold5199`` (HB4xp67) in front of
 ``u_replay.entries[615]_reg/SI``, which took hold from -9.2 to -25.7 ps, and the stage met it in one round with 8
 nets routed again (+9.0 ps of hold, +152.6 ps of setup); ``make test-eco-planted`` fails as it must with no round
-allowed.
+allowed. The other tests of the backend checks (``make backend-tests``) pass on run 34's databases.
 
 What was not done
 -----------------
