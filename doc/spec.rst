@@ -268,6 +268,8 @@ Log
 
 Every change to the directory is logged as a 128-bit record before the split is acknowledged. Records are written in sequence order into the log SRAM, which holds 128 records of two 64-bit words (low half at row ``2n``, high half at ``2n+1`` for slot ``n``). The record with sequence number ``s`` lies in slot ``s mod 128``.
 
+The log writes a record's low word at the edge at which it takes the record and its high word at the next edge. ``STATUS[23:16]`` counts the record at the first of these edges and ``LOG_SEQ`` at the second.
+
 .. list-table:: Log record
    :header-rows: 1
 
@@ -297,7 +299,7 @@ Drain
 
 When draining is enabled, the AXI4 write manager copies records from the log to a ring in DRAM. The ring starts at ``RING_BASE``, which is aligned to 4 KB, and holds ``2^RING_SIZE`` records of 16 bytes. The record with sequence number ``s`` goes to ``RING_BASE + 16 * (s mod 2^RING_SIZE)``. Software reads records from the ring and writes the sequence number of the next record that it will read to ``RING_CONSUMED``. The ring has room while the number of records issued but not consumed is below ``2^RING_SIZE``, with the difference taken modulo ``2^32``.
 
-Each burst is INCR with 16-byte beats. Its length is the smallest of: 4 beats; the records written to the log and not yet issued; the room left in the ring; and the records up to the next multiple of ``min(2^RING_SIZE, 256)`` records, which is both the end of the ring and the next 4 KB boundary. A record is available from the edge at which ``LOG_SEQ`` counts it. ``axi_awvalid`` rises for a burst at the next edge, but no earlier than the third edge after the previous issue and no earlier than the edge after the previous address transferred. This applies while the drain is enabled and has no error, fewer than four bursts await their responses and the ring has room. Each beat carries one record, with bits 127:0 on ``axi_wdata[127:0]``. The write strobes, size, burst type and ID are left off the port and take the AXI defaults (all bytes, the full bus width, INCR, ID 0). ``axi_awcache`` and ``axi_awprot`` come from the ``AXI_ATTR`` register. ``axi_bready`` is high whenever the core is out of reset.
+Each burst is INCR with 16-byte beats. Its length is the smallest of: 4 beats; the records written to the log and not yet issued; the room left in the ring; and the records up to the next multiple of ``min(2^RING_SIZE, 256)`` records, which is both the end of the ring and the next 4 KB boundary. A record is available from the edge at which ``LOG_SEQ`` counts it. ``axi_awvalid`` rises for a burst at the next edge, but no earlier than the third edge after the previous issue and no earlier than the edge after the previous address transferred. This applies while the drain is enabled and has no error, fewer than four bursts await their responses and the ring has room. A burst awaits its response until the edge after its B handshake. Each beat carries one record, with bits 127:0 on ``axi_wdata[127:0]``. The write strobes, size, burst type and ID are left off the port and take the AXI defaults (all bytes, the full bus width, INCR, ID 0). ``axi_awcache`` and ``axi_awprot`` come from the ``AXI_ATTR`` register. ``axi_bready`` is high whenever the core is out of reset.
 
 Responses are taken in order. An OKAY response frees the burst's records. Any other response (EXOKAY, SLVERR or DECERR) is an error. For a B handshake at edge ``H``, an OKAY response advances ``DRAIN_SEQ`` at ``H + 1`` and lowers ``STATUS[23:16]`` at ``H + 2``, and the first error response sets the drain error bit and ``DRAIN_ERROR_SEQ`` at ``H + 1``. After an error, the drain stopped bit is set at ``H + 2``, where ``H`` is the handshake edge of the last outstanding response. These edges hold in every configuration. After the first error the manager issues no new burst, still sends every beat and takes every response of the bursts already issued, and then stops. In the 937.5 MHz speed grade one more burst can follow the error (see Speed grade 937.5 MHz). ``DRAIN_ERROR_SEQ`` holds the sequence number of the first record of the failed burst, and later responses free nothing. Writing the restart bit in the stopped state clears the error and resumes from that record. A restart in any other state is ignored. Clearing the enable stops new bursts, and the bursts already issued complete normally. The ring registers are read continuously, so software must change ``RING_BASE`` and ``RING_SIZE`` only while the drain is disabled and no burst awaits its response. With ECO 2 the drain idle bit (``STATUS[5]``) shows the second condition. To move the ring, software clears the enable, polls ``STATUS`` until bit 5 reads 1, writes the ring registers and sets the enable again. The bit can also read 1 between bursts while the drain is enabled, so it shows that the ring can be moved only once the enable has been cleared.
 
@@ -425,7 +427,7 @@ While the valid bit is 1, later uncorrectable reads leave the register unchanged
 ECO 2: drain idle
 ~~~~~~~~~~~~~~~~~
 
-ECO 2 adds the drain idle bit, ``STATUS[5]``, which tells software when the ring can be moved. The bit is 1 when every burst that the drain has issued has had its response taken by the drain, so that no address, data beat or response of a burst is outstanding. It is 0 from the edge at which a burst is issued, which is the edge at which ``axi_awvalid`` rises for that burst, until the edge at which the drain takes the burst's response. In the 937.5 MHz speed grade a write response waits one cycle in the port register before the drain takes it, so the response is taken one edge after its handshake on the B channel, and the burst counts as outstanding until then. If the last outstanding response is taken at the edge at which another burst is issued, the bit stays 0.
+ECO 2 adds the drain idle bit, ``STATUS[5]``, which tells software when the ring can be moved. The bit is 1 when every burst that the drain has issued has had its response taken by the drain, so that no address, data beat or response of a burst is outstanding. It is 0 from the edge at which a burst is issued, which is the edge at which ``axi_awvalid`` rises for that burst, until the edge after the B handshake of its response (see Drain). If the last outstanding response is taken at the edge at which another burst is issued, the bit stays 0.
 
 The bit reads 1 after a core reset, in the stopped state, which begins only after the bursts issued before the error have completed, and whenever the drain is disabled and idle. Writes to ``STATUS`` are still ignored. ``presetn`` alone does not affect the bit, which goes on following the bursts.
 
