@@ -473,24 +473,18 @@ def main():
         release(iterm)
         iterm.connect(nets[patch["net"]])
 
-    # new nets that their spare can't drive within the slew limit at SS go through a free spare buffer
+    # nets that the edit loads past their driver's capacity at SS: the new gates move behind a free spare buffer
     buffers = []
-    for gate in gates:
-        net = nets[gate["output"][1]]
-        driver, loads, points = terms(net)
-        figures = estimate(driver, loads, points)
-        if figures["driver"] is None or figures["capacity_ff"] is None:
-            fail(f"{net.getName()}: no driver with a transition table, or no load")
-        if figures["load_ff"] <= figures["capacity_ff"]:
-            continue
+
+    def insert_buffer(net, driver, kept, moved, points, figures):
         best = None
         for inst in spares["buf"]:
             if inst.getName() in used:
                 continue
             master = inst.getMaster().getName()
             here = centre(inst.getBBox())
-            first = estimate(driver, [(master, "A", here, inst.getName())])
-            second = estimate((master, "Y", here, inst.getName()), loads)
+            first = estimate(driver, kept + [(master, "A", here, inst.getName())], points)
+            second = estimate((master, "Y", here, inst.getName()), moved)
             score = max(first["load_ff"] / first["capacity_ff"], second["load_ff"] / second["capacity_ff"])
             if best is None or score < best[0]:
                 best = (score, inst, first, second)
@@ -510,11 +504,42 @@ def main():
         release(inst.findITerm("A"))
         inst.findITerm("A").connect(net)
         inst.findITerm("Y").connect(buffered)
-        for iterm in [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst() != inst]:
+        names = {(term[3], term[1]) for term in moved}
+        for iterm in [iterm for iterm in net.getITerms() if iterm.isInputSignal() and
+                      (iterm.getInst().getName(), iterm.getMTerm().getName()) in names]:
             iterm.disconnect()
             iterm.connect(buffered)
         nets[buffered_name] = buffered
         buffers.append((net.getName(), inst.getName(), figures, first, second))
+
+    # a new net keeps only its spare driver
+    for gate in gates:
+        net = nets[gate["output"][1]]
+        driver, loads, points = terms(net)
+        figures = estimate(driver, loads, points)
+        if figures["driver"] is None or figures["capacity_ff"] is None:
+            fail(f"{net.getName()}: no driver with a transition table, or no load")
+        if figures["load_ff"] > figures["capacity_ff"]:
+            insert_buffer(net, driver, [], loads, points, figures)
+
+    # an existing net keeps its own loads on its driver, and a net already over before the edit is left as it was
+    seen = set()
+    for name in sorted(driver_points):
+        net = nets[name]
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        earlier = start_estimates[name]
+        driver, loads, points = terms(net)
+        figures = estimate(driver, loads, points)
+        if figures["driver"] is None or figures["capacity_ff"] is None or figures["load_ff"] <= figures["capacity_ff"]:
+            continue
+        if earlier.get("capacity_ff") is None or earlier["load_ff"] > earlier["capacity_ff"]:
+            continue
+        own = start_pins[net.getName()]
+        kept = [term for term in loads if (term[3], term[1]) in own]
+        moved = [term for term in loads if (term[3], term[1]) not in own]
+        insert_buffer(net, driver, kept, moved, points, figures)
 
     # estimates of the changed nets
     changed = sorted(name for name, pins in start_pins.items() if block.findNet(name) is None or
@@ -549,7 +574,7 @@ def main():
             f"{figures['master']}, then {first['load_ff']:.2f} of {first['capacity_ff']:.2f} fF and "
             f"{second['load_ff']:.2f} of {second['capacity_ff']:.2f} fF")
     if not buffers:
-        say("buffers none: every new net is within its driver's capacity")
+        say("buffers none: every net that the edit loads is within its driver's capacity")
     if over:
         fail(f"nets that the edit takes over their driver's capacity: {' '.join(over)}")
 
