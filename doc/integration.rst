@@ -86,6 +86,11 @@ Release 1.6 mends error injection (the hde specification, section Error injectio
 - ``clk_core`` from the port at SS (``scripts/clock_report.tcl``, run 34): insertion and skew are 316.0 and 51.6 ps for ``hde``, 316.1 and 51.6 ps for ``hde_eco1``, and 328.0 and 63.8 ps for the grade and for ECO 2, against 350 and 80 ps. The clock-pin slew at TT is at most 52.3 ps on ``hde`` and ``hde_eco1`` and 51.7 ps on the grade and ECO 2 (sign-off ``clocks``, limit 60 ps).
 - The mean ``clk_core`` arrival at the register clock pins at SS (sign-off ``clock_arrival_clk_core_func_SS_ns``) is 266.4 ps for ``hde``, 266.8 ps for ``hde_eco1`` and 270.9 ps for the grade (271.0 ps with ECO 2).
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 built again by ``make signoff`` from a clean clone (run 35). Every view that it hands over equals release 1.6's byte for byte, so every figure that this manual gives for release 1.6 holds for release 1.7.
+
 Footprint
 ---------
 

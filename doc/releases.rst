@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is one commit, built by ``make signoff`` from a clean clone with the locked limits and testbench beside it and then judged by ``signoff run --release`` on the same build; releases 1.5 and 1.6 were built in the working folder (sections Release 1.6 and Release 1.5). Release 1.1.1 is the block as delivered without ECO 1, release 1.2 adds ECO 1 on its final database, release 1.3 adds the 937.5 MHz speed grade ``hde_937``, release 1.4 adds spare cells to the grade and ECO 2 on the grade's final database (``hde_937_eco2``), release 1.5 builds all four again with error injection decided at the grant, and release 1.6 builds their clock trees by new rules. Every run named here has a record in ``runs/`` and a row in ``runs/runs.csv``.
+Each release is one commit, built by ``make signoff`` from a clean clone with the locked limits and testbench beside it and then judged by ``signoff run --release`` on the same build; releases 1.5 and 1.6 were built in the working folder (sections Release 1.6 and Release 1.5). Release 1.1.1 is the block as delivered without ECO 1, release 1.2 adds ECO 1 on its final database, release 1.3 adds the 937.5 MHz speed grade ``hde_937``, release 1.4 adds spare cells to the grade and ECO 2 on the grade's final database (``hde_937_eco2``), release 1.5 builds all four again with error injection decided at the grant, release 1.6 builds their clock trees by new rules, and release 1.7 is release 1.6 built from a clean clone, with the ECO 2 edit's buffer rule extended to existing nets. Every run named here has a record in ``runs/`` and a row in ``runs/runs.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -11,6 +11,11 @@ Each release is one commit, built by ``make signoff`` from a clean clone with th
      - Run
      - Configurations
      - ``--release``
+   * - 1.7
+     - 1a58e67
+     - 35
+     - ``hde``, ``hde_eco1``, ``hde_937``, ``hde_937_eco2``
+     - PASS on all four
    * - 1.6
      - 9d122a2
      - 34
@@ -51,6 +56,26 @@ Each release is one commit, built by ``make signoff`` from a clean clone with th
      - 17
      - ``hde``
      - PASS, before the limits were locked
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 1a58e67, built by ``make signoff`` from a clean clone and judged on the same build by ``signoff run --release`` in run 35 (record in ``runs/35-release-1.7.rst``). Every own check of ``make signoff`` passed, ``make clock-ratios`` passes 60 of 60, and ``signoff/pending`` is empty.
+
+::
+
+  make signoff:      SIGNOFF PASS on hde, hde_eco1, hde_937 and hde_937_eco2
+  signoff --release: SIGNOFF PASS hde: 30 passed; not applicable: frozen, antenna, levels, faults
+                     SIGNOFF PASS hde_eco1: 32 passed; not applicable: antenna, levels
+                     SIGNOFF PASS hde_937: 31 passed; not applicable: frozen, antenna, levels
+                     SIGNOFF PASS hde_937_eco2: 32 passed; not applicable: antenna, levels
+
+The RTL, constraints, patches, testbench and flow settings are those of release 1.6. The databases of ``hde`` and ECO 1 equal run 34's byte for byte, and those of the grade and ECO 2 write the same DEF and netlists. Every committed view equals the rebuilt one, and every figure of the four ``report.json`` files equals run 34's but the run times. The tables of section Release 1.6 therefore stand for release 1.7.
+
+What changed from release 1.6:
+
+- ``scripts/eco2_edit.py`` puts a free spare buffer ahead of the new gates on an existing net that the edit takes over its driver's capacity, as it did on a new net (the row Spare buffer rule of section Status and known weaknesses). ECO 2's own edit takes no buffer, and its result is unchanged. ``make test-eco2-buffer``, which failed on releases 1.5 and 1.6, passes.
+- The specification states the edge at which ``LOG_SEQ`` counts a record and the edge until which a burst awaits its response (sections Log and Drain). The design is unchanged.
 
 Release 1.6
 -----------
@@ -764,15 +789,13 @@ Status and known weaknesses
 
 The RTL under ``rtl/`` last changed at commit d30c92a, where error injection moved to the grant (release 1.5); before that it was frozen at commit 257960a. ECO 1 changes the RTL only through ``eco/eco1.patch``, applied to a copy. Closed: the specification, the reference model and two Murphi models, the full RTL, the self-checking bench with twelve runs, coverage and mutants, constraints for the ``func``, ``shift`` and ``capture`` modes with a table of every exception, the flow from synthesis through scan stitching, clock tree, routing, the incremental repair on the routed database, fill and GDS, the hand-off views with their own checks, the integration notes, equivalence (on the ECO databases against spliced references from release 1.4) and RTL comparison, crossings, DRC and LVS as the kit allows, static IR drop, and timing at every corner in all three modes.
 
-Known weaknesses and open items. The first row is the one open item of release 1.6, in ``signoff/pending``; no other row fails a sign-off check or an own check. The rows from Grade response queue on are the grade's and ECO 2's:
+Known weaknesses. Release 1.7 has no open item, ``signoff/pending`` is empty, and no row below fails a sign-off check or an own check. The rows from Grade response queue on are the grade's and ECO 2's:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - What stands
-   * - Spare buffer test on the grade from release 1.5
-     - ``make test-eco2-buffer`` fails on the grades of runs 33 and 34: at its forced margin of 30% no new net of ECO 2 exceeds its spare driver, and the edit stops on the existing nets ``_01462_`` and ``_01496_``, which the new gates load past their drivers' capacity (the row Spare buffer rule below); the margin at which a new net and no existing one is over was not searched
    * - Clock tree
      - the tree stage balances on placement estimates, and routing moves the arrivals: in run 34 the release's insertion and skew at SS went from 315.4 and 45.4 ps after the tree to 316.0 and 51.6 ps extracted, and the grade's from 330.9 and 58.9 ps to 328.0 and 63.8 ps. The leaf split on the routed database acts once, in the first round, so a leaf that the later rounds push over 57 ps at TT is not split again; the stage measures the repaired database and lists such leaves (none in run 34). A sink buffer that no size of the ladder brings nearer the mean is taken out and its sinks stay early (32 sets of sinks in the release, 147 and 37 in the grade's two rounds)
    * - Scripted lookups before release 1.5
@@ -822,7 +845,7 @@ Known weaknesses and open items. The first row is the one open item of release 1
    * - ECO 2 in software
      - the block's ``ID`` is the same with and without ECO 2, and the bit reads 0 without it, so software must know which masks the chip has before it polls the bit
    * - Spare buffer rule
-     - the design review's case of a weak spare gate driving the long net to the crossing (386 ps at SS) was not reproduced: the spares are x1 gates, and the longest new net of ECO 2 was estimated at 236 ps and timed at 174 ps on placement estimates, so the rule of ``scripts/eco2_edit.py`` has not added a buffer in any real run. ``make test-eco2-buffer`` (added after release 1.4, run on run 32's build) forces it with a margin of 30% below the slew limit: the 72.6 um net from ``spare_g36_nor2_1`` (14.7 fF over the 13.5 fF of its ``NOR2x1``) then goes through ``spare_g31_buf_0``, no cell is added, removed or moved, and the buffered edit proves against the patched cone. At a margin of 60% the edit buffers three nets and then stops on an existing net, the output of ``access_addr[11]_reg``, which the new gates load past its capacity: the rule buffers only new nets, and an existing driver that an ECO overloads stops the edit instead
+     - the design review's case of a weak spare gate driving the long net to the crossing (386 ps at SS) was not reproduced: the spares are x1 gates, and the longest new net of ECO 2 was estimated at 236 ps and timed at 174 ps on placement estimates, so the rule of ``scripts/eco2_edit.py`` has not added a buffer in any real run. The rule puts one free spare buffer ahead of the new gates on any net that the edit takes over its driver's capacity, new or existing. ``make test-eco2-buffer`` forces it with a margin of 30% below the slew limit: on the grade of run 34 the existing nets ``_01462_`` and ``_01496_`` then go through ``spare_g18_buf_0`` and ``spare_g36_buf_0``, no cell is added, removed or moved, and the buffered edit proves against the patched cone. The rule takes at most one buffer a net, so at a margin of 60% the edit stops on the new net ``eco2_u_apb_held_rdata_5_n7``, which no single spare buffer brings within the limit (1.10 of it at best, run 34's grade)
    * - ECO 2 routing session
      - the held nets are turned into special wiring from the router's patch opcodes, which only the clean route and sign-off's ``routing`` confirm; the spacing check against held wires also reports violations among the held nets alone (46 in run 32, 56 in run 33), which it counts and does not fail on, since sign-off's ``routing`` passes on the same database; the temporary pin masters' two refusals, a pin with two vias in the grade and a pin too short for a pad, have a failing test, ``make test-eco2-pins``
 

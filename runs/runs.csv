@@ -44,3 +44,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,n
 32,3e33457,release,45.1,0.0,4.8,0,0,5919.1,38360,"release 1.4: clean clone with the locked limits and testbench beside it; make signoff in 8117 s builds the four configurations (hde, hde_eco1, hde_937 with spares, hde_937_eco2) and all four give SIGNOFF PASS, every own check passes on the four databases, make clock-ratios 60 of 60 as expected; release and ECO 1 DEF and netlist equal to run 28, grade and ECO 2 views equal to runs 30 and 31; --release: PASS on all four"
 33,f4b20c2,release,113.6,0.0,4.4,0,0,5605.2,36141,"release 1.5 in the working folder: error injection at the grant in all four configurations, each built again (hde and the grade from synthesis at release 1.1's die, ECO 1 and ECO 2 on their new final databases); SIGNOFF PASS on hde_937 and hde_937_eco2, FAIL on hde and hde_eco1 (clock-pin slew 64.4 ps at TT on the replay gated branches); own clock report over its limits on all four (skew 80.3 and 80.0 ps, insertion 351.9 and 352.0 ps); the misses in signoff/pending"
 34,9d122a2,release,163.2,0.0,9.0,0,0,5613.3,36176,"release 1.6 in the working folder: the four configurations built again from run 33's scan databases with the release's gates copied for each 120 um of span, delay buffers for early sinks kept only where they bring them nearer the mean (next ladder size, else taken out, second round after widening), and clock leaves over 57 ps at TT split on the routed database; own clock report 316.0/51.6 ps (hde), 316.1/51.6 (hde_eco1), 328.0/63.8 (grade and ECO 2), clock-pin slew 52.3 and 51.7 ps at TT; --record: PASS on hde_eco1, hde_937, hde_937_eco2, hde failing only on its stale pending rows; --release: PASS on all four; own checks pass but test-eco2-buffer, listed in signoff/pending"
+35,1a58e67,release,163.2,0.0,9.0,0,0,5613.3,36176,"release 1.7 from a clean clone by make signoff (2 h 36 min), judged by signoff run --release on the same build: SIGNOFF PASS on hde, hde_eco1, hde_937 and hde_937_eco2, every own check passes (test-eco2-buffer too, with the ECO 2 edit now buffering overloaded existing nets), signoff/pending empty; databases equal run 34 (hde and ECO 1 byte for byte, grade and ECO 2 by DEF and netlist)"

@@ -4,18 +4,18 @@ hde is the extendible-hash directory engine of a key-value SSD controller. It ha
 
 <img src="runs/hde_routed.png" alt="Routed layout of hde, run 34" width="320">
 
-The current release is 1.6, commit 9d122a2, built and judged by run 34 in the working folder (`runs/34-release-1.6.rst`). `signoff run --release` gives SIGNOFF PASS on all four configurations, and the project's own checks pass but one, `make test-eco2-buffer`, which stays open. Release 1.6 was not rebuilt by `make signoff` from a clean clone; CI passed on a clean clone of the same commit. It keeps the function of release 1.5, which mended error injection, and builds the `clk_core` tree by new rules that meet the clock-pin slew, skew and insertion targets that release 1.5 missed. Releases up to 1.4 carry a fault of error injection: an `INJECT_CTRL` write at or just after the grant that consumes the arm is lost or leaves an arm that never acts. The four configurations keep one footprint, with the same die, pins and SRAM places:
+The current release is 1.7, commit 1a58e67, built by `make signoff` from a clean clone and judged on the same build by `signoff run --release` in run 35 (`runs/35-release-1.7.rst`). All four configurations give SIGNOFF PASS with `--release`, every own check passes, and `signoff/pending` is empty. The databases, views and sign-off figures of release 1.7 equal those of release 1.6 (run 34), which was built in the working folder, and the ECO 2 edit now also buffers an existing net that the new gates overload. Release 1.6 kept the function of release 1.5, which mended error injection, and built the `clk_core` tree by new rules that meet the clock-pin slew, skew and insertion targets that release 1.5 missed. Releases up to 1.4 carry a fault of error injection: an `INJECT_CTRL` write at or just after the grant that consumes the arm is lost or leaves an arm that never acts. The four configurations keep one footprint, with the same die, pins and SRAM places:
 
-| Configuration | What it is | Sign-off of release 1.6 (run 34) |
+| Configuration | What it is | Sign-off of release 1.7 (run 35) |
 |---|---|---|
 | `hde` | the block at 800 MHz | SIGNOFF PASS with `--release` |
 | `hde_eco1` | `hde` with ECO 1, the register `ECC_ERROR`, applied to its final database | SIGNOFF PASS with `--release` |
 | `hde_937` | `hde_eco1`'s function at 937.5 MHz, with the AXI B channel registered at the port and 44 spare cell groups, built from synthesis | SIGNOFF PASS with `--release` |
-| `hde_937_eco2` | the grade with ECO 2, the drain idle bit `STATUS[5]`, made from its spares in metal alone | SIGNOFF PASS with `--release`; `make test-eco2-buffer` fails |
+| `hde_937_eco2` | the grade with ECO 2, the drain idle bit `STATUS[5]`, made from its spares in metal alone | SIGNOFF PASS with `--release` |
 
 ## Targets and results
 
-Every figure is from run 34 at commits 96e5d0f to 9d122a2, in the working folder. SRAM timing and power rest on the typical-only `fakeram_256x64` view, so those figures are estimates. A figure in bold misses its target.
+Every figure is from run 34 at commits 96e5d0f to 9d122a2, in the working folder, and run 35 gave the same from a clean clone of 1a58e67. SRAM timing and power rest on the typical-only `fakeram_256x64` view, so those figures are estimates. A figure in bold misses its target.
 
 | Target | Limit | `hde` | `hde_eco1` | `hde_937` | `hde_937_eco2` |
 |---|---|---|---|---|---|
@@ -52,9 +52,9 @@ The planned 50,000 cells are not reached: `REPLAY_DEPTH` is at 24, the top of it
 | `hde` | error injection at the grant; every target and sign-off check | none |
 | `hde_eco1` | error injection at the grant; every target and sign-off check, with no release cell moved or resized | none |
 | `hde_937` | every target, sign-off check and own check | none |
-| `hde_937_eco2` | every target and sign-off check; no cell added, removed, moved or resized, 48 nets rerouted on M2 to M5; M1, V5, M6, V6 and M7 unchanged | `make test-eco2-buffer` fails on this grade: at its forced margin the edit stops on existing nets that the new gates overload |
+| `hde_937_eco2` | every target, sign-off check and own check; no cell added, removed, moved or resized, 48 nets rerouted on M2 to M5; M1, V5, M6, V6 and M7 unchanged | none |
 
-The open item stands in `signoff/pending`. Known weaknesses, such as the two mutants that survive in every draw, the timing models' range and the bench's window for reads of the drain idle bit, are listed in `doc/releases.rst`, section Status and known weaknesses.
+`signoff/pending` is empty. Known weaknesses, such as the two mutants that survive in every draw, the timing models' range and the bench's window for reads of the drain idle bit, are listed in `doc/releases.rst`, section Status and known weaknesses.
 
 ## Tools
 
