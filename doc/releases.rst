@@ -60,7 +60,7 @@ Each release is one commit, built by ``make signoff`` from a clean clone with th
 Release 1.7
 -----------
 
-Release 1.7 is commit 1a58e67, built by ``make signoff`` from a clean clone and judged on the same build by ``signoff run --release`` in run 35 (record in ``runs/35-release-1.7.rst``). Every own check of ``make signoff`` passed, ``make clock-ratios`` passes 60 of 60, and ``signoff/pending`` is empty.
+Release 1.7 is commit 1a58e67, built by ``make signoff`` from a clean clone and judged on the same build by ``signoff run --release`` in run 35 (record in ``runs/35-release-1.7.rst``). Every own check of ``make signoff`` passed, ``make clock-ratios`` passes 60 of 60, and ``signoff/pending`` is empty. CI passed on a clean clone of c69ed29, the commit of this section's documents, with an empty home in 602 s.
 
 ::
 

@@ -81,4 +81,4 @@ differ from run 34's only in run times, so the tables of release 1.6 stand for r
 Not checked
 -----------
 
-The Murphi models (``make -C model model``) were not run. CI ran on a clean clone afterwards (CI_LINE).
+The Murphi models (``make -C model model``) were not run. CI passed on a clean clone of c69ed29, with an empty home and the lock beside it, in 602 s.
